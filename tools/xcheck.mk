@@ -1,5 +1,5 @@
 # ============================================================================
-# xcheck.mk : four-state reset simulation command
+# xcheck.mk : four-state simulation commands
 # ============================================================================
 
 # $(call xcheck_sim,FILE_LIST,TOP,SEED,EXTRA_ARGUMENTS) runs a testbench in
