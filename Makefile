@@ -178,6 +178,7 @@ signoff: views-pce_sector $(SECTOR_VIEWS) pce_top-final views-pce_top
 # ----------------------------------------------------------------------------
 ci:
 	$(MAKE) function-pce_sector function-pce_top
+	$(MAKE) own-bench_fourstate
 	$(MAKE) pce_sector-final views-pce_sector $(SECTOR_VIEWS)
 	$(MAKE) pce_top-final
 	$(MAKE) equiv-pce_sector equiv-pce_top

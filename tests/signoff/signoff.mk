@@ -8,7 +8,7 @@ endif
 
 OWN        := $(B)/own_signoff
 OWN_LEVELS ?= pce_sector pce_top
-OWN_CHECKS := flat_timing clock_skew slvt_share floorplan scan_shift reset_xcheck clock_slew
+OWN_CHECKS := flat_timing clock_skew slvt_share floorplan scan_shift reset_xcheck bench_fourstate clock_slew
 OWN_MODES  := func mbist shift
 OWN_PNR     = $(PNR) -exit
 OWN_SEED   ?= 1
@@ -128,6 +128,40 @@ own-reset_xcheck: $(OWN_XCHECK_FILES)
 	$(call own_result,reset_xcheck,reset_xcheck,1)
 
 # ----------------------------------------------------------------------------
+# Testbench runs in four states
+# ----------------------------------------------------------------------------
+# Every run of the testbench, as the design file lists it, from an all-X start
+# with the behavioural cell and SRAM models. A run passes only when the
+# simulator exits 0 and the last line of its log is BENCH PASS.
+OWN_BENCH        := $(OWN)/bench_fourstate
+OWN_BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+OWN_BENCH_RUNS   ?= $(OWN_BENCH)/runs.txt
+bench_json        = python3 -c 'import json; d = json.load(open("designs/pce_top.json")); $(1)'
+OWN_BENCH_COUNT   = $(shell $(call bench_json,print(len(d["bench"]["plusargs"]))))
+OWN_BENCH_PERIOD  = $(shell $(call bench_json,print(d["clocks"][0]["period_ns"])))
+
+own-bench_fourstate: FORCE
+	@mkdir -p $(OWN_BENCH)
+	@rm -f $(OWN_BENCH)/*.log
+	@{ $(call bench_json,print("\n".join(d["files"] + d["bench"]["files"]))); \
+	  printf '%s\n' $(OWN_BENCH_MODELS); } > $(OWN_BENCH)/files.f
+	@$(call bench_json,print("\n".join(d["bench"]["plusargs"]))) > $(OWN_BENCH)/runs.txt
+	@: > $(OWN)/bench_fourstate.log
+	@while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  log=$(OWN_BENCH)/$${name//[=,]/_}.log; \
+	  timeout 600 $(call xcheck_sim,$(OWN_BENCH)/files.f,pce_tb,$(OWN_SEED),$$plusargs +period_ns=$(OWN_BENCH_PERIOD)) \
+	    > $$log 2>&1 && exit_code=0 || exit_code=$$?; \
+	  if [[ $$exit_code -eq 0 && "$$(tail -n 1 $$log)" == "BENCH PASS" ]]; then \
+	    echo "RESULT bench_fourstate $$name PASS" >> $(OWN)/bench_fourstate.log; \
+	  else \
+	    echo "RESULT bench_fourstate $$name FAIL exit $$exit_code, last line: $$(tail -n 1 $$log)" >> $(OWN)/bench_fourstate.log; \
+	  fi; \
+	done < $(OWN_BENCH_RUNS)
+	@cat $(OWN)/bench_fourstate.log
+	$(call own_result,bench_fourstate,bench_fourstate,$(OWN_BENCH_COUNT))
+
+# ----------------------------------------------------------------------------
 # Clock-path slew
 # ----------------------------------------------------------------------------
 # The constraints set no slew limit on clock paths, so there is nothing to
@@ -174,6 +208,8 @@ own-signoff-cases: FORCE
 	  BUILD_DIR=$(B)/pce_top THREADS=$(THREADS) $(OWN_PNR) tests/check_floorplan_top.tcl; \
 	expect_fail reset_xcheck $(OWN_MAKE) own-reset_xcheck OWN=$(OWN_CASES) \
 	  OWN_XCHECK_ARGS="-f tests/cases/reset_xcheck_bad.f"; \
+	expect_fail bench_fourstate $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES) \
+	  OWN_BENCH_MODELS="$(filter-out %/fakeram_256x128.sv,$(wildcard tb/models/*.sv)) tests/cases/fakeram_unknown_bad.sv"; \
 	exit $$status
 
 .PHONY: own-signoff own-signoff-cases $(addprefix own-,$(OWN_CHECKS))

@@ -74,9 +74,9 @@ also says which tool runs each step. Build results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off's function checks and coverage at both levels, the flow of both levels through the ECO stage, the equivalence check of both routed netlists, the routed levels against the pending list, the early checks and the floorplan checks |
+| `make ci` | the test command: sign-off's function checks and coverage at both levels, the testbench's runs in four states, the flow of both levels through the ECO stage, the equivalence check of both routed netlists, the routed levels against the pending list, the early checks and the floorplan checks |
 | `make pce_sector-final views-pce_sector` | the partition from RTL to GDS with its LEF and timing views |
 | `make pce_top-final views-pce_top` | the top from RTL to GDS with its views, after the partition |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the equivalence checks and the project's own checks |
-| `make own-signoff` | the project's own checks: flat timing, skew, SLVT share, floorplan figures, scan shift, four-state reset and clock slew |
+| `make own-signoff` | the project's own checks: flat timing, skew, SLVT share, floorplan figures, scan shift, four-state reset, every testbench run in four states and clock slew |
 | `make picture-LEVEL congestion-LEVEL ir-maps` | the layout picture, the global route's congestion map and the IR maps in `runs/` |
