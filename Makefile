@@ -104,17 +104,23 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach corner,slow fast typical,$(eval $(call view_rule,$(level),$(corner)))))
 
-$(B)/%/6_final.gds: $(B)/%/6_final.odb flow/merge_gds.py
+# The final stage writes the netlist, DEF and abstract beside its checkpoint.
+# The rules below are static, not implicit, so that make never takes a view
+# for an intermediate file and skips it.
+$(foreach level,$(LEVELS),$(eval $(addprefix $(B)/$(level)/6_final,.v .def .lef): $(B)/$(level)/6_final.odb ;))
+
+$(foreach level,$(LEVELS),$(B)/$(level)/6_final.gds): $(B)/%/6_final.gds: $(B)/%/6_final.odb flow/merge_gds.py
 	klayout -zz -rd inputs=$(B)/$*/6_final_gds.txt -r flow/merge_gds.py > $(B)/$*/gds.log 2>&1 \
 	  || { tail -n 40 $(B)/$*/gds.log; exit 1; }
 
-
-views-%: $(B)/%/6_final_ss.lib $(B)/%/6_final_tt.lib $(B)/%/6_final_ff.lib $(B)/%/6_final.gds ;
+$(foreach level,$(LEVELS),$(eval views-$(level): $(addprefix $(B)/$(level)/6_final,_ss.lib _tt.lib _ff.lib .gds)))
 
 # Hand-off views of the partition under its own name, as the top reads them
-$(B)/pce_sector/views/pce_sector%: $(B)/pce_sector/6_final%
+$(SECTOR_VIEWS): $(B)/pce_sector/views/pce_sector%: $(B)/pce_sector/6_final%
 	mkdir -p $(dir $@)
 	cp $< $@
+
+.PHONY: $(addprefix views-,$(LEVELS))
 
 # Pictures of each level
 picture-%: $(B)/%/6_final.odb flow/picture.tcl
@@ -167,7 +173,9 @@ SIGNOFF_JOBS ?= 8
 signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(B)/signoff/$*
 
-signoff: views-pce_sector $(SECTOR_VIEWS) pce_top-final views-pce_top
+signoff:
+	$(MAKE) pce_sector-final views-pce_sector $(SECTOR_VIEWS)
+	$(MAKE) pce_top-final views-pce_top
 	$(MAKE) signoff-pce_sector
 	$(MAKE) signoff-pce_top
 	$(MAKE) equiv-synth-pce_sector equiv-synth-pce_top equiv-pce_sector equiv-pce_top equiv-cases
