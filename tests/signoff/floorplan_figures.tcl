@@ -4,10 +4,12 @@
 
 set design $::env(DESIGN)
 set build  $::env(BUILD)
-set layout $build/$design/6_final.def
-if {![file readable $layout] && [file readable $build/$design/3_place.def]} {
-  set layout $build/$design/3_place.def
-}
+
+# The plan sizes the partition's outline for its utilization at placement, so
+# that figure is judged. The final figure, after the clock tree and repair,
+# is only reported.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set layout $build/$design/[expr {$stage eq "place" ? "3_place" : "6_final"}].def
 if {[info exists ::env(CHECK_DEF)]} {
   set layout $::env(CHECK_DEF)
 }
@@ -16,6 +18,7 @@ source flow/platform.tcl
 source flow/$design/settings.tcl
 
 set plan_utilization 62.0
+set plan_tolerance   3.0
 set channel_limit    10.0
 set check            [expr {$design eq "pce_top" ? "channels" : "utilization"}]
 
@@ -55,9 +58,7 @@ proc um {value} {
 # ============================================================================
 
 # Standard cells, taps and macros over the core, as the plan counts it. Fill
-# and decap cells are spacers in the kit's LEF and stay out. The floorplan
-# check holds the placed figure within its band, so this one only reports
-# the final figure.
+# and decap cells are spacers in the kit's LEF and stay out.
 if {$design ne "pce_top"} {
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -72,13 +73,20 @@ if {$design ne "pce_top"} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
-  if {$core_area <= 0 || $cell_area <= 0} {
-    fail "no core or no cells in $layout"
+  if {$core_area <= 0 || $cell_area + $macro_area <= 0} {
+    fail "no core or no instances in $layout"
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  puts [format "FIGURE utilization_%s_pct %.1f (cells and taps %.0f um2, macros %.0f um2, core %.0f um2, plan %.0f%%, [file tail $layout])" \
-    $design $utilization $cell_area $macro_area $core_area $plan_utilization]
-  puts "RESULT utilization $design PASS reported"
+  puts [format "FIGURE utilization_%s_%s_pct %.1f (cells and taps %.0f um2, macros %.0f um2, core %.0f um2, plan %.0f%%, [file tail $layout])" \
+    $design $stage $utilization $cell_area $macro_area $core_area $plan_utilization]
+  if {$stage ne "place"} {
+    puts "RESULT utilization_$stage $design PASS reported, not judged"
+    exit 0
+  }
+  if {abs($utilization - $plan_utilization) > $plan_tolerance} {
+    fail [format "%.1f%% placed, plan %.0f%% within %.0f points" $utilization $plan_utilization $plan_tolerance]
+  }
+  puts "RESULT utilization $design PASS"
   exit 0
 }
 

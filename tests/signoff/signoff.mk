@@ -94,7 +94,10 @@ own-floorplan: FORCE
 	@mkdir -p $(OWN)
 	@rm -f $(OWN)/floorplan.log
 	@for level in $(OWN_LEVELS); do \
-	  DESIGN=$$level BUILD=$(B) timeout 900 $(OWN_PNR) tests/signoff/floorplan_figures.tcl >> $(OWN)/floorplan.log 2>&1 || true; \
+	  stages=$$([[ $$level == pce_top ]] && echo final || echo "place final"); \
+	  for stage in $$stages; do \
+	    DESIGN=$$level STAGE=$$stage BUILD=$(B) timeout 900 $(OWN_PNR) tests/signoff/floorplan_figures.tcl >> $(OWN)/floorplan.log 2>&1 || true; \
+	  done; \
 	done
 	$(call own_result,floorplan,utilization|channels,$(words $(OWN_LEVELS)))
 
@@ -200,7 +203,7 @@ own-signoff-cases: FORCE
 	  $(OWN_PNR) tests/signoff/slvt_share.tcl; \
 	expect_fail channels env CHECK_DEF=tests/cases/channels_bad.def DESIGN=pce_top BUILD=$(B) \
 	  $(OWN_PNR) tests/signoff/floorplan_figures.tcl; \
-	expect_fail utilization env CHECK_DEF=tests/cases/utilization_bad.def DESIGN=pce_sector BUILD=$(B) \
+	expect_fail utilization env CHECK_DEF=tests/cases/utilization_bad.def DESIGN=pce_sector STAGE=place BUILD=$(B) \
 	  $(OWN_PNR) tests/signoff/floorplan_figures.tcl; \
 	expect_fail scan_shift env BUILD=$(B) SCAN_SIM=$(SCAN_SIM) \
 	  tests/signoff/scan_shift.sh pce_sector $(OWN_CASES)/scan tests/cases/scan_chains_bad.txt; \

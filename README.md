@@ -35,9 +35,9 @@ estimates. One crossing, the register file's decode of the held APB data, is
 taken by the crossing check on its written reason and not verified (review
 row DR-18). The MBIST miscompare path is excluded from coverage, since no run
 has a faulty memory. The partition's outline is derived at 62% utilization,
-which it has at placement. The clock tree and repair take it to 63.8% at the
-end, and the project's floorplan script reports that figure without judging
-it against a band.
+and it has 61.7% at placement, which the project's floorplan checks hold
+within 3 points of the plan. The clock tree and repair take it to 63.8% at
+the end, a figure that is reported and not judged.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -48,7 +48,7 @@ it against a band.
 | SLVT share | 32% | 12.9% | 10.6% | own `slvt_share` |
 | Static IR drop at workload power (3% at 1.25 times, shared) | 0.6% / 1.8% | VDD 0.224%, VSS 0.206% | VDD 1.439%, VSS 1.556% | sign-off runs, maps in `runs/` |
 | Power at workload (plan, DR-10) | 95 mW / 790 mW | 82.6 mW | 723.0 mW (661.2 in partitions) | sign-off runs (estimate) |
-| Partition utilization | 62% | 62% placed, 63.8% final | | flow report; own `floorplan` (reported, not judged) |
+| Partition utilization | 62% | 61.7% placed, 63.8% final | | own `floorplan` (placed figure judged within 3 points, final reported) |
 | Channels between partitions | 10 um | | 4.98 um | own `floorplan` |
 | Throughput | 900 queries per 1,000 cycles | 949 | 949 | bench workload |
 | Router violations, DRC, LVS | none | none | none | sign-off runs |
