@@ -173,6 +173,17 @@ the checks of section 2. DR numbers refer to the design review.
        load waiting: the requests join one run, which must fit between the
        loads, and the engine is loaded only after the second load.
      - DR-2, DR-12, DR-13
+   * - ``mbist_fault``
+     - Runs with one partition's banks faulty (section 4). Requests MBIST
+       over APB on an idle engine, then over the TAP, then over APB after a
+       load. Each run must clear done when it starts, take at least 2,560
+       cycles and end with STATUS done and fail set and, of bits 8 to 15,
+       only the faulty partition's bit. MBIST_STATUS must show done, fail
+       and that partition's bit alone. Checks that STATUS holds for 1,500
+       idle cycles and through the load, and that a clk reset clears both
+       registers. Sends no queries, since the specification does not say
+       what a partition with a faulty bank returns.
+     - MBIST miscompare, fail bit of each partition
    * - ``reset_clk``
      - Resets clk alone in mid-traffic and requests a load and reads a
        register in the first cycle after it. Resets clk again while a shadow
@@ -244,59 +255,79 @@ with ``$error``, after listing each mismatch with its query, the query's
 projection and dispatch, and the expected and actual result.
 
 The testbench is built with Verilator (``--binary --timing``) and also runs in
-the four-state simulator named in tools/. For simulations outside the
-sign-off command, behavioural models of the kit cells used in the RTL and of
-``fakeram_256x128`` are in ``tb/models``. They are not listed in the design
-files, since the sign-off command supplies its own.
+the four-state simulator named in tools/. Behavioural models of the kit cells
+used in the RTL and of ``fakeram_256x128`` are in ``tb/models``. None of them is
+listed in the design files. The sign-off configuration of each level names the
+SRAM model as the macro's model, so the sign-off command simulates every bank
+with it, and supplies its own models of the kit cells.
+
+The ``mbist_fault`` run needs ``+bank_fault=S``, with S from 0 to 7, and fails
+without it. With that argument the SRAM model reads bit 77 of word 0xA5 as 1 in
+every macro whose instance path contains ``u_sector<S>.``. The path is matched
+as text, so the fault stays in place when a partition or the top is a
+netlist. Without the argument every cell reads as written. The top's design
+file runs it with S = 5 and the partition's with S = 0. The partition's
+gate-level simulation replaces only ``dut.u_sector0`` with its netlist, so
+only S = 0 takes a miscompare through that netlist. Coverage and the mutation
+check count the eight partitions as one, so either value serves them.
 
 5. Status
 =========
 
-The run times on the RTL in Verilator, one thread each, are given below.
+The run times on the RTL in Verilator, one thread each, are given below. They
+come from the top's function run ``pce-fault/top`` (lock, design, bench and
+coverage, with four jobs).
 
 =================  ==========
 Run                Seconds
 =================  ==========
-workload           2.6
-directed           1.7
-lanes              1.7
-load_traffic       2.2
-commit             2.5
-mbist              2.8
+workload           3.1
+directed           1.5
+lanes              3.0
+load_traffic       1.5
+commit             3.3
+mbist              2.1
+mbist_fault        1.4
 reset_clk          1.7
-reset_pclk_tck     1.2
-reset_min          3.7
-apb                0.4
-total              20.4
+reset_pclk_tck     1.4
+reset_min          4.3
+apb                0.3
+total              23.5
 =================  ==========
 
-All ten runs pass on the RTL, in Verilator as the sign-off command builds the
-testbench (with random initial values). The nine runs other than ``lanes``
-also passed in the four-state simulator before the scan and MBIST reset checks
-were added, and the four-state runs have not been repeated since. The
-workload gives 949 to 951 queries per 1,000 cycles against the goal of 900, and a
-load on an idle engine takes 16,388 cycles from the request to ``qry_ready``
-(16,462 during full-rate traffic).
+All eleven runs pass on the RTL at both levels, in Verilator as the sign-off
+command builds the testbench (with random initial values), in the function
+runs ``pce-fault/top`` and ``pce-fault/sector``. The nine runs other than
+``lanes`` also passed in the four-state simulator before the scan and MBIST
+reset checks were added, and those four-state runs have not been repeated
+since. The ``mbist_fault`` run passes in the four-state simulator from an
+all-X start with S = 5 and with S = 0. The gate-level simulations have not
+been repeated with the ``mbist_fault`` run. The workload gives 949 queries per
+1,000 cycles against the goal of 900, and a load on an idle engine takes
+16,388 cycles from the request to ``qry_ready`` (16,471 during full-rate
+traffic).
 
-Coverage of the RTL by all runs is 100% of the lines and branches that an
-input can reach, at both levels, as the sign-off command measures it. Before
-the exclusions it is 99.5% of lines and 99.2% of branches in the partition
-and 99.2% and 98.6% at the top. The exclusions, each with its reason in the
-sign-off configuration, are the MBIST miscompare arm, three state machines'
-default arms and the transform's normal saturation, which a decoded normal
-never reaches. The MBIST miscompare path is therefore not exercised by any
-run, since the runs use good memories.
+Coverage of the RTL by all runs is 100% of the lines and branches at both
+levels, as the sign-off command measures it in ``pce-fault/top`` and
+``pce-fault/sector``. The partition reaches 366 of 366 lines and 127 of 127
+branches with no exclusion. The top reaches 1,236 of 1,236 lines and 497 of
+497 branches, with exclusions for three state machines' default arms and for
+the transform's normal saturation, which a decoded normal never reaches. They
+leave out 7 of its 718 points, and each has its reason in the sign-off
+configuration. The MBIST miscompare arm is reached by the ``mbist_fault`` run.
 
 The mutation check of the sign-off command gives the results below, from the
-partition's whole sign-off run ``sector_full3`` and the top's function run of
-the same testbench. Each survivor is listed in section 6 as not observable at
-the ports.
+mutants runs ``pce-fault/sector_mut`` and ``pce-fault/top_mut`` with all eleven
+runs. The ``mbist_fault`` run catches the partition's read compare mutant
+(``read_pending`` of ``pce_mbist`` cleared during a run), and the ``lanes`` run
+catches the top's sorter key mutant. Each remaining survivor is listed in
+section 6.
 
 =========  ===============  ==============
 Level      Draw             Caught
 =========  ===============  ==============
 partition  general (30)     29
-partition  control (20)     16
+partition  control (20)     17
 top        general (30)     27
 top        control (20)     19
 =========  ===============  ==============
@@ -336,13 +367,6 @@ none of them can be seen at the ports of either level.
        stops only for a hold, which a reference write or MBIST raises. The top
        sends both only while the partition is idle, so an extra step is
        always overwritten before a lane reads it.
-   * - Read compare pipeline of ``pce_mbist`` (``read_pending``) cleared
-       during a run
-     - This drops every miscompare, which only a faulty memory shows. The
-       sign-off command supplies its own macro model and the testbench does
-       not reach into the design to corrupt a bank, so the fail bits are
-       checked at 0 only: after a run on good memories, after a second run,
-       and after a clk reset, which also clears done.
 
 The top's draw leaves the following changes uncaught.
 
@@ -355,25 +379,27 @@ The top's draw leaves the following changes uncaught.
    * - Descending end address of ``pce_mbist`` in one partition stuck at
        true
      - That partition's run ends early, but STATUS and MBIST_STATUS show
-       done only once every partition is done, and good memories pass
-       either way. The partition's draw changes all eight partitions, where
-       the ``mbist`` run's timing check catches it.
+       done only once every partition is done. The two descending elements
+       then test one word, but a stuck cell is also found by the ascending
+       elements. The ``mbist_fault`` run, whose faulty partition is the
+       mutated one, therefore passes. Only a fault that a descending element
+       alone detects, such as a coupling fault, would show it. The
+       partition's draw changes all eight partitions, where the ``mbist``
+       run's timing check catches it.
    * - Reset of ``address_valid`` in ``pce_crossbar`` removed
      - The register loads the walk's valid in every cycle, and the walk is
        idle in reset, so it is 0 from the second reset cycle on.
    * - Start term of the compare pipeline clear in ``pce_mbist`` stuck at 0
-     - The pipeline is already empty when a run starts, and only a faulty
-       memory would show a difference.
+     - The pipeline is empty at every start, since it empties in the cycle
+       in which the partition raises done, and the top starts a run only
+       after every partition's done. The ``mbist_fault`` run passes with
+       this mutant, also when repeated with ``+bank_fault=4``, which puts the
+       fault in the mutated partition.
    * - Bit 6 of the stored half's fourth entry stuck at 1 in the best-four
        select of ``pce_result_merge``
      - Seen only when all four entries of a straddling result come from the
        half that arrived first, with bit 6 of that key 0. The far sector ends
        of the ``lanes`` image aim at it but have not reached it.
-   * - Key bit 4 of a group's fourth candidate stuck at 1 in the sorter
-       compare of one partition
-     - Needs a full group whose fourth candidate beats a stored entry by
-       less than 16 key steps in that partition. Caught by the current
-       ``lanes`` run when run alone, not yet confirmed by a whole draw.
 
 Review findings DR-1, DR-8 and DR-14 are covered by timing and by the scan
 shift simulation, and DR-9 and DR-10 by the layout, power and IR checks, not by

@@ -53,6 +53,7 @@ load_ff    = 5.0
 # Memories
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 # Scan
 [[inserted]]
@@ -66,9 +67,3 @@ reason = "flops are swapped for scan flops and stitched into chains after placem
 what   = "constant_output"
 names  = ["sr_data[121]", "sr_data[122]", "sr_data[123]", "sr_data[124]", "sr_data[125]", "sr_data[126]", "sr_data[127]"]
 reason = "the result packet's bits above the tag are zero by the specification's packet format"
-
-# Coverage exclusions
-[[coverage.exclude]]
-module = "pce_mbist"
-text   = ["if (compare_valid && (|mismatch))"]
-reason = "only a miscompare sets the fail flag, and that needs a faulty macro. The runs use good memories, which no sequence at the ports can make miscompare"

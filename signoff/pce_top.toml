@@ -26,6 +26,7 @@ sdc  = ["constraints/pce_top/shift.sdc"]
 # Memories and the hardened partition
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "pce_sector"
@@ -41,11 +42,6 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after placement"
 
 # Coverage exclusions
-[[coverage.exclude]]
-module = "pce_mbist"
-text   = ["if (compare_valid && (|mismatch))"]
-reason = "only a miscompare sets the fail flag, and that needs a faulty macro. The runs use good memories, which no sequence at the ports can make miscompare"
-
 [[coverage.exclude]]
 module = "pce_apb_bridge"
 text   = ["default: begin"]

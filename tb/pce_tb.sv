@@ -233,6 +233,9 @@ module pce_tb;
   bit           trst_recent;
   realtime      tap_update_time;
 
+  // Partition whose macros hold a stuck cell, from +bank_fault
+  int           fault_sector;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -1989,6 +1992,114 @@ module pce_tb;
     stop_and_drain(3000);
   endtask
 
+  // STATUS after a run that found the faulty partition, without loaded
+  function automatic logic [31:0] fault_status();
+    return 32'h30 | (32'h100 << fault_sector);
+  endfunction
+
+  task automatic check_fault_status(bit loaded, string where);
+    logic [31:0] data;
+    logic [10:0] tap_status;
+    logic [10:0] tap_expect;
+    reg_read(A_STATUS, data);
+    if (data !== (fault_status() | 32'(loaded))) begin
+      fail($sformatf("STATUS %h %s, expected %h", data, where, fault_status() | 32'(loaded)));
+    end
+    tap_expect = 11'h006 | (11'h008 << fault_sector);
+    tap_mbist_status(tap_status);
+    if (tap_status !== tap_expect) begin
+      fail($sformatf("MBIST_STATUS %h %s, expected %h", tap_status, where, tap_expect));
+    end
+  endtask
+
+  // One MBIST run from APB or the TAP, polled over APB until it has ended.
+  // Done must fall once the run starts, and no other partition may fail.
+  task automatic fault_run(input bit from_tap, output longint cycles);
+    logic [31:0] data;
+    longint start;
+    int quiet;
+    bit started;
+    start = edge_count;
+    if (from_tap) begin
+      tap_mbist_request();
+    end else begin
+      reg_write(A_CMD, 32'd2);
+    end
+    quiet = 0;
+    started = 1'b0;
+    for (int i = 0; i < 1000 && quiet < 2; i++) begin
+      reg_read(A_STATUS, data);
+      if ((data[15:8] & ~(8'd1 << fault_sector)) !== 8'd0) begin
+        fail($sformatf("STATUS %h during MBIST: fail of a good partition", data));
+      end
+      if (data[3] === 1'b1 && data[4] === 1'b0) begin
+        started = 1'b1;
+      end
+      quiet = (started && data[4] === 1'b1 && data[3] === 1'b0) ? quiet + 1 : 0;
+    end
+    if (!started) begin
+      fail($sformatf("MBIST run from %s never cleared done (STATUS %h)", from_tap ? "the TAP" : "APB",
+                     data));
+    end else if (quiet < 2) begin
+      fail("MBIST run did not end");
+    end
+    cycles = edge_count - start;
+    if (cycles < MBIST_MIN_CYCLES) begin
+      fail($sformatf("MBIST run ended after %0d cycles", cycles));
+    end
+  endtask
+
+  // MBIST with one partition's macros faulty: every run fails in that
+  // partition alone, and the result holds until a new run or a clk reset
+  task automatic test_mbist_fault();
+    logic [31:0] data;
+    logic [10:0] tap_status;
+    longint cycles;
+    longint start;
+
+    if (fault_sector < 0 || fault_sector > 7) begin
+      fail("mbist_fault needs +bank_fault=S with S from 0 to 7");
+      return;
+    end
+    reg_expect(A_STATUS, 32'd0, 32'hFFFF_FFFF);
+
+    // Run from APB on an idle engine
+    fault_run(1'b0, cycles);
+    $display("mbist_fault: partition %0d faulty, run from APB %0d cycles", fault_sector, cycles);
+    check_fault_status(1'b0, "after a run from APB");
+
+    // Held while no run starts
+    start = edge_count;
+    while (edge_count < start + 1500) begin
+      reg_read(A_STATUS, data);
+      if (data !== fault_status()) begin
+        fail($sformatf("STATUS %h while idle after a failed run", data));
+        break;
+      end
+    end
+
+    // Second run from the TAP
+    fault_run(1'b1, cycles);
+    $display("mbist_fault: run from the TAP %0d cycles", cycles);
+    check_fault_status(1'b0, "after a run from the TAP");
+
+    // Held through a load, then a run clears loaded
+    build_image(0, 0, 13);
+    load_and_wait(0, 64, "load_cycles");
+    check_fault_status(1'b1, "after a load");
+    fault_run(1'b0, cycles);
+    check_fault_status(1'b0, "after a run that followed a load");
+
+    // A clk reset clears done and fail
+    pulse_rst_n(8);
+    wait_clk(4);
+    reg_expect(A_STATUS, 32'd0, 32'hFFFF_FFFF);
+    tap_mbist_status(tap_status);
+    if (tap_status !== 11'h000) begin
+      fail($sformatf("MBIST_STATUS %h after a clk reset", tap_status));
+    end
+  endtask
+
   // rst_n alone in mid-traffic, and APB waiting for the clk domain
   task automatic test_reset_clk();
     logic [31:0] data;
@@ -2624,6 +2735,9 @@ module pce_tb;
         test_seed = test_seed ^ 32'(seed * 104729);
       end
     end
+    if (!$value$plusargs("bank_fault=%d", fault_sector)) begin
+      fault_sector = -1;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2693,6 +2807,7 @@ module pce_tb;
       "load_traffic":   test_load_traffic();
       "commit":         test_commit();
       "mbist":          test_mbist();
+      "mbist_fault":    test_mbist_fault();
       "reset_clk":      test_reset_clk();
       "reset_pclk_tck": test_reset_pclk_tck();
       "reset_min":      test_reset_min();
