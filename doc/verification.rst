@@ -127,8 +127,14 @@ the checks of section 2. DR numbers refer to the design review.
        the rings, far from the image and with random data, with long stretches
        of ``res_ready`` low. Repeats under tight, closed and open thresholds
        and under a pose that saturates p' and m, each set committed in the
-       stream. Fails if any case of section 3.2 was not reached.
-     - DR-3, rings 0 and 31, empty and short results, ``res_ready`` low
+       stream. Ends with two straddling queries at every sector edge, sent one
+       at a time to the idle engine, whose four best pixels lie in one half
+       (the lower sector in one, the upper in the other) while every other
+       window pixel passes with a larger key, and the fourth key has bit 6
+       clear. Fails if any case of section 3.2 or any of these results was
+       not reached.
+     - DR-3, rings 0 and 31, empty and short results, ``res_ready`` low,
+       result taken whole from the stored half
    * - ``lanes``
      - Loads an image whose vertices lie near 8 m, with each coordinate of
        about half the pixels moved by 1 to 4 m or 12 to 30 m in either
@@ -275,53 +281,55 @@ check count the eight partitions as one, so either value serves them.
 =========
 
 The run times on the RTL in Verilator, one thread each, are given below. They
-come from the top's function run ``pce-fault/top`` (lock, design, bench and
+come from the top's function run ``pce-merge/top`` (lock, design, bench and
 coverage, with four jobs).
 
 =================  ==========
 Run                Seconds
 =================  ==========
-workload           3.1
-directed           1.5
-lanes              3.0
-load_traffic       1.5
-commit             3.3
+workload           2.3
+directed           1.1
+lanes              2.8
+load_traffic       2.3
+commit             3.0
 mbist              2.1
-mbist_fault        1.4
-reset_clk          1.7
-reset_pclk_tck     1.4
-reset_min          4.3
+mbist_fault        0.8
+reset_clk          1.9
+reset_pclk_tck     1.8
+reset_min          3.6
 apb                0.3
-total              23.5
+total              22.1
 =================  ==========
 
 All eleven runs pass on the RTL at both levels, in Verilator as the sign-off
 command builds the testbench (with random initial values), in the function
-runs ``pce-fault/top`` and ``pce-fault/sector``. The nine runs other than
-``lanes`` also passed in the four-state simulator before the scan and MBIST
-reset checks were added, and those four-state runs have not been repeated
-since. The ``mbist_fault`` run passes in the four-state simulator from an
-all-X start with S = 5 and with S = 0. The gate-level simulations have not
-been repeated with the ``mbist_fault`` run. The workload gives 949 queries per
-1,000 cycles against the goal of 900, and a load on an idle engine takes
-16,388 cycles from the request to ``qry_ready`` (16,471 during full-rate
-traffic).
+runs ``pce-merge/top`` and ``pce-merge/sector``. All eleven also pass in the
+four-state simulator, as the project's own four-state check runs them
+(``make own-bench_fourstate``), with the ``mbist_fault`` run at S = 5. Its
+run with S = 0 from an all-X start has not been repeated with this testbench,
+and the gate-level simulations have not been repeated with the
+``mbist_fault`` run. The workload gives 949 queries per 1,000 cycles against
+the goal of 900, and a load on an idle engine takes 16,388 cycles from the
+request to ``qry_ready`` (16,471 during full-rate traffic).
 
 Coverage of the RTL by all runs is 100% of the lines and branches at both
-levels, as the sign-off command measures it in ``pce-fault/top`` and
-``pce-fault/sector``. The partition reaches 366 of 366 lines and 127 of 127
+levels, as the sign-off command measures it in ``pce-merge/top`` and
+``pce-merge/sector``. The partition reaches 366 of 366 lines and 127 of 127
 branches with no exclusion. The top reaches 1,236 of 1,236 lines and 497 of
 497 branches, with exclusions for three state machines' default arms and for
 the transform's normal saturation, which a decoded normal never reaches. They
 leave out 7 of its 718 points, and each has its reason in the sign-off
 configuration. The MBIST miscompare arm is reached by the ``mbist_fault`` run.
 
-The mutation check of the sign-off command gives the results below, from the
-mutants runs ``pce-fault/sector_mut`` and ``pce-fault/top_mut`` with all eleven
-runs. The ``mbist_fault`` run catches the partition's read compare mutant
+The mutation check of the sign-off command gives the results below, with all
+eleven runs. The top's figures come from the top's mutation run of this
+testbench, ``pce-merge/top_mut``. The partition's come from its run
+``pce-fault/sector_mut`` of the testbench before the one-half cases were added
+to the ``directed`` run, and that run has not been repeated. The
+``mbist_fault`` run catches the partition's read compare mutant
 (``read_pending`` of ``pce_mbist`` cleared during a run), and the ``lanes`` run
-catches the top's sorter key mutant. Each remaining survivor is listed in
-section 6.
+catches the top's sorter key mutant. The top's draw is the same as before and
+so are its results. Each remaining survivor is listed in section 6.
 
 =========  ===============  ==============
 Level      Draw             Caught
@@ -396,10 +404,15 @@ The top's draw leaves the following changes uncaught.
        this mutant, also when repeated with ``+bank_fault=4``, which puts the
        fault in the mutated partition.
    * - Bit 6 of the stored half's fourth entry stuck at 1 in the best-four
-       select of ``pce_result_merge``
-     - Seen only when all four entries of a straddling result come from the
-       half that arrived first, with bit 6 of that key 0. The far sector ends
-       of the ``lanes`` image aim at it but have not reached it.
+       select of ``pce_result_merge``, on the OR that forms the third
+       output entry
+     - The OR's result is used only when that entry's rank is 2. Its rank is
+       3 plus the number of entries of the other half that come before it,
+       so it is never below 3 and the change can't be seen. The ``directed``
+       run's one-half cases put the entry at rank 3 with bit 6 clear. The
+       same stuck bit on the OR of the fourth output entry, added by hand to
+       the mutated design, fails 8 of their 16 queries, one at each sector
+       edge.
 
 Review findings DR-1, DR-8 and DR-14 are covered by timing and by the scan
 shift simulation, and DR-9 and DR-10 by the layout, power and IR checks, not by

@@ -166,6 +166,8 @@ module pce_tb;
   int           stream_gap_pct;
   int           gen_kind;
   logic [95:0]  directed_queue [$];
+  logic [95:0]  one_half_queries [$];
+  int           one_half_winners [$];
   int           group_sector [8];
   int           group_place;
   longint       query_counter;
@@ -219,6 +221,7 @@ module pce_tb;
   // Marks for wait conditions, which must name module variables only
   int           load_count_mark;
   int           index_mark;
+  longint       accepted_mark;
   realtime      time_mark;
 
   // Reset tracking
@@ -494,6 +497,73 @@ module pce_tb;
             staged[buffer][global_index(ring, column)] = {vertex, normal};
           end
         end
+      end
+    end
+  endfunction
+
+  // Straddling windows at every sector edge whose four best pixels lie in
+  // one half, while every other pixel passes with a larger key. Each edge
+  // gets one case for each half, because only the half that reaches the
+  // merge first is held in a merge slot, and that order is not visible.
+  function automatic void place_one_half_cases(int buffer, pose_t pose);
+    logic [95:0] query;
+    projection_t proj;
+    logic [15:0] code;
+    logic [2:0][15:0] offset;
+    real dx;
+    real dy;
+    real dz;
+    real ring_position;
+    real column_position;
+    int ring;
+    int target;
+    int rank;
+    int column;
+    bit found;
+    one_half_queries.delete();
+    one_half_winners.delete();
+    for (int boundary = 0; boundary < 8; boundary++) begin
+      for (int side = 0; side < 2; side++) begin
+        ring = (side == 0) ? 8 : 24;
+        target = boundary * 128;
+
+        // Point that projects to the sector's first column
+        found = 1'b0;
+        for (int attempt = 0; attempt < 15 && !found; attempt++) begin
+          ring_position = ring + 0.3 + 0.2 * (attempt % 3);
+          column_position = target + 0.1 + 0.2 * (attempt / 3);
+          direction(ring_position, column_position, dx, dy, dz);
+          code = encode_normal(-dx, -dy, -dz);
+          query = {32'd0, undo_pose(pose, surface_point(ring_position, column_position, 2048.0)), code};
+          proj = project(pose, query);
+          found = !proj.empty && int'(proj.ring) == ring && int'(proj.column) == target;
+        end
+        if (!found) begin
+          fail($sformatf("no query projects to ring %0d column %0d", ring, target));
+          continue;
+        end
+        query[95:64] = next_id();
+
+        // Columns -4 to -1 form the lower half, 0 to 3 the upper
+        for (int n = 0; n < 24; n++) begin
+          column = (target + n / 3 - 4 + 1024) % 1024;
+          if ((n >= 12) == (side == 1)) begin
+            rank = ((n % 12) * 7 + boundary) % 12;
+            case (rank)
+              0:       offset = {16'd0, 16'd0, 16'd8};
+              1:       offset = {16'd0, -16'd12, 16'd0};
+              2:       offset = {16'd30, 16'd0, 16'd0};
+              3:       offset = {16'd0, -16'd6, 16'd55};
+              default: offset = {-16'(56 + 2 * rank), 16'd0, 16'd0};
+            endcase
+          end else begin
+            offset = {16'd2, 16'd0, -16'(57 + n % 12)};
+          end
+          staged[buffer][global_index(ring - 1 + n % 3, column)] =
+            {proj.point[0] - offset[0], proj.point[1] - offset[1], proj.point[2] - offset[2], code};
+        end
+        one_half_queries.push_back(query);
+        one_half_winners.push_back((side == 0) ? (boundary + 7) % 8 : boundary);
       end
     end
   endfunction
@@ -1556,6 +1626,7 @@ module pce_tb;
   // Straddle, wrap, ties, clipping, empty and short results, stalls
   task automatic test_directed();
     build_image(0, 1, 0);
+    place_one_half_cases(0, reset_pose());
     load_and_wait(0, 64, "load_cycles");
     stream_with_stalls(GEN_DIRECTED, 4);
     stream(GEN_DIRECTED, 2000, 0, 100);
@@ -1594,6 +1665,15 @@ module pce_tb;
     commit_pose();
     stream(GEN_DIRECTED, 1500, 0, 70);
     stop_and_drain(6000);
+
+    // Four best from one half, one query at a time on the idle engine
+    foreach (one_half_queries[i]) begin
+      check_one_half(one_half_queries[i], one_half_winners[i]);
+      accepted_mark = accepted_count;
+      directed_queue.push_back(one_half_queries[i]);
+      wait (accepted_count != accepted_mark);
+      wait_outstanding(400);
+    end
     check_ambiguous();
     check_pose_registers();
 
@@ -1603,6 +1683,24 @@ module pce_tb;
       end
     end
   endtask
+
+  // The expected result must have all four entries in the winning sector and
+  // bit 6 of the fourth key clear
+  function automatic void check_one_half(logic [95:0] query, int winner);
+    logic [159:0] expected;
+    bit reached;
+    expected = query_result(active_pose, query);
+    reached = result_count(expected) == 4 && expected[96 + 6] == 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (int'(expected[32 * k + 23 +: 3]) != winner) begin
+        reached = 1'b0;
+      end
+    end
+    if (!reached) begin
+      fail($sformatf("one-half case not reached: %s\n  expected %h",
+                     describe_query(query, active_pose), expected));
+    end
+  endfunction
 
   // Gating lanes: the normal gate decides between candidates, keys order
   // distances of metres, and far straddling queries fall back on the index
