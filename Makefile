@@ -184,9 +184,15 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The function checks need only the sources, so they run beside the layout.
 ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
 	$(MAKE) function-pce_sector function-pce_top
 	$(MAKE) own-bench_fourstate
+
+ci-layout:
 	$(MAKE) pce_sector-final views-pce_sector $(SECTOR_VIEWS)
 	$(MAKE) pce_top-final
 	$(MAKE) equiv-pce_sector equiv-pce_top
@@ -194,4 +200,4 @@ ci:
 	$(MAKE) early-pce_sector early-pce_top
 	$(MAKE) floorplan-check-pce_sector floorplan-check-pce_top
 
-.PHONY: ci signoff FORCE
+.PHONY: ci ci-function ci-layout signoff FORCE
