@@ -129,4 +129,8 @@ top_full1      top         structure, crossings, slack and others        Top lev
 pce_sector     partition   none: SIGNOFF PASS, 28 checks                 ``signoff.csv``
 pce_top        top         none: SIGNOFF PASS, 29 checks                 Top level: first
                                                                          whole sign-off run
+clean_sector   partition   none: SIGNOFF PASS, 27 checks                 Rebuild from a
+                                                                         clean checkout
+clean_top      top         none: SIGNOFF PASS, 29 checks                 Rebuild from a
+                                                                         clean checkout
 =============  ==========  ============================================  ====================
