@@ -88,7 +88,7 @@
       "+test=load_traffic",
       "+test=commit",
       "+test=mbist",
-      "+test=mbist_fault +bank_fault=5",
+      "+test=mbist_fault +bank_fault=5 +bank_fault_kind=coupling",
       "+test=reset_clk",
       "+test=reset_pclk_tck",
       "+test=reset_min",

@@ -180,16 +180,18 @@ the checks of section 2. DR numbers refer to the design review.
        loads, and the engine is loaded only after the second load.
      - DR-2, DR-12, DR-13
    * - ``mbist_fault``
-     - Runs with one partition's banks faulty (section 4). Requests MBIST
-       over APB on an idle engine, then over the TAP, then over APB after a
-       load. Each run must clear done when it starts, take at least 2,560
+     - Runs with one partition's banks faulty (section 4), with the
+       coupling fault in the top's runs and the stuck cell in the
+       partition's. Requests MBIST over APB on an idle engine, then over the
+       TAP, then over APB after a load. Each run must clear done when it starts, take at least 2,560
        cycles and end with STATUS done and fail set and, of bits 8 to 15,
        only the faulty partition's bit. MBIST_STATUS must show done, fail
        and that partition's bit alone. Checks that STATUS holds for 1,500
        idle cycles and through the load, and that a clk reset clears both
        registers. Sends no queries, since the specification does not say
        what a partition with a faulty bank returns.
-     - MBIST miscompare, fail bit of each partition
+     - MBIST miscompare, fail bit of each partition, descending March
+       elements
    * - ``reset_clk``
      - Resets clk alone in mid-traffic and requests a load and reads a
        register in the first cycle after it. Resets clk again while a shadow
@@ -268,21 +270,39 @@ SRAM model as the macro's model, so the sign-off command simulates every bank
 with it, and supplies its own models of the kit cells.
 
 The ``mbist_fault`` run needs ``+bank_fault=S``, with S from 0 to 7, and fails
-without it. With that argument the SRAM model reads bit 77 of word 0xA5 as 1 in
-every macro whose instance path contains ``u_sector<S>.``. The path is matched
-as text, so the fault stays in place when a partition or the top is a
-netlist. Without the argument every cell reads as written. The top's design
-file runs it with S = 5 and the partition's with S = 0. The partition's
-gate-level simulation replaces only ``dut.u_sector0`` with its netlist, so
-only S = 0 takes a miscompare through that netlist. Coverage and the mutation
-check count the eight partitions as one, so either value serves them.
+without it. With that argument the SRAM model holds one fault in bit 77 of
+every macro whose instance path contains ``u_sector<S>.``, of the kind that
+``+bank_fault_kind`` selects. The kinds are listed below.
+
+==========  ====================================================================
+Kind        Fault
+==========  ====================================================================
+stuck       bit 77 of word 0xA5 reads as 1 (the default)
+coupling    a write of 1 to bit 77 of word 0xA5 while it holds 0 sets bit 77 of
+            word 0x5A
+==========  ====================================================================
+
+March C- finds the coupling fault only in its first descending element,
+down(r0, w1). In up(r0, w1) word 0x5A already holds 1 when word 0xA5 is
+written, so the fault has no effect there. In down(r0, w1) word 0xA5 is
+written first, and word 0x5A is then read with 0 expected. The aggressor is
+kept below word 0xFF, because a descending element that stopped after its
+first word would otherwise still set the victim, and the final up(r0) would
+find it. The path is matched as text, so the fault stays in place when a
+partition or the top is a netlist. Without ``+bank_fault`` every cell reads as
+written, and an unknown kind stops the simulation. The top's design file runs
+the coupling fault with S = 5, and the partition's runs the stuck cell with
+S = 0. The partition's gate-level simulation replaces only ``dut.u_sector0``
+with its netlist, so only S = 0 takes a miscompare through that netlist.
+Coverage and the mutation check count the eight partitions as one, so either
+value serves them.
 
 5. Status
 =========
 
 The run times on the RTL in Verilator, one thread each, are given below. They
-come from the top's function run ``pce-merge/top`` (lock, design, bench and
-coverage, with four jobs).
+come from a function run of the top (lock, design, bench and coverage, with
+four jobs) at commit "Add one-half straddle cases to the directed run".
 
 =================  ==========
 Run                Seconds
@@ -302,41 +322,40 @@ total              22.1
 =================  ==========
 
 All eleven runs pass on the RTL at both levels, in Verilator as the sign-off
-command builds the testbench (with random initial values), in the function
-runs ``pce-merge/top`` and ``pce-merge/sector``. All eleven also pass in the
-four-state simulator, as the project's own four-state check runs them
-(``make own-bench_fourstate``), with the ``mbist_fault`` run at S = 5. Its
-run with S = 0 from an all-X start has not been repeated with this testbench,
-and the gate-level simulations have not been repeated with the
-``mbist_fault`` run. The workload gives 949 queries per 1,000 cycles against
-the goal of 900, and a load on an idle engine takes 16,388 cycles from the
-request to ``qry_ready`` (16,471 during full-rate traffic).
+command builds the testbench (with random initial values), and on the
+synthesized and final netlists of both levels from three random starts and
+from all ones, in the whole sign-off runs ``pce_sector`` and ``pce_top`` of
+commit "Catch an early end of the descending March elements with a coupling
+fault". All eleven also
+pass in the four-state simulator from an all-X start, as the project's own
+check runs them (``make own-bench_fourstate``), and the ``mbist_fault`` run
+passes there with S = 0 as well. The workload gives 949 queries per 1,000
+cycles against the goal of 900, and a load on an idle engine takes 16,388
+cycles from the request to ``qry_ready`` (16,471 during full-rate traffic).
 
 Coverage of the RTL by all runs is 100% of the lines and branches at both
-levels, as the sign-off command measures it in ``pce-merge/top`` and
-``pce-merge/sector``. The partition reaches 366 of 366 lines and 127 of 127
-branches with no exclusion. The top reaches 1,236 of 1,236 lines and 497 of
-497 branches, with exclusions for three state machines' default arms and for
-the transform's normal saturation, which a decoded normal never reaches. They
-leave out 7 of its 718 points, and each has its reason in the sign-off
-configuration. The MBIST miscompare arm is reached by the ``mbist_fault`` run.
+levels, as the sign-off command measures it in the same whole runs. The
+partition reaches 366 of 366 lines and 127 of 127 branches with no exclusion.
+The top reaches 1,236 of 1,236 lines and 497 of 497 branches, with
+exclusions for three state machines' default arms and for the transform's
+normal saturation, which a decoded normal never reaches. They leave out 7 of
+its 718 points, and each has its reason in the sign-off configuration. The
+MBIST miscompare arm is reached by the ``mbist_fault`` run.
 
-The mutation check of the sign-off command gives the results below, with all
-eleven runs. The top's figures come from the top's mutation run of this
-testbench, ``pce-merge/top_mut``. The partition's come from its run
-``pce-fault/sector_mut`` of the testbench before the one-half cases were added
-to the ``directed`` run, and that run has not been repeated. The
-``mbist_fault`` run catches the partition's read compare mutant
-(``read_pending`` of ``pce_mbist`` cleared during a run), and the ``lanes`` run
-catches the top's sorter key mutant. The top's draw is the same as before and
-so are its results. Each remaining survivor is listed in section 6.
+The mutation check of the sign-off command gives the results below, from the
+same whole runs with all eleven runs of the testbench. The ``mbist_fault`` run catches the
+partition's read compare mutant (``read_pending`` of ``pce_mbist`` cleared
+during a run), and the ``lanes`` run catches the top's sorter key mutant. With
+the coupling fault, the ``mbist_fault`` run also catches the top's descending
+end address of ``pce_mbist`` stuck at true in one partition. Both draws are
+the same as before. Each remaining survivor is listed in section 6.
 
 =========  ===============  ==============
 Level      Draw             Caught
 =========  ===============  ==============
 partition  general (30)     29
 partition  control (20)     17
-top        general (30)     27
+top        general (30)     28
 top        control (20)     19
 =========  ===============  ==============
 
@@ -384,16 +403,6 @@ The top's draw leaves the following changes uncaught.
 
    * - Change
      - Reason
-   * - Descending end address of ``pce_mbist`` in one partition stuck at
-       true
-     - That partition's run ends early, but STATUS and MBIST_STATUS show
-       done only once every partition is done. The two descending elements
-       then test one word, but a stuck cell is also found by the ascending
-       elements. The ``mbist_fault`` run, whose faulty partition is the
-       mutated one, therefore passes. Only a fault that a descending element
-       alone detects, such as a coupling fault, would show it. The
-       partition's draw changes all eight partitions, where the ``mbist``
-       run's timing check catches it.
    * - Reset of ``address_valid`` in ``pce_crossbar`` removed
      - The register loads the walk's valid in every cycle, and the walk is
        idle in reset, so it is 0 from the second reset cycle on.
@@ -402,7 +411,7 @@ The top's draw leaves the following changes uncaught.
        in which the partition raises done, and the top starts a run only
        after every partition's done. The ``mbist_fault`` run passes with
        this mutant, also when repeated with ``+bank_fault=4``, which puts the
-       fault in the mutated partition.
+       fault in the mutated partition, with either fault kind.
    * - Bit 6 of the stored half's fourth entry stuck at 1 in the best-four
        select of ``pce_result_merge``, on the OR that forms the third
        output entry

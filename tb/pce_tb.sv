@@ -236,7 +236,7 @@ module pce_tb;
   bit           trst_recent;
   realtime      tap_update_time;
 
-  // Partition whose macros hold a stuck cell, from +bank_fault
+  // Partition whose macros hold a faulty cell, from +bank_fault
   int           fault_sector;
 
   // ==========================================================================
