@@ -326,7 +326,8 @@ command builds the testbench (with random initial values), and on the
 synthesized and final netlists of both levels from three random starts and
 from all ones, in the whole sign-off runs ``pce_sector`` and ``pce_top`` of
 commit "Catch an early end of the descending March elements with a coupling
-fault". All eleven also
+fault" (the top's run failed only its level and record checks, since it was
+started while the partition's run was still going). All eleven also
 pass in the four-state simulator from an all-X start, as the project's own
 check runs them (``make own-bench_fourstate``), and the ``mbist_fault`` run
 passes there with S = 0 as well. The workload gives 949 queries per 1,000

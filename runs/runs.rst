@@ -115,22 +115,43 @@ macros. A run that decided something has a record, named in the last column.
 
 The whole sign-off runs are listed below with their verdicts. The last two
 were made on the layouts of commit "Fit the top's M5 straps to the center
-block", into ``build/signoff/pce_sector`` and ``build/signoff/pce_top``, and
-their figures stand in ``signoff.csv``.
+block", with the testbench, SRAM model and sign-off configuration of commit
+"Catch an early end of the descending March elements with a coupling fault",
+into ``build/signoff/pce_sector`` and ``build/signoff/pce_top``. The
+partition's passes. The top's was started while the partition's run was still
+going, so it read neither the partition's verdict nor its power, and failed
+its level and record checks. Those checks and the power check, run alone
+after the partition's run, pass (``top_recheck``). A whole run of the top
+after the partition's has not been made with this configuration, and the
+top's sign-off figures stand from ``clean_top``.
 
 =============  ==========  ============================================  ====================
 Run            Level       Failed checks                                 Record
 =============  ==========  ============================================  ====================
-sector_full1   partition   none of timing, layout or power               earlier session
+sector_full1   partition   none of timing, layout or power               not kept
 sector_full2   partition   gatesim (scan pass-through on chain 0)        Scan chain polarity
 sector_full3   partition   record (cell area and wire length +2%)        Scan chain polarity
 top_full1      top         structure, crossings, slack and others        Top level: first
                                                                          whole sign-off run
-pce_sector     partition   none: SIGNOFF PASS, 28 checks                 ``signoff.csv``
-pce_top        top         none: SIGNOFF PASS, 29 checks                 Top level: first
+sector_pass1   partition   none: SIGNOFF PASS, 28 checks                 ``signoff.csv``
+top_pass1      top         none: SIGNOFF PASS, 29 checks                 Top level: first
                                                                          whole sign-off run
 clean_sector   partition   none: SIGNOFF PASS, 27 checks                 Rebuild from a
                                                                          clean checkout
 clean_top      top         none: SIGNOFF PASS, 29 checks                 Rebuild from a
                                                                          clean checkout
+sector_pass2   partition   none: SIGNOFF PASS, 28 checks, with the       superseded by
+                           faulty-memory run of the stuck-at model       ``pce_sector``
+top_stopped    top         no verdict: stopped during the layout         none
+                           checks, since the SRAM model was changed
+                           while its simulations ran
+pce_sector     partition   none: SIGNOFF PASS, 28 checks                 this list
+pce_top        top         levels and record: started while              this list
+                           ``pce_sector`` was still going, it read no
+                           partition verdict and no partition power
+                           (61.8 mW, recorded 723.0); its IR figures
+                           rest on that power too
+top_recheck    top         none of levels, power and record (722.97 mW)  this list
+                           run alone after ``pce_sector``, into
+                           ``pce_top_recheck``: SIGNOFF PARTIAL
 =============  ==========  ============================================  ====================

@@ -21,20 +21,40 @@ partition outline of 126.684 x 190.08 um (24,080 um2) and the die of
 1,183.356 x 255.420 um (0.302 mm2). Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
-Both levels are signed off: the last whole run of each level gives
-SIGNOFF PASS (`build/signoff/pce_sector`, 28 checks passed, and
-`build/signoff/pce_top`, 29 passed, with the partition's run as its level
-check), and every one of the project's own checks passes (`make
-own-signoff`). The figures below come from the layouts of commit "Fit the
-top's M5 straps to the center block" and these runs; `runs/runs.rst` lists
-every run and its record. Nothing stands open in `signoff/pending`.
+Both levels are signed off by `make signoff` from a clean checkout of commit
+"Build the partition's views by static rules and sign off in ordered steps":
+the whole sign-off run of each level gives SIGNOFF PASS (27 checks passed at
+the partition and 29 at the top, with the partition's run as its level
+check), both netlists are proved equivalent to the RTL, and every one of the
+project's own checks passes (`runs/clean_rebuild.rst`). That rebuild gave the
+same netlists, DEF, GDS and views, byte for byte, as the layouts of commit
+"Fit the top's M5 straps to the center block", from which the figures below
+come. Nothing stands open in `signoff/pending`.
+
+The testbench, the SRAM model and the sign-off configuration changed after
+that rebuild (a faulty-memory MBIST run and more directed cases), and the
+design did not. With them, at commit "Catch an early end of the descending
+March elements with a coupling fault", the partition's whole run gives
+SIGNOFF PASS (`build/signoff/pce_sector`, 28 checks). The top's whole run
+(`build/signoff/pce_top`) passed 28 checks and failed two, `levels` and
+`record`, because it was started while the partition's run was still going
+and read no partition verdict and no partition power (61.8 mW against
+the recorded 723.0 mW). A run of those three checks alone, made after the
+partition's run (`--only levels,power,record`, `build/signoff/pce_top_recheck`),
+passes them with 722.97 mW. The IR figures of the failed run (1.33% and
+1.45%) rest on the missing partition power and are not used; the IR figures
+below come from the clean rebuild, whose power equals the recheck's. A whole run of the top after the
+partition's, in the order that `make signoff` keeps, has not been made with
+this configuration. `runs/runs.rst` lists every run and its record.
 
 Caveats that the runs themselves state: the SRAM's timing and power views are
 typical only, so paths through the macros and the power and IR figures are
 estimates. One crossing, the register file's decode of the held APB data, is
 taken by the crossing check on its written reason and not verified (review
-row DR-18). The MBIST miscompare path is excluded from coverage, since no run
-has a faulty memory. The partition's outline is derived at 62% utilization,
+row DR-18). The MBIST miscompare path is covered by a run in which the
+project's SRAM model gives one partition's banks one faulty cell, stuck at 1
+in the partition's run and coupled to another word in the top's, so MBIST is
+checked against these two faults only. The partition's outline is derived at 62% utilization,
 and it has 61.7% at placement, which the project's floorplan checks hold
 within 3 points of the plan. The clock tree and repair take it to 63.8% at
 the end, a figure that is reported and not judged.
@@ -52,8 +72,9 @@ the end, a figure that is reported and not judged.
 | Channels between partitions | 10 um | | 4.98 um | own `floorplan` |
 | Throughput | 900 queries per 1,000 cycles | 949 | 949 | bench workload |
 | Router violations, DRC, LVS | none | none | none | sign-off runs |
-| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage, exclusions reasoned |
-| Mutants caught | 26 of 30, 14 of 20 | 29, 16 | 27, 19 | sign-off mutants |
+| Coverage of lines and branches | 90% | 100%, 100% (no exclusion) | 100%, 100% (4 exclusions, reasoned) | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 29, 17 | 28, 19 | sign-off mutants |
+| Testbench runs in four states | every run | 11 of 11 (one testbench for both levels) | 11 of 11 | own `bench_fourstate` |
 | Scan shift through every chain | all chains | 4 chains pass | 36 chains pass | own `scan_shift` |
 | Equivalence of the routed netlist | proved | equivalent | equivalent | `make equiv-LEVEL` |
 | Cells (estimate) | 36,000 / 30,000 | 21,692 | 85,293 (258,425 in all) | synthesis |
