@@ -219,11 +219,20 @@ DR-15 onwards from faults that the project's own runs found.
        from the request synchronizer. A sample taken while the held data
        changes can go metastable.
      - minor
-     - None in the design. The held data is stable from before the request
+     - None in the logic. The held data is stable from before the request
        until after the acknowledge, and the decode is read only while the
        synchronized request is high, two clk edges later, so every sample
        taken during a change is replaced before it is read. The crossing is
-       listed with that reason, and the sign-off check takes it on the reason
-       alone, without verifying it.
-     - The testbench's resets and APB accesses in every cycle of a transfer
-       between clocks (run ``reset_min``), and the APB runs.
+       listed with that reason, which the sign-off check takes without
+       verifying it. Two assertions in the register file check the reason in
+       simulation: an access uses held data that was unchanged at the two
+       clk edges before it (``held_settled_at_access``), and the held data
+       never changes while the synchronized request is seen
+       (``held_stable_in_request``). A zero-delay simulation shows the order
+       of events, not the metastable window itself, and the assertions are
+       not proved.
+     - Both assertions in every testbench run, in both simulators, including
+       the resets and APB accesses in every cycle of a transfer between
+       clocks (run ``reset_min``). Each fails on a damaged copy among the
+       project's own check cases: a register file whose request passes one
+       flop, and a bridge that loads the held data one pclk cycle late.

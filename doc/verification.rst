@@ -89,7 +89,20 @@ The testbench follows the handshake rules as a user must: valid is never
 withdrawn before its transfer and never waits for ready, and ``res_ready``
 never waits for an operation.
 
-2.3 Watchdog
+2.3 Assertions in the design
+----------------------------
+
+The register file carries two assertions on the APB crossing, which the
+simulator checks in every run at the clk edges. An access must use held
+address, direction and write data that were unchanged at the two clk edges
+before it (``held_settled_at_access``), and the held data must not change while
+the synchronized request is high (``held_stable_in_request``). A failed
+assertion fails the run. Each is seen to fail on a damaged copy of the design
+in the project's own check cases, the first with a one-flop request path, in
+which every data check still passes, and the second with a bridge that loads
+the held data one pclk cycle after its request.
+
+2.4 Watchdog
 ------------
 
 Each run has a time limit, and an APB access fails after 20,000 pclk cycles

@@ -23,7 +23,7 @@ OWN_MAKE    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # a missing file never passes.
 define own_result
 	@grep '^FIGURE' $(OWN)/$(1).log || true
-	@passes=$$(grep -cE '^RESULT ($(2)) .*PASS' $(OWN)/$(1).log || true); \
+	@passes=$$(grep -E '^RESULT ($(2)) .*PASS' $(OWN)/$(1).log | grep -vc ' FAIL' || true); \
 	fails=$$(grep -cE '^RESULT ($(2)) .*FAIL' $(OWN)/$(1).log || true); \
 	if [[ $$passes -eq $(3) && $$fails -eq 0 && $(3) -gt 0 ]]; then \
 	  line="$(1): PASS ($$passes of $(3))"; \
@@ -140,7 +140,10 @@ OWN_BENCH        := $(OWN)/bench_fourstate
 OWN_BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
 OWN_BENCH_RUNS   ?= $(OWN_BENCH)/runs.txt
 bench_json        = python3 -c 'import json; d = json.load(open("designs/pce_top.json")); $(1)'
-OWN_BENCH_COUNT   = $(shell $(call bench_json,print(len(d["bench"]["plusargs"]))))
+OWN_BENCH_COUNT  ?= $(shell $(call bench_json,print(len(d["bench"]["plusargs"]))))
+
+# Source files replaced by damaged copies, as ORIGINAL=COPY pairs
+OWN_BENCH_SWAP   ?=
 OWN_BENCH_PERIOD  = $(shell $(call bench_json,print(d["clocks"][0]["period_ns"])))
 
 own-bench_fourstate: FORCE
@@ -148,6 +151,10 @@ own-bench_fourstate: FORCE
 	@rm -f $(OWN_BENCH)/*.log
 	@{ $(call bench_json,print("\n".join(d["files"] + d["bench"]["files"]))); \
 	  printf '%s\n' $(OWN_BENCH_MODELS); } > $(OWN_BENCH)/files.f
+	@for pair in $(OWN_BENCH_SWAP); do \
+	  grep -qx "$${pair%%=*}" $(OWN_BENCH)/files.f || { echo "no source $${pair%%=*} to replace"; exit 1; }; \
+	  sed -i "s|^$${pair%%=*}\$$|$${pair#*=}|" $(OWN_BENCH)/files.f; \
+	done
 	@$(call bench_json,print("\n".join(d["bench"]["plusargs"]))) > $(OWN_BENCH)/runs.txt
 	@: > $(OWN)/bench_fourstate.log
 	@while read -r plusargs; do \
@@ -197,6 +204,16 @@ own-signoff-cases: FORCE
 	    echo "$$name: fails as it must: $$(grep -m1 -E '^RESULT .*FAIL' $(OWN_CASES)/$$name.log || echo no result line)"; \
 	  fi; \
 	}; \
+	expect_assertion() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(OWN_CASES)/$$name.log 2>&1; then \
+	    echo "$$name: PASSED on a bad input"; status=1; \
+	  elif grep -rqs "$$name" $(OWN_CASES)/$$name/bench_fourstate; then \
+	    echo "$$name: fails as it must: $$(grep -rhm1 "$$name" $(OWN_CASES)/$$name/bench_fourstate)"; \
+	  else \
+	    echo "$$name: failed without its assertion, see $(OWN_CASES)/$$name.log"; status=1; \
+	  fi; \
+	}; \
 	expect_fail flat_timing env CHECK_CASE=tests/cases/flat_timing_bad.tcl DESIGN=pce_sector CORNER=fast MODE=func \
 	  BUILD=$(B) THREADS=$(THREADS) FLAT_CHECKS="timing skew" $(OWN_PNR) tests/signoff/flat_timing.tcl; \
 	expect_fail slvt_share env CHECK_CASE=tests/cases/slvt_bad.tcl DESIGN=pce_sector BUILD=$(B) \
@@ -213,6 +230,13 @@ own-signoff-cases: FORCE
 	  OWN_XCHECK_ARGS="-f tests/cases/reset_xcheck_bad.f"; \
 	expect_fail bench_fourstate $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES) \
 	  OWN_BENCH_MODELS="$(filter-out %/fakeram_256x128.sv,$(wildcard tb/models/*.sv)) tests/cases/fakeram_unknown_bad.sv"; \
+	printf '%s\n' +test=apb +test=reset_min > $(OWN_CASES)/apb_runs.txt; \
+	expect_assertion held_settled_at_access $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES)/held_settled_at_access \
+	  OWN_BENCH_RUNS=$(OWN_CASES)/apb_runs.txt OWN_BENCH_COUNT=2 \
+	  OWN_BENCH_SWAP="rtl/top/pce_regfile.sv=tests/cases/regfile_single_stage_bad.sv"; \
+	expect_assertion held_stable_in_request $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES)/held_stable_in_request \
+	  OWN_BENCH_RUNS=$(OWN_CASES)/apb_runs.txt OWN_BENCH_COUNT=2 \
+	  OWN_BENCH_SWAP="rtl/top/pce_apb_bridge.sv=tests/cases/apb_bridge_late_hold_bad.sv"; \
 	exit $$status
 
 .PHONY: own-signoff own-signoff-cases $(addprefix own-,$(OWN_CHECKS))
