@@ -88,7 +88,7 @@
       "+test=load_traffic",
       "+test=commit",
       "+test=mbist",
-      "+test=mbist_fault +bank_fault=5 +bank_fault_kind=coupling",
+      "+test=mbist_fault +bank_faults=0:stuck1,1:stuck0,2:rise,3:fall,4:cf_up,5:cf_down,6:address",
       "+test=reset_clk",
       "+test=reset_pclk_tck",
       "+test=reset_min",

@@ -236,8 +236,10 @@ module pce_tb;
   bit           trst_recent;
   realtime      tap_update_time;
 
-  // Partition whose macros hold a faulty cell, from +bank_fault
-  int           fault_sector;
+  // Partitions whose macros hold a fault, from +bank_faults
+  string        fault_list;
+  logic [7:0]   fault_mask;
+  bit           fault_list_valid;
 
   // ==========================================================================
   // Clocks
@@ -2090,9 +2092,37 @@ module pce_tb;
     stop_and_drain(3000);
   endtask
 
-  // STATUS after a run that found the faulty partition, without loaded
+  // Partitions named in a list such as 0:stuck1,6:address. The kinds are
+  // left to the SRAM model, which stops on an unknown one.
+  function automatic bit parse_faults(string list, output logic [7:0] mask);
+    int sector;
+    bit in_sector;
+    mask = '0;
+    sector = -1;
+    in_sector = 1'b1;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (in_sector || sector < 0 || sector > 7 || mask[sector] === 1'b1) begin
+          return 1'b0;
+        end
+        mask[sector] = 1'b1;
+        sector = -1;
+        in_sector = 1'b1;
+      end else if (in_sector && list.getc(i) == ":") begin
+        in_sector = 1'b0;
+      end else if (in_sector) begin
+        if (list.getc(i) < "0" || list.getc(i) > "9") begin
+          return 1'b0;
+        end
+        sector = (sector < 0 ? 0 : sector * 10) + int'(list.getc(i) - "0");
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // STATUS after a run that found the faulty partitions, without loaded
   function automatic logic [31:0] fault_status();
-    return 32'h30 | (32'h100 << fault_sector);
+    return 32'h30 | (32'(fault_mask) << 8);
   endfunction
 
   task automatic check_fault_status(bit loaded, string where);
@@ -2103,7 +2133,7 @@ module pce_tb;
     if (data !== (fault_status() | 32'(loaded))) begin
       fail($sformatf("STATUS %h %s, expected %h", data, where, fault_status() | 32'(loaded)));
     end
-    tap_expect = 11'h006 | (11'h008 << fault_sector);
+    tap_expect = 11'h006 | (11'(fault_mask) << 3);
     tap_mbist_status(tap_status);
     if (tap_status !== tap_expect) begin
       fail($sformatf("MBIST_STATUS %h %s, expected %h", tap_status, where, tap_expect));
@@ -2111,7 +2141,7 @@ module pce_tb;
   endtask
 
   // One MBIST run from APB or the TAP, polled over APB until it has ended.
-  // Done must fall once the run starts, and no other partition may fail.
+  // Done must fall once the run starts, and no fault-free partition may fail.
   task automatic fault_run(input bit from_tap, output longint cycles);
     logic [31:0] data;
     longint start;
@@ -2127,8 +2157,8 @@ module pce_tb;
     started = 1'b0;
     for (int i = 0; i < 1000 && quiet < 2; i++) begin
       reg_read(A_STATUS, data);
-      if ((data[15:8] & ~(8'd1 << fault_sector)) !== 8'd0) begin
-        fail($sformatf("STATUS %h during MBIST: fail of a good partition", data));
+      if ((data[15:8] & ~fault_mask) !== 8'd0) begin
+        fail($sformatf("STATUS %h during MBIST: fail of a fault-free partition", data));
       end
       if (data[3] === 1'b1 && data[4] === 1'b0) begin
         started = 1'b1;
@@ -2147,23 +2177,24 @@ module pce_tb;
     end
   endtask
 
-  // MBIST with one partition's macros faulty: every run fails in that
-  // partition alone, and the result holds until a new run or a clk reset
+  // MBIST with a fault in some partitions' macros: every run fails in those
+  // partitions alone, and the result holds until a new run or a clk reset
   task automatic test_mbist_fault();
     logic [31:0] data;
     logic [10:0] tap_status;
     longint cycles;
     longint start;
 
-    if (fault_sector < 0 || fault_sector > 7) begin
-      fail("mbist_fault needs +bank_fault=S with S from 0 to 7");
+    if (!fault_list_valid || fault_mask == 8'h00 || fault_mask == 8'hFF) begin
+      fail("mbist_fault needs +bank_faults=S:KIND,.. naming some of partitions 0 to 7, each once");
       return;
     end
     reg_expect(A_STATUS, 32'd0, 32'hFFFF_FFFF);
 
     // Run from APB on an idle engine
     fault_run(1'b0, cycles);
-    $display("mbist_fault: partition %0d faulty, run from APB %0d cycles", fault_sector, cycles);
+    $display("mbist_fault: faults %s, partitions %b faulty, run from APB %0d cycles", fault_list,
+             fault_mask, cycles);
     check_fault_status(1'b0, "after a run from APB");
 
     // Held while no run starts
@@ -2833,8 +2864,10 @@ module pce_tb;
         test_seed = test_seed ^ 32'(seed * 104729);
       end
     end
-    if (!$value$plusargs("bank_fault=%d", fault_sector)) begin
-      fault_sector = -1;
+    fault_mask = '0;
+    fault_list_valid = 1'b0;
+    if ($value$plusargs("bank_faults=%s", fault_list)) begin
+      fault_list_valid = parse_faults(fault_list, fault_mask);
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

@@ -10,59 +10,161 @@ module fakeram_256x128 (
   input  logic         ce_in
 );
 
-  // Faulty cells of every macro of u_sector<S> under +bank_fault=S
-  localparam int         FAULT_BIT         = 77;
-  localparam logic [7:0] STUCK_ADDRESS     = 8'hA5;
-  localparam logic [7:0] AGGRESSOR_ADDRESS = 8'hA5;
-  localparam logic [7:0] VICTIM_ADDRESS    = 8'h5A;
+  // Fault sites, each used by its own kind alone
+  localparam logic [127:0] BIT_0   = 128'd1;
+  localparam logic [127:0] BIT_77  = 128'd1 << 77;
+  localparam logic [127:0] BIT_127 = 128'd1 << 127;
+
+  localparam logic [7:0] STUCK1_WORD     = 8'hFF;
+  localparam logic [7:0] STUCK0_WORD     = 8'h00;
+  localparam logic [7:0] RISE_WORD       = 8'h3C;
+  localparam logic [7:0] FALL_WORD       = 8'hC3;
+  localparam logic [7:0] DOWN_AGGRESSOR  = 8'hA5;
+  localparam logic [7:0] DOWN_VICTIM     = 8'h5A;
+  localparam logic [7:0] UP_AGGRESSOR    = 8'h1E;
+  localparam logic [7:0] UP_VICTIM       = 8'hE1;
+  localparam logic [7:0] ALIAS_AGGRESSOR = 8'h96;
+  localparam logic [7:0] ALIAS_VICTIM    = 8'h69;
 
   logic [127:0] mem [256];
-  logic [127:0] stuck_mask;
-  logic [127:0] coupling_mask;
+  logic [127:0] stuck1_mask;
+  logic [127:0] stuck0_mask;
+  logic [127:0] rise_mask;
+  logic [127:0] fall_mask;
+  logic [127:0] down_mask;
+  logic [127:0] up_mask;
+  logic         alias_fault;
 
-  // The instance name is matched as text, so that it holds in a netlist too
-  initial begin
-    int sector;
-    string kind;
-    string path;
-    string pattern;
-    bit faulty;
-    stuck_mask = '0;
-    coupling_mask = '0;
-    faulty = 1'b0;
-    if ($value$plusargs("bank_fault=%d", sector)) begin
-      path = $sformatf("%m");
-      pattern = $sformatf("u_sector%0d.", sector);
-      for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-        if (path.substr(i, i + pattern.len() - 1) == pattern) begin
-          faulty = 1'b1;
-        end
+  function automatic bit path_contains(string path, string pattern);
+    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
       end
     end
-    if (!$value$plusargs("bank_fault_kind=%s", kind)) begin
-      kind = "stuck";
+    return 1'b0;
+  endfunction
+
+  function automatic bit known_kind(string kind);
+    return kind == "stuck1" || kind == "stuck0" || kind == "rise" || kind == "fall" ||
+           kind == "cf_down" || kind == "cf_up" || kind == "address";
+  endfunction
+
+  // Kind of this instance's partition in a list such as 0:stuck1,6:address.
+  // The whole list is checked in every instance, so that an error stops the
+  // run whichever partitions it names.
+  function automatic string own_kind(string list, string path);
+    string entry;
+    string digits;
+    string kind;
+    int start;
+    int colon;
+    int sector;
+    bit listed [int];
+    own_kind = "";
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list.getc(i) != ",") begin
+        continue;
+      end
+      entry = list.substr(start, i - 1);
+      start = i + 1;
+      colon = 0;
+      while (colon < entry.len() && entry.getc(colon) >= "0" && entry.getc(colon) <= "9") begin
+        colon++;
+      end
+      if (colon == 0 || colon >= entry.len() || entry.getc(colon) != ":") begin
+        $fatal(1, "fakeram_256x128: +bank_faults entry '%s' is not S:KIND", entry);
+      end
+      digits = entry.substr(0, colon - 1);
+      sector = digits.atoi();
+      kind = entry.substr(colon + 1, entry.len() - 1);
+      if (!known_kind(kind)) begin
+        $fatal(1, "fakeram_256x128: unknown fault kind '%s' in +bank_faults", kind);
+      end
+      if (listed.exists(sector)) begin
+        $fatal(1, "fakeram_256x128: partition %0d listed twice in +bank_faults", sector);
+      end
+      listed[sector] = 1'b1;
+      if (path_contains(path, $sformatf("u_sector%0d.", sector))) begin
+        own_kind = kind;
+      end
     end
-    if (kind != "stuck" && kind != "coupling") begin
-      $fatal(1, "fakeram_256x128: unknown +bank_fault_kind=%s", kind);
+  endfunction
+
+  // Select the fault of this macro's partition. The instance path is matched
+  // as text, so that the fault stays in place when a level is a netlist.
+  initial begin
+    string list;
+    string kind;
+    stuck1_mask = '0;
+    stuck0_mask = '0;
+    rise_mask = '0;
+    fall_mask = '0;
+    down_mask = '0;
+    up_mask = '0;
+    alias_fault = 1'b0;
+    kind = "";
+    if ($value$plusargs("bank_faults=%s", list)) begin
+      kind = own_kind(list, $sformatf("%m"));
     end
-    if (faulty && kind == "stuck") begin
-      stuck_mask[FAULT_BIT] = 1'b1;
-    end
-    if (faulty && kind == "coupling") begin
-      coupling_mask[FAULT_BIT] = 1'b1;
-    end
+
+    case (kind)
+      // Bit 0 of word 0xFF always reads 1
+      "stuck1":  stuck1_mask = BIT_0;
+      // Bit 127 of word 0x00 always reads 0
+      "stuck0":  stuck0_mask = BIT_127;
+      // Bit 77 of word 0x3C can't go from 0 to 1
+      "rise":    rise_mask = BIT_77;
+      // Bit 127 of word 0xC3 can't go from 1 to 0
+      "fall":    fall_mask = BIT_127;
+      // A rising write of bit 77 of word 0xA5 sets bit 77 of word 0x5A
+      "cf_down": down_mask = BIT_77;
+      // A rising write of bit 0 of word 0x1E sets bit 0 of word 0xE1
+      "cf_up":   up_mask = BIT_0;
+      // A write to word 0x96 also writes word 0x69
+      "address": alias_fault = 1'b1;
+      default:   ;
+    endcase
   end
 
-  // A rising write of the aggressor bit sets the same bit of the victim word.
-  // The victim lies below the aggressor, so March C- finds it only in its
-  // first descending element.
+  // Stuck cells act on reads
+  function automatic logic [127:0] faulty_read(logic [7:0] address, logic [127:0] data);
+    faulty_read = data;
+    if (address == STUCK1_WORD) begin
+      faulty_read = faulty_read | stuck1_mask;
+    end
+    if (address == STUCK0_WORD) begin
+      faulty_read = faulty_read & ~stuck0_mask;
+    end
+  endfunction
+
+  // Transition faults keep the old value
+  function automatic logic [127:0] faulty_write(logic [7:0] address, logic [127:0] data,
+                                                logic [127:0] old);
+    faulty_write = data;
+    if (address == RISE_WORD) begin
+      faulty_write = faulty_write & (old | ~rise_mask);
+    end
+    if (address == FALL_WORD) begin
+      faulty_write = faulty_write | (old & fall_mask);
+    end
+  endfunction
+
+  // Read and write
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in] | ((addr_in == STUCK_ADDRESS) ? stuck_mask : '0);
+      rd_out <= faulty_read(addr_in, mem[addr_in]);
       if (we_in) begin
-        mem[addr_in] <= wd_in;
-        if (addr_in == AGGRESSOR_ADDRESS && |(wd_in & ~mem[addr_in] & coupling_mask)) begin
-          mem[VICTIM_ADDRESS] <= mem[VICTIM_ADDRESS] | coupling_mask;
+        mem[addr_in] <= faulty_write(addr_in, wd_in, mem[addr_in]);
+        // Coupling and address faults
+        if (addr_in == DOWN_AGGRESSOR && |(wd_in & ~mem[addr_in] & down_mask)) begin
+          mem[DOWN_VICTIM] <= mem[DOWN_VICTIM] | down_mask;
+        end
+        if (addr_in == UP_AGGRESSOR && |(wd_in & ~mem[addr_in] & up_mask)) begin
+          mem[UP_VICTIM] <= mem[UP_VICTIM] | up_mask;
+        end
+        if (addr_in == ALIAS_AGGRESSOR && alias_fault) begin
+          mem[ALIAS_VICTIM] <= wd_in;
         end
       end
     end else begin
