@@ -193,18 +193,19 @@ the checks of section 2. DR numbers refer to the design review.
        loads, and the engine is loaded only after the second load.
      - DR-2, DR-12, DR-13
    * - ``mbist_fault``
-     - Runs with one partition's banks faulty (section 4), with the
-       coupling fault in the top's runs and the stuck cell in the
-       partition's. Requests MBIST over APB on an idle engine, then over the
-       TAP, then over APB after a load. Each run must clear done when it starts, take at least 2,560
-       cycles and end with STATUS done and fail set and, of bits 8 to 15,
-       only the faulty partition's bit. MBIST_STATUS must show done, fail
-       and that partition's bit alone. Checks that STATUS holds for 1,500
-       idle cycles and through the load, and that a clk reset clears both
-       registers. Sends no queries, since the specification does not say
-       what a partition with a faulty bank returns.
-     - MBIST miscompare, fail bit of each partition, descending March
-       elements
+     - Runs with faulty banks in some partitions (section 4), a different
+       fault in each of partitions 0 to 6 in the top's run and a stuck cell
+       in partition 0 in the partition's. Requests MBIST over APB on an idle
+       engine, then over the TAP, then over APB after a load. Each run must
+       clear done when it starts, take at least 2,560 cycles and end with
+       STATUS done and fail set and, of bits 8 to 15, the bits of the faulty
+       partitions and no other. MBIST_STATUS must show done, fail and the
+       same partition bits. Checks that STATUS holds for 1,500 idle cycles
+       and through the load, and that a clk reset clears both registers.
+       Sends no queries, since the specification does not say what a
+       partition with a faulty bank returns.
+     - MBIST miscompare in every March element that reads, fail bit of
+       each partition
    * - ``reset_clk``
      - Resets clk alone in mid-traffic and requests a load and reads a
        register in the first cycle after it. Resets clk again while a shadow
@@ -282,33 +283,59 @@ listed in the design files. The sign-off configuration of each level names the
 SRAM model as the macro's model, so the sign-off command simulates every bank
 with it, and supplies its own models of the kit cells.
 
-The ``mbist_fault`` run needs ``+bank_fault=S``, with S from 0 to 7, and fails
-without it. With that argument the SRAM model holds one fault in bit 77 of
-every macro whose instance path contains ``u_sector<S>.``, of the kind that
-``+bank_fault_kind`` selects. The kinds are listed below.
+The ``mbist_fault`` run needs ``+bank_faults=S:KIND,..``, a comma-separated
+list that names some of the partitions 0 to 7, each once, and it fails without
+the list or when the list names all eight. Every macro whose instance path
+contains ``u_sector<S>.`` then holds the fault KIND. The path is matched as
+text, so the fault stays in place when a partition or the top is a netlist.
+Without the argument every cell reads as written, and an unknown kind, an
+entry without a partition number or a partition listed twice stops the
+simulation.
 
-==========  ====================================================================
-Kind        Fault
-==========  ====================================================================
-stuck       bit 77 of word 0xA5 reads as 1 (the default)
-coupling    a write of 1 to bit 77 of word 0xA5 while it holds 0 sets bit 77 of
-            word 0x5A
-==========  ====================================================================
+The kinds are listed below with the March C- elements that find them. The
+elements were read from a simulation that printed every miscompare with its
+element and address.
 
-March C- finds the coupling fault only in its first descending element,
-down(r0, w1). In up(r0, w1) word 0x5A already holds 1 when word 0xA5 is
-written, so the fault has no effect there. In down(r0, w1) word 0xA5 is
-written first, and word 0x5A is then read with 0 expected. The aggressor is
-kept below word 0xFF, because a descending element that stopped after its
-first word would otherwise still set the victim, and the final up(r0) would
-find it. The path is matched as text, so the fault stays in place when a
-partition or the top is a netlist. Without ``+bank_fault`` every cell reads as
-written, and an unknown kind stops the simulation. The top's design file runs
-the coupling fault with S = 5, and the partition's runs the stuck cell with
-S = 0. The partition's gate-level simulation replaces only ``dut.u_sector0``
-with its netlist, so only S = 0 takes a miscompare through that netlist.
-Coverage and the mutation check count the eight partitions as one, so either
-value serves them.
+==========  ===============================================  ====================
+Kind        Fault                                            Found in
+==========  ===============================================  ====================
+stuck1      bit 0 of word 0xFF reads as 1                    up(r0, w1),
+                                                             down(r0, w1), up(r0)
+stuck0      bit 127 of word 0x00 reads as 0                  up(r1, w0),
+                                                             down(r1, w0)
+rise        bit 77 of word 0x3C can't change from 0 to 1     up(r1, w0),
+                                                             down(r1, w0)
+fall        bit 127 of word 0xC3 can't change from 1 to 0    down(r0, w1), up(r0)
+cf_down     a write of 1 to bit 77 of word 0xA5 while it     down(r0, w1)
+            holds 0 sets bit 77 of word 0x5A
+cf_up       a write of 1 to bit 0 of word 0x1E while it      up(r0, w1)
+            holds 0 sets bit 0 of word 0xE1
+address     a write to word 0x96 also writes word 0x69       down(r0, w1),
+                                                             down(r1, w0)
+==========  ===============================================  ====================
+
+The fall fault is also found in up(r0, w1) when its cell holds 1 as the run
+starts, which is the case after an earlier run and may be at power-up. The
+coupling faults act only when the aggressor bit rises. In up(r0, w1) word 0x5A
+already holds 1 when word 0xA5 is written, so cf_down is found only in
+down(r0, w1), where word 0xA5 is written first and word 0x5A is then read with
+0 expected. cf_up is the mirror case. Word 0xE1 is read in up(r0, w1) after
+word 0x1E has risen, and in down(r0, w1) it holds 1 already when word 0x1E
+rises. Each aggressor is kept off the first word of the elements that write it
+(0xA5 below 0xFF, 0x1E above 0x00), because an element that stopped after its
+first word would otherwise still set the victim, and a later read would find
+it. The address fault's second word lies below the first, so only the
+descending elements find it.
+
+The top's design file runs
+``+bank_faults=0:stuck1,1:stuck0,2:rise,3:fall,4:cf_up,5:cf_down,6:address``,
+which leaves partition 7 fault-free. The fault cf_down stays in partition 5,
+because the top's mutation draw puts an early end of the descending elements
+into that partition's controller, and only a fault that the descending
+elements alone find can show it. The partition's design file runs
+``+bank_faults=0:stuck1``. The partition's gate-level simulation replaces only
+``dut.u_sector0`` with its netlist, so only a fault in partition 0 takes a
+miscompare through that netlist. Coverage counts the eight partitions as one.
 
 5. Status
 =========
@@ -343,9 +370,23 @@ fault" (the top's run failed only its level and record checks, since it was
 started while the partition's run was still going). All eleven also
 pass in the four-state simulator from an all-X start, as the project's own
 check runs them (``make own-bench_fourstate``), and the ``mbist_fault`` run
-passes there with S = 0 as well. The workload gives 949 queries per 1,000
-cycles against the goal of 900, and a load on an idle engine takes 16,388
-cycles from the request to ``qry_ready`` (16,471 during full-rate traffic).
+passes there with the fault in partition 0 as well. The workload gives 949
+queries per 1,000 cycles against the goal of 900, and a load on an idle engine
+takes 16,388 cycles from the request to ``qry_ready`` (16,471 during full-rate
+traffic).
+
+Those whole runs came before the fault lists of section 4, when the top's
+``mbist_fault`` run held the coupling fault (now cf_down) in partition 5 alone
+and the partition's run held a stuck cell at bit 77 of word 0xA5 in partition
+0. With
+the lists, all eleven runs pass at both levels in the sign-off command's lock,
+design and bench checks and in the four-state simulator. In Verilator the
+top's runs took 19.4 s together, of which the ``mbist_fault`` run took 0.7 s,
+and the partition's took 19.9 s. Each kind injected alone into one partition
+fails that partition's MBIST. The run fails, as it must, with a copy of the
+model that leaves out the fault of partition 6 or adds one to partition 7.
+Gate-level simulation, coverage and the mutation check have not been repeated
+with the lists, so the figures below still come from the earlier faults.
 
 Coverage of the RTL by all runs is 100% of the lines and branches at both
 levels, as the sign-off command measures it in the same whole runs. The
@@ -383,6 +424,16 @@ full queue or for exhausted tags is not checked cycle by cycle, only that
 queries keep flowing in every stream phase. The reset checks take the
 interface's rule of two synchronizer stages, and allow ports four clk edges
 after ``rst_n`` falls before they must be idle.
+
+MBIST is tested against the seven faults of section 4 only, in bits 0, 77 and
+127 and in one whole word. Every macro of a faulty partition holds the same
+fault, so a compare that ignored one bank would not be seen, and neither would
+one that ignored a bit other than 0, 77 and 127. Faults that March C- with a
+solid background can't find are not modelled: coupling between cells of one
+word, which a write of one value to every bit never excites, data retention
+faults, which need a pause between write and read, and read-disturb and other
+dynamic faults. Stuck-open cells, pattern-sensitive faults and the other types
+of address decoder fault are not modelled either.
 
 The changes of the partition listed below survive the mutation check, and
 none of them can be seen at the ports of either level.
@@ -424,8 +475,8 @@ The top's draw leaves the following changes uncaught.
      - The pipeline is empty at every start, since it empties in the cycle
        in which the partition raises done, and the top starts a run only
        after every partition's done. The ``mbist_fault`` run passes with
-       this mutant, also when repeated with ``+bank_fault=4``, which puts the
-       fault in the mutated partition, with either fault kind.
+       this mutant, also when repeated with the stuck cell or the coupling
+       fault in the mutated partition.
    * - Bit 6 of the stored half's fourth entry stuck at 1 in the best-four
        select of ``pce_result_merge``, on the OR that forms the third
        output entry
