@@ -67,7 +67,7 @@
       "+test=load_traffic",
       "+test=commit",
       "+test=mbist",
-      "+test=mbist_fault +bank_faults=0:stuck1",
+      "+test=mbist_fault +bank_faults=0.7:stuck1",
       "+test=reset_clk",
       "+test=reset_pclk_tck",
       "+test=reset_min",

@@ -88,7 +88,7 @@
       "+test=load_traffic",
       "+test=commit",
       "+test=mbist",
-      "+test=mbist_fault +bank_faults=0:stuck1,1:stuck0,2:rise,3:fall,4:cf_up,5:cf_down,6:address",
+      "+test=mbist_fault +bank_faults=0.0:stuck1,1.1:stuck0,2.2:rise,3.3:fall,4.4:cf_up,5.5:cf_down,6.6:address",
       "+test=reset_clk",
       "+test=reset_pclk_tck",
       "+test=reset_min",

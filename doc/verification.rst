@@ -193,19 +193,20 @@ the checks of section 2. DR numbers refer to the design review.
        loads, and the engine is loaded only after the second load.
      - DR-2, DR-12, DR-13
    * - ``mbist_fault``
-     - Runs with faulty banks in some partitions (section 4), a different
-       fault in each of partitions 0 to 6 in the top's run and a stuck cell
-       in partition 0 in the partition's. Requests MBIST over APB on an idle
-       engine, then over the TAP, then over APB after a load. Each run must
-       clear done when it starts, take at least 2,560 cycles and end with
-       STATUS done and fail set and, of bits 8 to 15, the bits of the faulty
-       partitions and no other. MBIST_STATUS must show done, fail and the
-       same partition bits. Checks that STATUS holds for 1,500 idle cycles
-       and through the load, and that a clk reset clears both registers.
-       Sends no queries, since the specification does not say what a
-       partition with a faulty bank returns.
-     - MBIST miscompare in every March element that reads, fail bit of
-       each partition
+     - Runs with one faulty bank in some partitions (section 4). The top's
+       run puts a different fault into bank S of each partition S from 0 to
+       6, and the partition's run puts a stuck cell into bank 7 of partition
+       0. Requests MBIST over APB on an idle engine, then over the TAP, then
+       over APB after a load. Each run must clear done when it starts, take
+       at least 2,560 cycles and end with STATUS done and fail set and, of
+       bits 8 to 15, the bits of the faulty partitions and no other.
+       MBIST_STATUS must show done, fail and the same partition bits. Checks
+       that STATUS holds for 1,500 idle cycles and through the load, and that
+       a clk reset clears both registers. Sends no queries, since the
+       specification does not say what a partition with a faulty bank
+       returns.
+     - MBIST miscompare in every March element that reads, read compare of
+       each bank, fail bit of each partition
    * - ``reset_clk``
      - Resets clk alone in mid-traffic and requests a load and reads a
        register in the first cycle after it. Resets clk again while a shadow
@@ -283,14 +284,31 @@ listed in the design files. The sign-off configuration of each level names the
 SRAM model as the macro's model, so the sign-off command simulates every bank
 with it, and supplies its own models of the kit cells.
 
-The ``mbist_fault`` run needs ``+bank_faults=S:KIND,..``, a comma-separated
-list that names some of the partitions 0 to 7, each once, and it fails without
-the list or when the list names all eight. Every macro whose instance path
-contains ``u_sector<S>.`` then holds the fault KIND. The path is matched as
-text, so the fault stays in place when a partition or the top is a netlist.
-Without the argument every cell reads as written, and an unknown kind, an
-entry without a partition number or a partition listed twice stops the
-simulation.
+The ``mbist_fault`` run needs ``+bank_faults=LIST``, a comma-separated list of
+entries ``S:KIND`` or ``S.B:KIND`` that names some of the partitions 0 to 7,
+each once, and it fails without the list or when the list names all eight. An
+entry ``S:KIND`` puts the fault KIND into all eight macros of partition S, and
+``S.B:KIND`` puts it into bank B (0 to 7) of partition S alone. Without the
+argument every cell reads as written. An unknown kind, a malformed entry, a
+bank above 7 or a partition listed twice stops the simulation.
+
+Each macro finds its partition and bank in its own instance path, which is
+matched as text so that the fault stays in place when a partition or the top
+is a netlist. The path of bank B of partition S takes the forms below.
+
+=====================  =====================================================
+View                   Instance path
+=====================  =====================================================
+RTL, synthesized       ``pce_tb.dut.u_sector<S>.g_bank[<B>].u_bank.u_macro``
+final netlist          ``pce_tb.dut.u_sector<S>.g_bank_<B>__u_bank_u_macro``
+=====================  =====================================================
+
+The synthesized netlist names the macro ``\g_bank[<B>].u_bank.u_macro``, which
+both simulators print as in the RTL. A name matches only when it is preceded by
+a dot and followed by a dot or the end of the path, so partition 1 never
+matches ``u_sector10`` and bank 1 never matches bank 10. The trailing dot is
+allowed because Verilator adds the scope of the block that reads the path
+(``.unnamedblk3``), where the four-state simulator adds none.
 
 The kinds are listed below with the March C- elements that find them. The
 elements were read from a simulation that printed every miscompare with its
@@ -328,14 +346,18 @@ it. The address fault's second word lies below the first, so only the
 descending elements find it.
 
 The top's design file runs
-``+bank_faults=0:stuck1,1:stuck0,2:rise,3:fall,4:cf_up,5:cf_down,6:address``,
-which leaves partition 7 fault-free. The fault cf_down stays in partition 5,
+``+bank_faults=0.0:stuck1,1.1:stuck0,2.2:rise,3.3:fall,4.4:cf_up,5.5:cf_down,6.6:address``,
+which puts each kind into a different bank and leaves partition 7 fault-free.
+The partition's design file runs ``+bank_faults=0.7:stuck1``. Every bank index
+from 0 to 7 therefore holds a fault in one of the two runs, and a read compare
+that ignored one bank would leave that partition's fail bit clear. Bank 7 is
+faulty only in the partition's run. The fault cf_down stays in partition 5,
 because the top's mutation draw puts an early end of the descending elements
 into that partition's controller, and only a fault that the descending
-elements alone find can show it. The partition's design file runs
-``+bank_faults=0:stuck1``. The partition's gate-level simulation replaces only
-``dut.u_sector0`` with its netlist, so only a fault in partition 0 takes a
-miscompare through that netlist. Coverage counts the eight partitions as one.
+elements alone find can show it. The partition's gate-level simulation
+replaces only ``dut.u_sector0`` with its netlist, so only the fault in bank 7
+of partition 0 takes a miscompare through that netlist. Coverage counts the
+eight partitions as one.
 
 5. Status
 =========
@@ -378,13 +400,26 @@ traffic).
 Those whole runs came before the fault lists of section 4, when the top's
 ``mbist_fault`` run held the coupling fault (now cf_down) in partition 5 alone
 and the partition's run held a stuck cell at bit 77 of word 0xA5 in partition
-0. With
-the lists, all eleven runs pass at both levels in the sign-off command's lock,
-design and bench checks and in the four-state simulator. In Verilator the
-top's runs took 19.4 s together, of which the ``mbist_fault`` run took 0.7 s,
-and the partition's took 19.9 s. Each kind injected alone into one partition
-fails that partition's MBIST. The run fails, as it must, with a copy of the
-model that leaves out the fault of partition 6 or adds one to partition 7.
+0. With the lists in their present form, one faulty bank in each faulty
+partition, all eleven runs pass at both levels in the sign-off command's lock,
+design and bench checks, and in the four-state simulator, where the
+partition's ``mbist_fault`` run passes as well. In Verilator the top's runs
+took 19.2 s together, of which the ``mbist_fault`` run took 0.8 s, and the
+partition's took 25.1 s, on a machine shared with a larger job. Each kind
+fails its partition's MBIST from its one bank.
+
+A copy of the SRAM model that printed the path of each faulty macro, and
+counted the accesses that its fault changed, showed the seven named banks in
+the top's run and bank 7 of partition 0 in the partition's, in both
+simulators, and no change in any other macro. The run fails, as it must, with
+a copy of the model that leaves out the fault of partition 6 or adds one to
+bank 7 of partition 7. It still passes with an extra fault in bank 5 of
+partition 0, since the expected result is per partition. A copy of the MBIST
+controller whose compare ignores bank 3 passes the run with the earlier list,
+in which every bank of partition 3 held the fall fault, and fails it with the
+present list. The final netlist's names were checked in a small simulation of
+macros named as in that netlist and in the synthesized one, where an entry for
+bank 1 of partition 1 selected neither bank 10 nor partitions 10 and 11.
 Gate-level simulation, coverage and the mutation check have not been repeated
 with the lists, so the figures below still come from the earlier faults.
 
@@ -426,14 +461,19 @@ interface's rule of two synchronizer stages, and allow ports four clk edges
 after ``rst_n`` falls before they must be idle.
 
 MBIST is tested against the seven faults of section 4 only, in bits 0, 77 and
-127 and in one whole word. Every macro of a faulty partition holds the same
-fault, so a compare that ignored one bank would not be seen, and neither would
-one that ignored a bit other than 0, 77 and 127. Faults that March C- with a
-solid background can't find are not modelled: coupling between cells of one
-word, which a write of one value to every bit never excites, data retention
-faults, which need a pause between write and read, and read-disturb and other
-dynamic faults. Stuck-open cells, pattern-sensitive faults and the other types
-of address decoder fault are not modelled either.
+127 and in one whole word. Each bank index from 0 to 7 is faulty in one of the
+two levels' runs, so a read compare that ignored one bank is seen, in the top's
+run for banks 0 to 6 and in the partition's run for bank 7. A faulty bank holds
+one fault, in one bit or, in bank 6, in a whole word. A compare that ignored
+one bit is therefore seen only in the banks whose fault lies in that bit, and
+not at all for a bit other than 0, 77 and 127. The expected result is per
+partition, so the testbench cannot tell which bank of a partition failed, and
+a miscompare in a second bank of a faulty partition would not be seen. Faults
+that March C- with a solid background can't find are not modelled: coupling
+between cells of one word, which a write of one value to every bit never
+excites, data retention faults, which need a pause between write and read, and
+read-disturb and other dynamic faults. Stuck-open cells, pattern-sensitive
+faults and the other types of address decoder fault are not modelled either.
 
 The changes of the partition listed below survive the mutation check, and
 none of them can be seen at the ports of either level.

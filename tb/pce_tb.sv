@@ -2092,29 +2092,45 @@ module pce_tb;
     stop_and_drain(3000);
   endtask
 
-  // Partitions named in a list such as 0:stuck1,6:address. The kinds are
-  // left to the SRAM model, which stops on an unknown one.
+  // Partitions named in a list such as 0:stuck1,6.2:address, where a bank
+  // after the dot narrows the fault to one macro. The kinds are left to the
+  // SRAM model, which stops on an unknown one.
   function automatic bit parse_faults(string list, output logic [7:0] mask);
     int sector;
-    bit in_sector;
+    int bank;
+    int field;
+
+    // Field 0 is the partition, 1 the bank and 2 the kind
     mask = '0;
     sector = -1;
-    in_sector = 1'b1;
+    bank = -1;
+    field = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list.getc(i) == ",") begin
-        if (in_sector || sector < 0 || sector > 7 || mask[sector] === 1'b1) begin
+        if (field < 2 || sector < 0 || sector > 7 || bank > 7 || mask[sector] === 1'b1) begin
           return 1'b0;
         end
         mask[sector] = 1'b1;
         sector = -1;
-        in_sector = 1'b1;
-      end else if (in_sector && list.getc(i) == ":") begin
-        in_sector = 1'b0;
-      end else if (in_sector) begin
+        bank = -1;
+        field = 0;
+      end else if (field == 0 && list.getc(i) == "." && sector >= 0) begin
+        field = 1;
+      end else if (field < 2 && list.getc(i) == ":") begin
+        if (sector < 0 || (field == 1 && bank < 0)) begin
+          return 1'b0;
+        end
+        field = 2;
+      end else if (field == 0) begin
         if (list.getc(i) < "0" || list.getc(i) > "9") begin
           return 1'b0;
         end
         sector = (sector < 0 ? 0 : sector * 10) + int'(list.getc(i) - "0");
+      end else if (field == 1) begin
+        if (list.getc(i) < "0" || list.getc(i) > "9") begin
+          return 1'b0;
+        end
+        bank = (bank < 0 ? 0 : bank * 10) + int'(list.getc(i) - "0");
       end
     end
     return 1'b1;
@@ -2186,7 +2202,8 @@ module pce_tb;
     longint start;
 
     if (!fault_list_valid || fault_mask == 8'h00 || fault_mask == 8'hFF) begin
-      fail("mbist_fault needs +bank_faults=S:KIND,.. naming some of partitions 0 to 7, each once");
+      fail({"mbist_fault needs +bank_faults=S:KIND or S.B:KIND,.. naming some of partitions 0 to 7, ",
+            "each once"});
       return;
     end
     reg_expect(A_STATUS, 32'd0, 32'hFFFF_FFFF);

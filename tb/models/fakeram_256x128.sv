@@ -35,9 +35,13 @@ module fakeram_256x128 (
   logic [127:0] up_mask;
   logic         alias_fault;
 
-  function automatic bit path_contains(string path, string pattern);
-    for (int i = 0; i + pattern.len() <= path.len(); i++) begin
-      if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+  // Whether SCOPE (such as .u_sector3) appears in the path followed by a
+  // dot or the end. The path of %m may carry a block scope after the macro.
+  function automatic bit path_contains(string path, string scope);
+    int last;
+    for (int i = 0; i + scope.len() <= path.len(); i++) begin
+      last = i + scope.len() - 1;
+      if (path.substr(i, last) == scope && (last + 1 == path.len() || path.getc(last + 1) == ".")) begin
         return 1'b1;
       end
     end
@@ -49,16 +53,32 @@ module fakeram_256x128 (
            kind == "cf_down" || kind == "cf_up" || kind == "address";
   endfunction
 
-  // Kind of this instance's partition in a list such as 0:stuck1,6:address.
-  // The whole list is checked in every instance, so that an error stops the
-  // run whichever partitions it names.
+  // Whether this macro is bank BANK of partition SECTOR, or any bank of it
+  // when BANK is negative. The RTL and the synthesized netlist print
+  // g_bank[B].u_bank.u_macro, and the final netlist g_bank_B__u_bank_u_macro.
+  // Both numbers are matched between fixed delimiters, so that bank 1 never
+  // matches bank 10.
+  function automatic bit is_macro(string path, int sector, int bank);
+    string partition;
+    partition = $sformatf(".u_sector%0d", sector);
+    if (bank < 0) begin
+      return path_contains(path, partition);
+    end
+    return path_contains(path, $sformatf("%s.g_bank[%0d].u_bank.u_macro", partition, bank)) ||
+           path_contains(path, $sformatf("%s.g_bank_%0d__u_bank_u_macro", partition, bank));
+  endfunction
+
+  // Kind of this macro in a list such as 0:stuck1,6.2:address. The whole
+  // list is checked in every instance, so that an error stops the run
+  // whichever partitions it names.
   function automatic string own_kind(string list, string path);
     string entry;
-    string digits;
     string kind;
     int start;
-    int colon;
+    int position;
+    int dot;
     int sector;
+    int bank;
     bit listed [int];
     own_kind = "";
     start = 0;
@@ -68,31 +88,47 @@ module fakeram_256x128 (
       end
       entry = list.substr(start, i - 1);
       start = i + 1;
-      colon = 0;
-      while (colon < entry.len() && entry.getc(colon) >= "0" && entry.getc(colon) <= "9") begin
-        colon++;
+
+      // Partition, optional bank and kind
+      position = 0;
+      while (position < entry.len() && entry.getc(position) >= "0" && entry.getc(position) <= "9") begin
+        position++;
       end
-      if (colon == 0 || colon >= entry.len() || entry.getc(colon) != ":") begin
-        $fatal(1, "fakeram_256x128: +bank_faults entry '%s' is not S:KIND", entry);
+      dot = position;
+      if (position > 0 && position < entry.len() && entry.getc(position) == ".") begin
+        position++;
+        while (position < entry.len() && entry.getc(position) >= "0" && entry.getc(position) <= "9") begin
+          position++;
+        end
+        if (position == dot + 1) begin
+          position = 0;
+        end
       end
-      digits = entry.substr(0, colon - 1);
-      sector = digits.atoi();
-      kind = entry.substr(colon + 1, entry.len() - 1);
+      if (position == 0 || position >= entry.len() || entry.getc(position) != ":") begin
+        $fatal(1, "fakeram_256x128: +bank_faults entry '%s' is not S:KIND or S.B:KIND", entry);
+      end
+      sector = entry.substr(0, dot - 1).atoi();
+      bank = dot < position ? entry.substr(dot + 1, position - 1).atoi() : -1;
+      kind = entry.substr(position + 1, entry.len() - 1);
+
       if (!known_kind(kind)) begin
         $fatal(1, "fakeram_256x128: unknown fault kind '%s' in +bank_faults", kind);
+      end
+      if (bank > 7) begin
+        $fatal(1, "fakeram_256x128: bank %0d in +bank_faults, banks are 0 to 7", bank);
       end
       if (listed.exists(sector)) begin
         $fatal(1, "fakeram_256x128: partition %0d listed twice in +bank_faults", sector);
       end
       listed[sector] = 1'b1;
-      if (path_contains(path, $sformatf("u_sector%0d.", sector))) begin
+      if (is_macro(path, sector, bank)) begin
         own_kind = kind;
       end
     end
   endfunction
 
-  // Select the fault of this macro's partition. The instance path is matched
-  // as text, so that the fault stays in place when a level is a netlist.
+  // Select the fault of this macro. The instance path is matched as text, so
+  // that the fault stays in place when a level is a netlist.
   initial begin
     string list;
     string kind;
