@@ -224,11 +224,12 @@ DR-15 onwards from faults that the project's own runs found.
        synchronized request is high, two clk edges later, so every sample
        taken during a change is replaced before it is read. The crossing is
        listed with that reason, which the sign-off check takes without
-       verifying it. Two assertions in the register file check the reason in
-       simulation: an access uses held data that was unchanged at the two
-       clk edges before it (``held_settled_at_access``), and the held data
-       never changes while the synchronized request is seen
-       (``held_stable_in_request``). A zero-delay simulation shows the order
+       verifying it. Two assertions in ``pce_top`` check the reason in
+       simulation: the access that raises the acknowledge uses held data
+       that was unchanged at the two clk edges before it
+       (``held_settled_at_access``), and the held data never changes while
+       the request or the acknowledge is high (``held_stable_in_request``).
+       Both are off while the ``rst_n`` port is low. A zero-delay simulation shows the order
        of events, not the metastable window itself, and the assertions are
        not proved.
      - Both assertions in every testbench run, in both simulators, including

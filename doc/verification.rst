@@ -92,12 +92,14 @@ never waits for an operation.
 2.3 Assertions in the design
 ----------------------------
 
-The register file carries two assertions on the APB crossing, which the
-simulator checks in every run at the clk edges. An access must use held
-address, direction and write data that were unchanged at the two clk edges
-before it (``held_settled_at_access``), and the held data must not change while
-the synchronized request is high (``held_stable_in_request``). A failed
-assertion fails the run. Each is seen to fail on a damaged copy of the design
+The top level carries two assertions on the APB crossing, which the
+simulator checks in every run at the clk edges. The access that raises the
+register file's acknowledge must use held address, direction and write data
+that were unchanged at the two clk edges before it
+(``held_settled_at_access``), and the held data must not change while the
+bridge's request or the acknowledge is high (``held_stable_in_request``). Both
+are off while the ``rst_n`` port is low, so that a random start state before
+the first reset is never judged. A failed assertion fails the run. Each is seen to fail on a damaged copy of the design
 in the project's own check cases, the first with a one-flop request path, in
 which every data check still passes, and the second with a bridge that loads
 the held data one pclk cycle after its request.

@@ -83,7 +83,7 @@ reason = "four-phase request and acknowledge pairs, each through a two-stage syn
 scheme = "other"
 from   = ["u_apb_bridge_hold_*"]
 to     = ["u_regfile_is_*", "u_regfile_word_*", "u_regfile_write_*", "u_regfile_error_*"]
-reason = "the register file's decode registers sample the held address, direction and write data in every clk cycle. The bridge holds them from before its request until after the acknowledge, and the decode is read only while the synchronized request is high, two clk edges after the request rose, so a sample taken while the held data changed is always taken again before it is read. Two assertions in the register file (held_settled_at_access, held_stable_in_request) check this order in every testbench run"
+reason = "the register file's decode registers sample the held address, direction and write data in every clk cycle. The bridge holds them from before its request until after the acknowledge, and the decode is read only while the synchronized request is high, two clk edges after the request rose, so a sample taken while the held data changed is always taken again before it is read. Two assertions in pce_top (held_settled_at_access, held_stable_in_request) check this order in every testbench run"
 
 [[crossing]]
 scheme = "qualified"

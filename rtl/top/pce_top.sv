@@ -140,6 +140,24 @@ module pce_top
     .elev_scale     (elev_scale)
   );
 
+  // Checks of the held data crossing. The register file decodes the held
+  // data without an enable, so the data must be settled two clk edges before
+  // the access that raises the acknowledge, and must not move while the
+  // request or the acknowledge is high. Both are off while the rst_n port is
+  // low, so that no state from before a reset is judged.
+  held_settled_at_access: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $rose(apb_ack) |-> $past({apb_hold_addr, apb_hold_write, apb_hold_wdata}, 1)
+                       == $past({apb_hold_addr, apb_hold_write, apb_hold_wdata}, 2)
+                    && $past({apb_hold_addr, apb_hold_write, apb_hold_wdata}, 2)
+                       == $past({apb_hold_addr, apb_hold_write, apb_hold_wdata}, 3)
+  );
+
+  held_stable_in_request: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(apb_request) || $past(apb_ack) |-> $stable({apb_hold_addr, apb_hold_write, apb_hold_wdata})
+  );
+
   // ==========================================================================
   // Query input, transform and projection
   // ==========================================================================

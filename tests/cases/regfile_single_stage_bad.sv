@@ -205,21 +205,4 @@ module pce_regfile
   assign elev_base   = active[WORD_BASE];
   assign elev_scale  = active[WORD_SCALE];
 
-  // --------------------------------------------------------------------------
-  // Crossing checks
-  // --------------------------------------------------------------------------
-  // The decode registers sample the held data without an enable. An access
-  // must therefore use data that was unchanged at the two clk edges before
-  // it, and the bridge must not move the data while the request is seen.
-  held_settled_at_access: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    perform |-> $stable({hold_addr, hold_write, hold_wdata})
-                && $past({hold_addr, hold_write, hold_wdata}, 2) == {hold_addr, hold_write, hold_wdata}
-  );
-
-  held_stable_in_request: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    $past(request_sync) |-> $stable({hold_addr, hold_write, hold_wdata})
-  );
-
 endmodule
