@@ -119,6 +119,12 @@ without ``pready``. A run that stops early fails.
 The runs are listed below, each with what it drives and what it checks beyond
 the checks of section 2. DR numbers refer to the design review.
 
+Every run drives ``rst_n``, ``presetn`` and ``trst_n`` low at time zero, before
+any clock edge, because a gate-level simulation starts from a random state and
+the design's assertions are disabled only while ``rst_n`` is low. The ``apb``
+run checks the scan ports while the resets are still low and then applies the
+power-on reset. Every other run starts with the power-on reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 58 28
@@ -296,21 +302,29 @@ bank above 7 or a partition listed twice stops the simulation.
 
 Each macro finds its partition and bank in its own instance path, which is
 matched as text so that the fault stays in place when a partition or the top
-is a netlist. The path of bank B of partition S takes the forms below.
+is a netlist. A netlist names each instance that it flattens by one escaped
+name, made of the hierarchical name with ``u_`` in front, and both simulators
+print that name without the backslash. The paths of bank B of partition S are
+listed below.
 
-=====================  =====================================================
-View                   Instance path
-=====================  =====================================================
-RTL, synthesized       ``pce_tb.dut.u_sector<S>.g_bank[<B>].u_bank.u_macro``
-final netlist          ``pce_tb.dut.u_sector<S>.g_bank_<B>__u_bank_u_macro``
-=====================  =====================================================
+======================  ======================================================
+View                    Instance path
+======================  ======================================================
+RTL                     ``pce_tb.dut.u_sector<S>.g_bank[<B>].u_bank.u_macro``
+partition, synthesized  ``pce_tb.dut.u_sector<S>.u_g_bank[<B>].u_bank.u_macro``
+partition, final        ``pce_tb.dut.u_sector<S>.u_g_bank_<B>__u_bank_u_macro``
+top netlist             ``pce_tb.dut.u_u_sector<S>.g_bank[<B>].u_bank.u_macro``
+======================  ======================================================
 
-The synthesized netlist names the macro ``\g_bank[<B>].u_bank.u_macro``, which
-both simulators print as in the RTL. A name matches only when it is preceded by
-a dot and followed by a dot or the end of the path, so partition 1 never
-matches ``u_sector10`` and bank 1 never matches bank 10. The trailing dot is
-allowed because Verilator adds the scope of the block that reads the path
-(``.unnamedblk3``), where the four-state simulator adds none.
+The top's netlist holds each partition as an instance of ``pce_sector``, which
+the gate-level simulation takes from the RTL. A macro matches partition S when
+its path contains ``.u_sector<S>`` or ``.u_u_sector<S>``, and bank B when one
+of the three bank forms follows that name after a dot. Either match must end
+at a dot or at the end of the path, so partition 1 never matches
+``u_sector10``, bank 1 never matches bank 10, and a partition number is never
+read out of a bank name. The trailing dot is allowed because Verilator adds the
+scope of the block that reads the path (``.unnamedblk5`` in the present
+model), where the four-state simulator adds none.
 
 The kinds are listed below with the March C- elements that find them. The
 elements were read from a simulation that printed every miscompare with its
@@ -357,8 +371,8 @@ faulty only in the partition's run. The fault cf_down stays in partition 5,
 because the top's mutation draw puts an early end of the descending elements
 into that partition's controller, and only a fault that the descending
 elements alone find can show it. The partition's gate-level simulation
-replaces only ``dut.u_sector0`` with its netlist, so only the fault in bank 7
-of partition 0 takes a miscompare through that netlist. Coverage counts the
+replaces all eight partitions with the partition's netlist, and its run takes
+the fault in bank 7 of partition 0 through that netlist. Coverage counts the
 eight partitions as one.
 
 5. Status

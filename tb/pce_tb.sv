@@ -1745,10 +1745,11 @@ module pce_tb;
     reg_expect(A_CTRL, 32'd1, 32'hFFFF_FFFF);
   endtask
 
-  // Scan ports before the power-on reset: gated to 0 while scan_mode is low,
-  // and each chain passes its input to its output while shifting. In the RTL
-  // a chain is empty, so its delay is 0. In a stitched netlist the delay is
-  // the chain length, found by matching a window of the shifted bits.
+  // Scan ports before the power-on reset, with the resets still low from time
+  // zero: gated to 0 while scan_mode is low, and each chain passes its input
+  // to its output while shifting. In the RTL a chain is empty, so its delay is
+  // 0. In a stitched netlist the delay is the chain length, found by matching
+  // a window of the shifted bits.
   task automatic test_scan();
     logic [35:0] shifted [$];
     logic [35:0] pattern;
@@ -1758,9 +1759,6 @@ module pce_tb;
     int delay [36];
     int confirmed [36];
     int done_count;
-    set_rst_n(1'b0);
-    presetn = 1'b0;
-    trst_n = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     repeat (16) begin
@@ -2904,6 +2902,14 @@ module pce_tb;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // Every reset is driven low at time zero, before the scan check, because a
+    // gate-level run starts from a random state and the design's assertions
+    // are disabled only while rst_n is low.
+    set_rst_n(1'b0);
+    presetn = 1'b0;
+    trst_n = 1'b0;
+
     stream_on = 1'b0;
     stream_gap_pct = 0;
     gen_kind = GEN_RANDOM;

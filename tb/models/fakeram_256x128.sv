@@ -54,18 +54,32 @@ module fakeram_256x128 (
   endfunction
 
   // Whether this macro is bank BANK of partition SECTOR, or any bank of it
-  // when BANK is negative. The RTL and the synthesized netlist print
-  // g_bank[B].u_bank.u_macro, and the final netlist g_bank_B__u_bank_u_macro.
-  // Both numbers are matched between fixed delimiters, so that bank 1 never
-  // matches bank 10.
+  // when BANK is negative. A level that is a flattened netlist adds u_ to the
+  // names it flattens, so the partition is u_sector<S> or u_u_sector<S>, and
+  // the bank is g_bank[B].u_bank.u_macro in the RTL, u_g_bank[B].u_bank.u_macro
+  // in the synthesized netlist and u_g_bank_<B>__u_bank_u_macro in the final
+  // netlist. The bank must follow the partition directly, and both must sit
+  // between a dot and a dot or the end of the path, so partition 1 never
+  // matches u_sector10 and bank 1 never matches bank 10.
   function automatic bit is_macro(string path, int sector, int bank);
-    string partition;
-    partition = $sformatf(".u_sector%0d", sector);
-    if (bank < 0) begin
-      return path_contains(path, partition);
+    string partitions [2];
+    string banks [3];
+    partitions[0] = $sformatf(".u_sector%0d", sector);
+    partitions[1] = $sformatf(".u_u_sector%0d", sector);
+    banks[0] = $sformatf("g_bank[%0d].u_bank.u_macro", bank);
+    banks[1] = $sformatf("u_g_bank[%0d].u_bank.u_macro", bank);
+    banks[2] = $sformatf("u_g_bank_%0d__u_bank_u_macro", bank);
+    foreach (partitions[p]) begin
+      if (bank < 0 && path_contains(path, partitions[p])) begin
+        return 1'b1;
+      end
+      foreach (banks[b]) begin
+        if (bank >= 0 && path_contains(path, {partitions[p], ".", banks[b]})) begin
+          return 1'b1;
+        end
+      end
     end
-    return path_contains(path, $sformatf("%s.g_bank[%0d].u_bank.u_macro", partition, bank)) ||
-           path_contains(path, $sformatf("%s.g_bank_%0d__u_bank_u_macro", partition, bank));
+    return 1'b0;
   endfunction
 
   // Kind of this macro in a list such as 0:stuck1,6.2:address. The whole
