@@ -167,6 +167,7 @@ flow-check-%: $(B)/%/5_1_eco.odb FORCE
 # ----------------------------------------------------------------------------
 include tests/signoff/signoff.mk
 include tests/signoff/ir_maps.mk
+include tests/formal/formal.mk
 
 SIGNOFF_JOBS ?= 8
 
