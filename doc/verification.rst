@@ -516,23 +516,62 @@ none of them can be seen at the ports of either level.
        sends both only while the partition is idle, so an extra step is
        always overwritten before a lane reads it.
 
-The top's draw leaves the following changes uncaught.
+The top's draw leaves the following changes uncaught. Each reason is proved
+by a formal check of the unit that holds the change, with the assumptions
+given in the table and nothing else. The checks use the open formal tools
+(SymbiYosys and Yosys). ``make formal-survivors`` runs the three proofs, and
+``make formal-survivors-cases`` runs four failing cases, each of which must
+end in a counterexample or an unproven point. The mutants are written from
+the RTL by sed into the build folder, and a mutant whose text differs from
+the RTL in any line other than its module line and the mutated line stops the
+check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 22 39 39
 
    * - Change
      - Reason
-   * - Reset of ``address_valid`` in ``pce_crossbar`` removed
+     - Proof
+   * - Reset of ``address_valid`` in ``pce_crossbar`` removed (``rst_n``
+       stuck at 1 in the condition, which takes the reset off
+       ``lane_valid`` as well)
      - The register loads the walk's valid in every cycle, and the walk is
-       idle in reset, so it is 0 from the second reset cycle on.
+       idle in reset, so it is 0 from the second reset cycle on, and
+       ``lane_valid`` from the third.
+     - Proved by k-induction (16 solver steps, 8 clk cycles, 6 s) on
+       ``pce_window_walk`` driving the original and the mutated crossbar,
+       under a reset of at least 8 cycles (specification, section 10.3).
+       The walk's lane valid is 0 in every reset cycle after the first.
+       After the reset, both crossbars give the same ``lane_valid`` in every
+       cycle, and the same pixel and index wherever it is high. Pixel and
+       index are not compared where it is low, because the unreset selects
+       of the two copies power up apart, so the proof relies on the lanes
+       using them only with their valid bit. The failing case, a reset of 2
+       cycles, gives a different ``lane_valid`` in the first cycle after it
+       (solver step 3). A check of
+       the whole partition, with the mutated crossbar synthesized and an
+       8-cycle reset, gave no answer within its 900 s budget.
    * - Start term of the compare pipeline clear in ``pce_mbist`` stuck at 0
      - The pipeline is empty at every start, since it empties in the cycle
        in which the partition raises done, and the top starts a run only
-       after every partition's done. The ``mbist_fault`` run passes with
+       after every partition's done. The ``mbist_fail`` run passes with
        this mutant, also when repeated with the stuck cell or the coupling
        fault in the mutated partition.
+     - Proved by property-directed reachability (4 s) on the original and
+       the mutated ``pce_mbist``, under a reset of at least 8 cycles
+       (specification, section 10.3), ``mbist_en`` high from the cycle
+       before the start until done (interface, section 8), and a start only
+       before the first run after a reset or while done is high
+       (specification, section 9.5). The sequencer is stopped
+       (``running`` low) and ``read_pending``, ``end_pending`` and
+       ``compare_valid`` are 0 in every cycle with a start, and the six
+       outputs of both copies are equal in every cycle after the first reset
+       edge. The mutant shifts ``read_expect`` at a start, where the
+       original holds it, but that value is never compared. Without the last
+       assumption the pipeline property fails at solver step 17 (1 s), and
+       with that property left out ``mbist_fail`` of the two copies differs
+       at step 541 (25 s).
    * - Bit 6 of the stored half's fourth entry stuck at 1 in the best-four
        select of ``pce_result_merge``, on the OR that forms the third
        output entry
@@ -543,6 +582,12 @@ The top's draw leaves the following changes uncaught.
        same stuck bit on the OR of the fourth output entry, added by hand to
        the mutated design, fails 8 of their 16 queries, one at each sector
        edge.
+     - Proved equivalent to the original ``pce_result_merge``, register for
+       register, with no assumption on its inputs (12 s). The rank is the
+       entry's position plus four one-bit terms, at most 7, so the three-bit
+       sum never wraps, and the result format needs no assumption. With the
+       stuck bit on the OR of the fourth entry, bit 6 of that entry is left
+       unproven.
 
 Review findings DR-1, DR-8 and DR-14 are covered by timing and by the scan
 shift simulation, and DR-9 and DR-10 by the layout, power and IR checks, not by
