@@ -168,6 +168,7 @@ flow-check-%: $(B)/%/5_1_eco.odb FORCE
 include tests/signoff/signoff.mk
 include tests/signoff/ir_maps.mk
 include tests/formal/formal.mk
+include tools/formal_equiv.mk
 
 SIGNOFF_JOBS ?= 8
 
