@@ -518,10 +518,11 @@ none of them can be seen at the ports of either level.
 
 The top's draw leaves the following changes uncaught. Each reason is proved
 by a formal check of the unit that holds the change, with the assumptions
-given in the table and nothing else. The checks use the open formal tools
-(SymbiYosys and Yosys). ``make formal-survivors`` runs the three proofs, and
-``make formal-survivors-cases`` runs four failing cases, each of which must
-end in a counterexample or an unproven point. The mutants are written from
+given in the table and nothing else. The property checks use the open formal
+tools (SymbiYosys and Yosys), and the merge is also checked by synthesis and
+the equivalence checker named in tools/. ``make formal-survivors`` runs the four proofs, and
+``make formal-survivors-cases`` runs five failing cases, each of which must
+end in a counterexample or a difference. The mutants are written from
 the RTL by sed into the build folder, and a mutant whose text differs from
 the RTL in any line other than its module line and the mutated line stops the
 check.
@@ -547,11 +548,13 @@ check.
        cycle, and the same pixel and index wherever it is high. Pixel and
        index are not compared where it is low, because the unreset selects
        of the two copies power up apart, so the proof relies on the lanes
-       using them only with their valid bit. The failing case, a reset of 2
-       cycles, gives a different ``lane_valid`` in the first cycle after it
-       (solver step 3). A check of
-       the whole partition, with the mutated crossbar synthesized and an
-       8-cycle reset, gave no answer within its 900 s budget.
+       using them only with their valid bit. For the same reason the
+       equivalence checker finds the walk and crossbar alone different
+       from the mutant at ``lane_pixel`` while ``lane_valid`` is low. A
+       check of the whole partition, with the mutated crossbar synthesized
+       and an 8-cycle reset, gave no answer within its 900 s budget. The
+       failing case, a reset of 2 cycles, gives a different ``lane_valid``
+       in the first cycle after it (solver step 3).
    * - Start term of the compare pipeline clear in ``pce_mbist`` stuck at 0
      - The pipeline is empty at every start, since it empties in the cycle
        in which the partition raises done, and the top starts a run only
@@ -585,9 +588,11 @@ check.
      - Proved equivalent to the original ``pce_result_merge``, register for
        register, with no assumption on its inputs (12 s). The rank is the
        entry's position plus four one-bit terms, at most 7, so the three-bit
-       sum never wraps, and the result format needs no assumption. With the
-       stuck bit on the OR of the fourth entry, bit 6 of that entry is left
-       unproven.
+       sum never wraps, and the result format needs no assumption. The
+       synthesized mutant is also proved equivalent to the merge's RTL by
+       the equivalence checker after an 8-cycle reset (7 s). With the stuck
+       bit on the OR of the fourth entry, bit 6 of that entry is left
+       unproven, and the checker finds the synthesized copy different.
 
 Review findings DR-1, DR-8 and DR-14 are covered by timing and by the scan
 shift simulation, and DR-9 and DR-10 by the layout, power and IR checks, not by

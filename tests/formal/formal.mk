@@ -93,7 +93,9 @@ FORMAL_SBY_INPUTS := $(FORMAL_MUTANTS)/pce_mbist_mutant.sv $(FORMAL_MUTANTS)/pce
 formal-mutants: $(FORMAL_SBY_INPUTS) $(FORMAL_MUTANTS)/pce_result_merge_mutant.sv \
                 $(FORMAL_MUTANTS)/pce_result_merge_fourth.sv
 
+# The equivalence targets of the synthesized merge lie with the tool set-up.
 formal-survivors: formal-mutants
+	$(MAKE) --no-print-directory equiv-merge-survivor
 	$(call formal_equiv,$(FORMAL_MUTANTS)/pce_result_merge_mutant.sv,mutant,PASS)
 	$(call formal_sby,tests/formal/crossbar_reset.sby,proof,PASS)
 	$(call formal_sby,tests/formal/mbist_start_clear.sby,proof,PASS)
@@ -102,6 +104,7 @@ formal-survivors: formal-mutants
 # an MBIST start during a run, once on the empty pipeline and once on the
 # ports of both copies.
 formal-survivors-cases: formal-mutants
+	$(MAKE) --no-print-directory equiv-merge-survivor-case
 	$(call formal_equiv,$(FORMAL_MUTANTS)/pce_result_merge_fourth.sv,fourth,FAIL)
 	$(call formal_sby,tests/formal/crossbar_reset.sby,short_reset,FAIL)
 	$(call formal_sby,tests/formal/mbist_start_clear.sby,restart,FAIL)
