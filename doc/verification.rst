@@ -520,12 +520,12 @@ The top's draw leaves the following changes uncaught. Each reason is proved
 by a formal check of the unit that holds the change, with the assumptions
 given in the table and nothing else. The property checks use the open formal
 tools (SymbiYosys and Yosys), and the merge is also checked by synthesis and
-the equivalence checker named in tools/. ``make formal-survivors`` runs the four proofs, and
-``make formal-survivors-cases`` runs five failing cases, each of which must
-end in a counterexample or a difference. The mutants are written from
-the RTL by sed into the build folder, and a mutant whose text differs from
-the RTL in any line other than its module line and the mutated line stops the
-check.
+the equivalence checker named in tools/. ``make formal-survivors`` runs the
+four proofs, and ``make formal-survivors-cases`` runs five failing cases,
+each of which must end in a counterexample or a difference. The mutants are
+written from the RTL by sed into the build folder, and a mutant whose text
+differs from the RTL in any line other than its module line and the mutated
+line stops the check.
 
 .. list-table::
    :header-rows: 1
