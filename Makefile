@@ -193,6 +193,7 @@ ci:
 ci-function:
 	$(MAKE) function-pce_sector function-pce_top
 	$(MAKE) own-bench_fourstate
+	$(MAKE) formal-survivors formal-survivors-cases
 
 ci-layout:
 	$(MAKE) pce_sector-final views-pce_sector $(SECTOR_VIEWS)

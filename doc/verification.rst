@@ -558,7 +558,7 @@ line stops the check.
    * - Start term of the compare pipeline clear in ``pce_mbist`` stuck at 0
      - The pipeline is empty at every start, since it empties in the cycle
        in which the partition raises done, and the top starts a run only
-       after every partition's done. The ``mbist_fail`` run passes with
+       after every partition's done. The ``mbist_fault`` run passes with
        this mutant, also when repeated with the stuck cell or the coupling
        fault in the mutated partition.
      - Proved by property-directed reachability (4 s) on the original and
