@@ -491,15 +491,35 @@ excites, data retention faults, which need a pause between write and read, and
 read-disturb and other dynamic faults. Stuck-open cells, pattern-sensitive
 faults and the other types of address decoder fault are not modelled either.
 
-The changes of the partition listed below survive the mutation check, and
-none of them can be seen at the ports of either level.
+The surviving changes of both levels are checked by formal proofs on the
+units that hold them, with no assumption beyond those given in the tables,
+which also say where a proof is missing. The property checks use the open formal tools (SymbiYosys and Yosys),
+and the top's merge is also checked by synthesis and the equivalence checker
+named in tools/. ``make formal-survivors`` runs every proof, and ``make
+formal-survivors-cases`` runs the failing cases, each of which must end in a
+counterexample or a difference. The mutants and the damaged copies are
+written from the RTL by sed into the build folder, and one whose text differs
+from the RTL in any line other than its module line and the changed line
+stops the check.
+
+The clock gates are modelled by the ICG's behavioural model, in which the
+enable (``enable`` or ``force_open``, or ``test_enable``) is latched while
+clk is low and the gated clock is clk and the latch. The solver toggles clk
+in every step, so two solver steps make one clk cycle. The proofs in the
+partition's table compare two copies of a unit that power up in one
+arbitrary state, and need no reset. Every input not named in the table is free in every
+step, ``rst_n`` and ``scan_en`` included.
+
+The partition's draw leaves the following changes uncaught. None of them can
+be seen at the ports of either level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 22 39 39
 
    * - Change
      - Reason
+     - Proof
    * - ``gates_open`` in ``pce_spine_receive`` (configuration bit 48)
        inverted, or left out of reset
      - Every register behind a partition clock gate has its own load
@@ -509,23 +529,60 @@ none of them can be seen at the ports of either level.
        ``workload`` and ``lanes`` runs check every result with CTRL bit 0 at
        1 and at 0, across commits that change it and with ``res_ready``
        stalls. Only the power analysis sees the bit.
+     - Proved in two steps. A check of the partition's RTL finds that the bit
+       drives only its own hold path and the ``force_open`` inputs of the 29
+       clock gates (under 1 s). Each of the nine units with gates is then
+       proved by k-induction (4 solver steps, 2 clk cycles) with one copy's
+       bit at 0 and the other's free, both from one start state. The walk,
+       queue, sorter and result send give equal outputs in every cycle
+       (2 s, 5 s, 4 s, 1 s). The crossbar gives an equal ``lane_valid``
+       always, and equal pixel and index wherever it is high (225 s), given
+       that the walk raises a lane's valid only in an active group, which
+       the walk's proof asserts. The presort's outputs are equal in every
+       cycle after one with ``group_active`` high, when the sorter reads
+       them (1 s), and the sorter is proved with its sorted inputs equal
+       only then. The arbiter's write data is equal whenever some bank
+       writes, and its other outputs always (2 s). MBIST gives equal outputs
+       (1 s), although its valid bits are gated, because they hold 0 on an
+       edge of a forced gate. For the gating lanes the two-copy comparison
+       gave no answer in 273 s, since the solver must match the copies'
+       multipliers, and is not proved. In its place a one-copy check proves
+       that each lane stage is read only after a clk edge that loaded it
+       (1 s). The banks are taken as equal in both copies, since the arbiter
+       gives them equal inputs. The failing cases are damaged copies of each
+       unit whose gate misses part of a load, which differ at the unit's
+       outputs within 16 solver steps, and the bit added to the crossbar's
+       select enable, which the partition check rejects.
    * - Window position registers in ``pce_window_walk`` stepping once more
-       at the end of a walk, or in every cycle
+       at the end of a walk (``!walk_end`` in ``advance`` stuck at 1)
      - The position registers are loaded whole at each walk start, and a walk
        stops only for a hold, which a reference write or MBIST raises. The top
        sends both only while the partition is idle, so an extra step is
        always overwritten before a lane reads it.
+     - Proved by k-induction (4 solver steps, 2 s) on the original and the
+       mutated ``pce_window_walk`` from one start state, with no assumption.
+       The extra step falls in the cycle in which the walk ends, so it needs
+       no rule on the hold, and the stated reason is wider than needed. All
+       outputs are equal in every cycle, except bank, word, half and index,
+       which are equal while ``group_active`` is high, the only time a lane
+       takes them. The positions are equal in every cycle of a walk. The
+       failing case, a copy that steps during a hold, differs in
+       ``lane_half`` after a hold at solver step 1.
+   * - Window position registers in ``pce_window_walk`` stepping in every
+       cycle (the load condition ``start || advance`` stuck at 1)
+     - As above.
+     - Proved by k-induction (4 solver steps, 2 s) with hold low throughout
+       a walk. The interface, section 7 (Spine buses), and the
+       specification, section 7.2 (Credits), send reference writes only
+       while the partition is idle. The specification, sections 9.1 (Drain)
+       and 9.4 (MBIST), begin a run only once every partition has sent its
+       last result, and a walk in progress belongs to a query whose result
+       has not been sent. Neither document says in so many words that
+       ``mbist_en`` stays low until the drain has ended, so the proof holds
+       only with that reading. Without the assumption the mutant differs in
+       ``lane_half`` at solver step 1, after one cycle of hold inside a walk.
 
-The top's draw leaves the following changes uncaught. Each reason is proved
-by a formal check of the unit that holds the change, with the assumptions
-given in the table and nothing else. The property checks use the open formal
-tools (SymbiYosys and Yosys), and the merge is also checked by synthesis and
-the equivalence checker named in tools/. ``make formal-survivors`` runs the
-four proofs, and ``make formal-survivors-cases`` runs five failing cases,
-each of which must end in a counterexample or a difference. The mutants are
-written from the RTL by sed into the build folder, and a mutant whose text
-differs from the RTL in any line other than its module line and the mutated
-line stops the check.
+The top's draw leaves the following changes uncaught.
 
 .. list-table::
    :header-rows: 1
