@@ -550,8 +550,9 @@ be seen at the ports of either level.
        that each lane stage is read only after a clk edge that loaded it
        (1 s). The banks are taken as equal in both copies, since the arbiter
        gives them equal inputs. The failing cases are damaged copies of each
-       unit whose gate misses part of a load, which differ at the unit's
-       outputs within 16 solver steps, and the bit added to the crossbar's
+       unit whose gate misses part of a load, which fail at the unit's
+       outputs within 16 solver steps (the lane's by a stage read after an
+       edge that did not load it), and the bit added to the crossbar's
        select enable, which the partition check rejects.
    * - Window position registers in ``pce_window_walk`` stepping once more
        at the end of a walk (``!walk_end`` in ``advance`` stuck at 1)
