@@ -572,16 +572,23 @@ be seen at the ports of either level.
    * - Window position registers in ``pce_window_walk`` stepping in every
        cycle (the load condition ``start || advance`` stuck at 1)
      - As above.
-     - Proved by k-induction (4 solver steps, 2 s) with hold low throughout
-       a walk. The interface, section 7 (Spine buses), and the
+     - Not an equivalent change. The specification, sections 4.4 (Window
+       walk) and 4.13 (Points beyond the packet rules), has a walk wait
+       without losing its place during a reference write or with
+       ``mbist_en`` high, and the mutant breaks that. Without a rule on the
+       hold it differs in ``lane_half`` at solver step 1, after one cycle of
+       hold inside a walk, which is the failing case. It can't be seen at
+       the ports only because the top never holds a walk. The proof
+       (k-induction, 4 solver steps, 2 s) therefore assumes hold low
+       throughout a walk. The interface, section 7 (Spine buses), and the
        specification, section 7.2 (Credits), send reference writes only
-       while the partition is idle. The specification, sections 9.1 (Drain)
-       and 9.4 (MBIST), begin a run only once every partition has sent its
-       last result, and a walk in progress belongs to a query whose result
-       has not been sent. Neither document says in so many words that
-       ``mbist_en`` stays low until the drain has ended, so the proof holds
-       only with that reading. Without the assumption the mutant differs in
-       ``lane_half`` at solver step 1, after one cycle of hold inside a walk.
+       while the partition is idle, and the specification, sections 9.1
+       (Drain) and 9.4 (MBIST), begin a run only once every partition has
+       sent its last result. Neither document says in so many words that
+       ``mbist_en`` stays low until the drain has ended, so the MBIST half
+       of the assumption is a reading of the documents, and the proof is
+       not complete without it. A test of the partition alone with a hold
+       inside a walk would catch the mutant.
 
 The top's draw leaves the following changes uncaught.
 

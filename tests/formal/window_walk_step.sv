@@ -123,10 +123,10 @@ module window_walk_step
   // Hold only while no walk runs
   // Interface, section 7 (Spine buses), and specification, section 7.2
   // (Credits): reference writes reach a partition only while it is idle.
-  // Specification, section 9.1 (Drain), and interface, section 8 (MBIST and
-  // scan pins): mbist_en rises only once every partition has sent its last
-  // result. A walk in progress belongs to a query whose result has not been
-  // sent, so hold (a reference write or mbist_en) is low throughout a walk.
+  // Specification, sections 9.1 (Drain) and 9.4 (MBIST): a run begins only
+  // once every partition has sent its last result, which is taken here to
+  // cover mbist_en as well. A walk in progress belongs to a query whose
+  // result has not been sent, so hold is low throughout a walk.
 `ifdef HOLD_IDLE
   always_comb begin
     assume (!hold || !u_original.walk_valid);
