@@ -531,29 +531,29 @@ be seen at the ports of either level.
        stalls. Only the power analysis sees the bit.
      - Proved in two steps. A check of the partition's RTL finds that the bit
        drives only its own hold path and the ``force_open`` inputs of the 29
-       clock gates (under 1 s). Each of the nine units with gates is then
-       proved by k-induction (4 solver steps, 2 clk cycles) with one copy's
-       bit at 0 and the other's free, both from one start state. The walk,
-       queue, sorter and result send give equal outputs in every cycle
-       (2 s, 5 s, 4 s, 1 s). The crossbar gives an equal ``lane_valid``
-       always, and equal pixel and index wherever it is high (225 s), given
-       that the walk raises a lane's valid only in an active group, which
-       the walk's proof asserts. The presort's outputs are equal in every
-       cycle after one with ``group_active`` high, when the sorter reads
-       them (1 s), and the sorter is proved with its sorted inputs equal
-       only then. The arbiter's write data is equal whenever some bank
-       writes, and its other outputs always (2 s). MBIST gives equal outputs
-       (1 s), although its valid bits are gated, because they hold 0 on an
-       edge of a forced gate. For the gating lanes the two-copy comparison
-       gave no answer in 273 s, since the solver must match the copies'
-       multipliers, and is not proved. In its place a one-copy check proves
-       that each lane stage is read only after a clk edge that loaded it
-       (1 s). The banks are taken as equal in both copies, since the arbiter
-       gives them equal inputs. The failing cases are damaged copies of each
-       unit whose gate misses part of a load, which fail at the unit's
-       outputs within 16 solver steps (the lane's by a stage read after an
-       edge that did not load it), and the bit added to the crossbar's
-       select enable, which the partition check rejects.
+       clock gates that ``LANES`` = 4 gives (under 1 s). Each of the nine units
+       with gates is then proved by k-induction (4 solver steps, 2 clk cycles)
+       with one copy's bit at 0 and the other's free, both from one start
+       state. The walk, queue, sorter and result send give equal outputs in
+       every cycle (2 s, 5 s, 4 s, 1 s). The crossbar gives an equal
+       ``lane_valid`` always, and equal pixel and index wherever it is high
+       (225 s), given that the walk raises a lane's valid only in an active
+       group, which the walk's proof asserts. The presort's outputs are equal
+       in every cycle after one with ``group_active`` high, when the sorter
+       reads them (1 s), and the sorter is proved with its sorted inputs equal
+       only then. The arbiter's write data is equal whenever some bank writes,
+       and its other outputs always (2 s). MBIST gives equal outputs (1 s),
+       although its valid bits are gated, because they hold 0 on an edge of a
+       forced gate. For the gating lanes the two-copy comparison gave no answer
+       in 273 s, since the solver must match the copies' multipliers, and is
+       not proved. In its place a one-copy check proves that each lane stage is
+       read only after a clk edge that loaded it (1 s). The banks are taken as
+       equal in both copies, since the arbiter gives them equal inputs. The
+       failing cases are damaged copies of each unit whose gate misses part of
+       a load, which fail at the unit's outputs within 16 solver steps (the
+       lane's by a stage read after an edge that did not load it), and the bit
+       added to the crossbar's select enable, which the partition check
+       rejects.
    * - Window position registers in ``pce_window_walk`` stepping once more
        at the end of a walk (``!walk_end`` in ``advance`` stuck at 1)
      - The position registers are loaded whole at each walk start, and a walk
