@@ -544,16 +544,17 @@ be seen at the ports of either level.
        only then. The arbiter's write data is equal whenever some bank writes,
        and its other outputs always (2 s). MBIST gives equal outputs (1 s),
        although its valid bits are gated, because they hold 0 on an edge of a
-       forced gate. For the gating lanes the two-copy comparison gave no answer
-       in 273 s, since the solver must match the copies' multipliers, and is
-       not proved. In its place a one-copy check proves that each lane stage is
-       read only after a clk edge that loaded it (1 s). The banks are taken as
-       equal in both copies, since the arbiter gives them equal inputs. The
-       failing cases are damaged copies of each unit whose gate misses part of
-       a load, which fail at the unit's outputs within 16 solver steps (the
-       lane's by a stage read after an edge that did not load it), and the bit
-       added to the crossbar's select enable, which the partition check
-       rejects.
+       forced gate. For the gating lanes the two-copy comparison is not proved,
+       since the solvers must match the copies' multipliers. k-induction gave
+       no answer in 273 s, and property-directed reachability from the state
+       after a reset gave none in 600 s. In its place a one-copy check proves
+       that each lane stage is read only after a clk edge that loaded it (1 s).
+       The banks are taken as equal in both copies, since the arbiter gives
+       them equal inputs. The failing cases are damaged copies of each unit
+       whose gate misses part of a load, which fail at the unit's outputs
+       within 16 solver steps (the lane's by a stage read after an edge that
+       did not load it), and the bit added to the crossbar's select enable,
+       which the partition check rejects.
    * - Window position registers in ``pce_window_walk`` stepping once more
        at the end of a walk (``!walk_end`` in ``advance`` stuck at 1)
      - The position registers are loaded whole at each walk start, and a walk
