@@ -300,7 +300,9 @@ ports of ``pce_sector``.
 
 The top raises a partition's ``mbist_en`` before its one-cycle ``mbist_start``
 and holds it until ``mbist_done`` is high, and it sends no spine packet while
-``mbist_en`` is high. ``mbist_done`` rises at the end of the run and stays high
+``mbist_en`` is high. It raises ``mbist_en`` only once every query that it has
+sent to the partitions has returned its result, so a partition never sees
+``mbist_en`` rise during a walk. ``mbist_done`` rises at the end of the run and stays high
 until the next start. ``mbist_fail`` is high from the first miscompare to the
 next start.
 
