@@ -403,25 +403,16 @@ All eleven runs pass on the RTL at both levels, in Verilator as the sign-off
 command builds the testbench (with random initial values), and on the
 synthesized and final netlists of both levels from three random starts and
 from all ones, in the whole sign-off runs ``pce_sector`` and ``pce_top`` of
-commit "Catch an early end of the descending March elements with a coupling
-fault" (the top's run failed only its level and record checks, since it was
-started while the partition's run was still going). All eleven also
-pass in the four-state simulator from an all-X start, as the project's own
-check runs them (``make own-bench_fourstate``), and the ``mbist_fault`` run
-passes there with the fault in partition 0 as well. The workload gives 949
-queries per 1,000 cycles against the goal of 900, and a load on an idle engine
-takes 16,388 cycles from the request to ``qry_ready`` (16,471 during full-rate
-traffic).
-
-Those whole runs came before the fault lists of section 4, when the top's
-``mbist_fault`` run held the coupling fault (now cf_down) in partition 5 alone
-and the partition's run held a stuck cell at bit 77 of word 0xA5 in partition
-0. With the lists in their present form, one faulty bank in each faulty
-partition, all eleven runs pass at both levels in the sign-off command's lock,
-design and bench checks, and in the four-state simulator, where the
-partition's ``mbist_fault`` run passes as well. In Verilator the top's runs
-took 19.2 s together, of which the ``mbist_fault`` run took 0.8 s, and the
-partition's took 25.1 s, on a machine shared with a larger job. Each kind
+commit "Match the SRAM model's faults in flattened netlists, and hold every
+reset low from time zero", with the fault lists of section 4 and the
+assertions of section 2.3. All eleven also pass in the four-state simulator
+from an all-X start, as the project's own check runs them
+(``make own-bench_fourstate``), and the partition's ``mbist_fault`` run passes
+there as well. The workload gives 949 queries per 1,000 cycles against the
+goal of 900, and a load on an idle engine takes 16,388 cycles from the request
+to ``qry_ready`` (16,471 during full-rate traffic). In Verilator the top's
+runs took 19.2 s together, of which the ``mbist_fault`` run took 0.8 s, and
+the partition's took 25.1 s, on a machine shared with a larger job. Each kind
 fails its partition's MBIST from its one bank.
 
 A copy of the SRAM model that printed the path of each faulty macro, and
@@ -436,8 +427,8 @@ in which every bank of partition 3 held the fall fault, and fails it with the
 present list. The final netlist's names were checked in a small simulation of
 macros named as in that netlist and in the synthesized one, where an entry for
 bank 1 of partition 1 selected neither bank 10 nor partitions 10 and 11.
-Gate-level simulation, coverage and the mutation check have not been repeated
-with the lists, so the figures below still come from the earlier faults.
+The sign-off command's gate-level runs of both levels place the faults in
+the flattened netlists, whose names differ again (section 4).
 
 Coverage of the RTL by all runs is 100% of the lines and branches at both
 levels, as the sign-off command measures it in the same whole runs. The
@@ -449,12 +440,12 @@ its 718 points, and each has its reason in the sign-off configuration. The
 MBIST miscompare arm is reached by the ``mbist_fault`` run.
 
 The mutation check of the sign-off command gives the results below, from the
-same whole runs with all eleven runs of the testbench. The ``mbist_fault`` run catches the
-partition's read compare mutant (``read_pending`` of ``pce_mbist`` cleared
-during a run), and the ``lanes`` run catches the top's sorter key mutant. With
-the coupling fault, the ``mbist_fault`` run also catches the top's descending
-end address of ``pce_mbist`` stuck at true in one partition. Both draws are
-the same as before. Each remaining survivor is listed in section 6.
+same whole runs with all eleven runs of the testbench. The ``mbist_fault`` run
+catches the partition's read compare mutant (``read_pending`` of ``pce_mbist``
+cleared during a run), and the ``lanes`` run catches the top's sorter key
+mutant. With cf_down, the ``mbist_fault`` run also catches the top's
+descending end address of ``pce_mbist`` stuck at true in one partition. Each
+remaining survivor is listed in section 6.
 
 =========  ===============  ==============
 Level      Draw             Caught
@@ -583,13 +574,12 @@ be seen at the ports of either level.
        (k-induction, 4 solver steps, 2 s) therefore assumes hold low
        throughout a walk. The interface, section 7 (Spine buses), and the
        specification, section 7.2 (Credits), send reference writes only
-       while the partition is idle, and the specification, sections 9.1
-       (Drain) and 9.4 (MBIST), begin a run only once every partition has
-       sent its last result. Neither document says in so many words that
-       ``mbist_en`` stays low until the drain has ended, so the MBIST half
-       of the assumption is a reading of the documents, and the proof is
-       not complete without it. A test of the partition alone with a hold
-       inside a walk would catch the mutant.
+       while the partition is idle, and the interface, section 8 (MBIST and
+       scan pins), raises ``mbist_en`` only once every query sent to the
+       partitions has returned its result, as the top's operation control
+       does when it starts a run only from a drained engine. The change is
+       therefore unobservable under the interface's rules, and a test of the
+       partition alone with a hold inside a walk would catch it.
 
 The top's draw leaves the following changes uncaught.
 

@@ -113,17 +113,16 @@ macros. A run that decided something has a record, named in the last column.
 2. Sign-off runs
 ================
 
-The whole sign-off runs are listed below with their verdicts. The last two
-were made on the layouts of commit "Fit the top's M5 straps to the center
-block", with the testbench, SRAM model and sign-off configuration of commit
-"Catch an early end of the descending March elements with a coupling fault",
-into ``build/signoff/pce_sector`` and ``build/signoff/pce_top``. The
-partition's passes. The top's was started while the partition's run was still
-going, so it read neither the partition's verdict nor its power, and failed
-its level and record checks. Those checks and the power check, run alone
-after the partition's run, pass (``top_recheck``). A whole run of the top
-after the partition's has not been made with this configuration, and the
-top's sign-off figures stand from ``clean_top``.
+The whole sign-off runs are listed below with their verdicts, in the order
+they were made. Every run since ``clean_top`` used the layouts of commit "Fit
+the top's M5 straps to the center block", which the later commits left as
+they were, byte for byte. The last two were made at commit "Match the SRAM
+model's faults in flattened netlists, and hold every reset low from time zero",
+the partition's first, into ``build/signoff/pce_sector`` and
+``build/signoff/pce_top``. ``top_pass2`` is the first whole run of the top made
+after the partition's run of the same configuration, at commit "Record the
+last whole runs and the sign-off state", and its IR figures are the top's
+valid ones of that configuration.
 
 =============  ==========  ============================================  ====================
 Run            Level       Failed checks                                 Record
@@ -140,18 +139,32 @@ clean_sector   partition   none: SIGNOFF PASS, 27 checks                 Rebuild
                                                                          clean checkout
 clean_top      top         none: SIGNOFF PASS, 29 checks                 Rebuild from a
                                                                          clean checkout
-sector_pass2   partition   none: SIGNOFF PASS, 28 checks, with the       superseded by
-                           faulty-memory run of the stuck-at model       ``pce_sector``
+sector_pass2   partition   none: SIGNOFF PASS, 28 checks, with the       superseded
+                           faulty-memory run of the stuck-at model
 top_stopped    top         no verdict: stopped during the layout         none
                            checks, since the SRAM model was changed
                            while its simulations ran
-pce_sector     partition   none: SIGNOFF PASS, 28 checks                 this list
-pce_top        top         levels and record: started while              this list
-                           ``pce_sector`` was still going, it read no
+sector_pass3   partition   none: SIGNOFF PASS, 28 checks (commit         this list
+                           "Catch an early end of the descending March
+                           elements with a coupling fault")
+top_late       top         levels and record: started while              this list
+                           ``sector_pass3`` was still going, it read no
                            partition verdict and no partition power
                            (61.8 mW, recorded 723.0); its IR figures
                            rest on that power too
 top_recheck    top         none of levels, power and record (722.97 mW)  this list
-                           run alone after ``pce_sector``, into
+                           run alone after ``sector_pass3``, into
                            ``pce_top_recheck``: SIGNOFF PARTIAL
+top_pass2      top         none: SIGNOFF PASS, 30 checks, after          this list
+                           ``sector_pass3``; IR 1.439% (VDD) and
+                           1.556% (VSS) at 722.97 mW
+sector_full4   partition   gatesim: crossing assertions judged a         Partition: gate-level
+                           random start before reset, and the SRAM       runs with the
+                           model placed no fault in a netlist            crossing checks
+top_stopped2   top         no verdict: stopped in its layout checks      same record
+                           after ``sector_full4`` failed
+pce_sector     partition   none: SIGNOFF PASS, 28 checks                 this list
+pce_top        top         none: SIGNOFF PASS, 30 checks, after          this list
+                           ``pce_sector``; setup +3.3 ps, hold +10.7 ps,
+                           IR 1.439% (VDD) and 1.556% (VSS) at 723.0 mW
 =============  ==========  ============================================  ====================

@@ -31,33 +31,41 @@ same netlists, DEF, GDS and views, byte for byte, as the layouts of commit
 "Fit the top's M5 straps to the center block", from which the figures below
 come. Nothing stands open in `signoff/pending`.
 
-The testbench, the SRAM model and the sign-off configuration changed after
-that rebuild (a faulty-memory MBIST run and more directed cases), and the
-design did not. With them, at commit "Catch an early end of the descending
-March elements with a coupling fault", the partition's whole run gives
-SIGNOFF PASS (`build/signoff/pce_sector`, 28 checks). The top's whole run
-(`build/signoff/pce_top`) passed 28 checks and failed two, `levels` and
-`record`, because it was started while the partition's run was still going
-and read no partition verdict and no partition power (61.8 mW against
-the recorded 723.0 mW). A run of those three checks alone, made after the
-partition's run (`--only levels,power,record`, `build/signoff/pce_top_recheck`),
-passes them with 722.97 mW. The IR figures of the failed run (1.33% and
-1.45%) rest on the missing partition power and are not used; the IR figures
-below come from the clean rebuild, whose power equals the recheck's. A whole run of the top after the
-partition's, in the order that `make signoff` keeps, has not been made with
-this configuration. `runs/runs.rst` lists every run and its record.
+Later commits changed the testbench, the SRAM model, the sign-off
+configuration and the RTL's assertions, and no netlist or layout: the
+synthesized netlists are the same byte for byte. At commit "Match the SRAM
+model's faults in flattened netlists, and hold every reset low from time
+zero" the partition's whole run gives SIGNOFF PASS (28 checks,
+`build/signoff/pce_sector`), and the top's whole run, made after it, gives
+SIGNOFF PASS (30 checks, `build/signoff/pce_top`), with the same timing, IR
+and power figures as below. The top's whole run at commit "Record the last
+whole runs and the sign-off state", made after the partition's run of that
+configuration, also gave SIGNOFF PASS (30 checks). `runs/runs.rst` lists every run and its record,
+including a failed one whose gate-level runs showed two faults of the
+testbench's own checks (`runs/gatesim_random_start.rst`).
 
 Caveats that the runs themselves state: the SRAM's timing and power views are
 typical only, so paths through the macros and the power and IR figures are
 estimates. One crossing, the register file's decode of the held APB data, is
-taken by the crossing check on its written reason and not verified (review
-row DR-18). The MBIST miscompare path is covered by a run in which the
-project's SRAM model gives one partition's banks one faulty cell, stuck at 1
-in the partition's run and coupled to another word in the top's, so MBIST is
-checked against these two faults only. The partition's outline is derived at 62% utilization,
-and it has 61.7% at placement, which the project's floorplan checks hold
-within 3 points of the plan. The clock tree and repair take it to 63.8% at
-the end, a figure that is reported and not judged.
+taken by the crossing check on its written reason (review row DR-18). Two
+assertions in the top level check that reason in every testbench run, in
+simulation, and it is not proved. MBIST is checked against seven classic
+faults that the project's SRAM model injects, one in one bank of each of
+seven partitions, and a compare that ignored a bit other than bits 0, 77 and
+127 would not be seen. The top's three surviving mutants are proved
+unobservable by formal checks of their units (`make formal-survivors`), one
+of them on the condition that the gating lanes use a lane's pixel only with
+its valid bit, which is argued and not proved. The partition's four
+survivors are checked the same way. One is proved. Two, the clock-gate bit
+inverted or left out of reset, are proved in eight of the nine units with
+gates, and the two-copy proof of the gating lanes gave no answer, so their
+data half is argued. The fourth, the window position stepping in every
+cycle, changes the walk's own behaviour during a hold and is proved
+unobservable only under the interface's rule that no hold falls inside a
+walk. The partition's outline is derived at 62% utilization, and it has
+61.7% at placement, which the project's floorplan checks hold within 3 points
+of the plan. The clock tree and repair take it to 63.8% at the end, a figure
+that is reported and not judged.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -74,6 +82,7 @@ the end, a figure that is reported and not judged.
 | Router violations, DRC, LVS | none | none | none | sign-off runs |
 | Coverage of lines and branches | 90% | 100%, 100% (no exclusion) | 100%, 100% (4 exclusions, reasoned) | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 29, 17 | 28, 19 | sign-off mutants |
+| Surviving mutants proved unobservable | none set | 2 of 4 (one under the interface's rules), 2 in 8 of 9 units | 3 of 3 (one with an argued condition) | `make formal-survivors` |
 | Testbench runs in four states | every run | 11 of 11 (one testbench for both levels) | 11 of 11 | own `bench_fourstate` |
 | Scan shift through every chain | all chains | 4 chains pass | 36 chains pass | own `scan_shift` |
 | Equivalence of the routed netlist | proved | equivalent | equivalent | `make equiv-LEVEL` |
@@ -95,9 +104,10 @@ also says which tool runs each step. Build results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: sign-off's function checks and coverage at both levels, the testbench's runs in four states, the flow of both levels through the ECO stage, the equivalence check of both routed netlists, the routed levels against the pending list, the early checks and the floorplan checks |
+| `make ci` | the test command: sign-off's function checks and coverage at both levels, the testbench's runs in four states, the formal proofs of both levels' surviving mutants with their failing cases, the flow of both levels through the ECO stage, the equivalence check of both routed netlists, the routed levels against the pending list, the early checks and the floorplan checks |
 | `make pce_sector-final views-pce_sector` | the partition from RTL to GDS with its LEF and timing views |
 | `make pce_top-final views-pce_top` | the top from RTL to GDS with its views, after the partition |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level, the equivalence checks and the project's own checks |
+| `make formal-survivors formal-survivors-cases` | the formal proofs that the mutation check's survivors change no output, and the damaged cases that each proof must reject |
 | `make own-signoff` | the project's own checks: flat timing, skew, SLVT share, floorplan figures, scan shift, four-state reset, every testbench run in four states and clock slew |
 | `make picture-LEVEL congestion-LEVEL ir-maps` | the layout picture, the global route's congestion map and the IR maps in `runs/` |
