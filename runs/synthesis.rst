@@ -56,11 +56,11 @@ report's summary lines are these::
 3. Timing
 =========
 
-The estimate of the layout (FLOW-040: wires, buffers, ideal clocks) gives the
+The synthesis estimate of the layout (wires, buffers, ideal clocks) gives the
 following.
 
 ===========  ==================================================================
-Level        FLOW-040
+Level        estimate
 ===========  ==================================================================
 pce_sector   clock of 741 ps met with 10 ps to spare
 pce_top      clk missed by 12 ps with the tree estimate, pclk by 29 ps (see
@@ -84,14 +84,14 @@ pce_top      ``u_result_merge.m2_slot`` to ``m3_first_wins``                  -2
 pce_top      ``u_result_merge.u_output_fifo.read_pointer`` to ``res_data``    +7.8
 ===========  ===============================================================  =======
 
-The ``presetn`` path is no real miss. gatesyn gives each pin one required
+The ``presetn`` path is no real miss. Synthesis gives each pin one required
 time, so the one-period bound of the acknowledge crossing, which ends at the
 same synchronizer stage, is laid on the reset's path too. Without that bound
 the path meets, and OpenSTA times it against pclk with over 2 ns to spare.
 The clk misses of the top are within the 3% by which layouts part from the
 estimate, in the first stage of the pose transform and in the projection.
 
-gatesyn's own timer (``report_checks``, ideal clocks, wires by fan-out and no
+The synthesis tool's own timer (ideal clocks, wires by fan-out and no
 buffering) gives -50.6 ps at the partition (``g_lane[0].u_lane.product_2``) and
 -231 ps at the top (``u_id_table.slot_free``, through one OAI21 that drives 65
 loads unbuffered). Those nets get their buffers in layout.
@@ -100,7 +100,7 @@ loads unbuffered). Those nets get their buffers in layout.
 =======================
 
 A trial run of the top timed the APB registers at clk as well as at pclk and
-reported the clock out of reach by 1.8 ns on the APB inputs. gatesyn carries
+reported the clock out of reach by 1.8 ns on the APB inputs. Synthesis carries
 clk through the scan clock mux whatever the case analysis holds. The synthesis
 script now stops clk at the registers that pclk reaches. The mux itself came
 out as an OA222 with a consensus term, which passes clk to the APB registers
@@ -110,13 +110,13 @@ inverter and an AO22 of the kit, the case analysis cuts clk, and the same path
 is timed at pclk and meets. The scan clock mux wrapper must be changed so.
 
 Port paths first missed by the estimate of the clock tree (about 130 ps at
-the partition and 210 ps at the top), because gatesyn counts port delays from
+the partition and 210 ps at the top), because synthesis counts port delays from
 the clock source. The script now gives every clock a latency of 0, as the
 port budgets count from the mean register arrival. The results before and
 after are given below.
 
 =====================================  ================  ================
-Figure (FLOW-040 worst slack)          before            after
+Figure (estimate, worst slack)         before            after
 =====================================  ================  ================
 pce_sector, ``sr_data`` outputs        -8 ps             +120 ps
 pce_top, ``res_data`` outputs          -87 ps            +8 ps
@@ -130,10 +130,11 @@ registers it at the port, and the path has over 180 ps to spare.
 5. Checks
 =========
 
-eqcheck proved both netlists equal to their RTL (``mode: replace``, the stages
-as hints, the partitions and macros as boxes). The top needed
-``golden_x: dont_care``, because ``u_result_merge.u_output_fifo`` reads past
-the end of its five entries (SV-276). The early sign-off runs of both levels
+The equivalence checker proved both netlists equal to their RTL, with the
+synthesis stages as hints and the partitions and macros as boxes. The top
+needed unknown values of the RTL taken as free, because
+``u_result_merge.u_output_fifo`` reads past the end of its five entries. The
+settings stand in tools/. The early sign-off runs of both levels
 passed the constrained, exceptions and sdc checks, on a copy with design
 descriptions of its own, since the project's ``designs/`` folder was still
 empty. They were not run on the project itself. Hold, slew and the views of
