@@ -10,6 +10,10 @@ B       := build
 THREADS ?= 4
 LEVELS  := pce_sector pce_top
 
+# The open flow's installation, which holds the kit's platform files
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include tools/equiv.mk
 PNR_RUN ?= $(PNR) -exit
