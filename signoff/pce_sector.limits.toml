@@ -26,3 +26,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.022]
+
+# Outline frozen with the RTL: 126.684 x 190.08 um at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24081

@@ -1,7 +1,8 @@
 # Ormer-PCE top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 60000
+# Planned size: twice the specification's corrected size of the top (85,301)
+cells = 170000
 
 [limits]
 ir_drop_pct = 1.8
@@ -73,7 +74,12 @@ output_ns = [0.0, 0.333]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Throughput of the power-virus workload
+# Throughput with azimuths evenly spread (the workload run)
 [[goal]]
 figure = "bench_queries_per_kcycle"
 min = 900
+
+# Outline frozen with the RTL: 1,183.356 x 255.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 302254
