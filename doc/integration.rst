@@ -139,9 +139,10 @@ TAP ports have 40% of the tck period, 8 ns, on each side.
 8. Scan
 =======
 
-The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``, all
+The block has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``, all
 on the west edge. Chain 4s + j runs through chain j of ``u_sector<s>``, and
-chains 32 to 35 hold the top's own registers. The hookup is as follows.
+chains 32 to 47 hold the top's own registers, cut by location into 16 chains
+of nearly equal length. The hookup is as follows.
 
 * ``scan_mode`` is held at 1 for the whole scan test and at 0 in functional
   use and MBIST. It gates every scan port at each level, so ``scan_out`` is 0

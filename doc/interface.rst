@@ -49,8 +49,8 @@ Port            Dir   Width  Clock   Description
 ``tdo``         out   1      tck     test data out, changes on the falling edge
 ``scan_mode``   in    1      static  scan mode, 1 in test only
 ``scan_en``     in    1      clk     scan shift enable
-``scan_in``     in    36     clk     chain inputs, chain k on bit k
-``scan_out``    out   36     clk     chain outputs, chain k on bit k
+``scan_in``     in    48     clk     chain inputs, chain k on bit k
+``scan_out``    out   48     clk     chain outputs, chain k on bit k
 ==============  ====  =====  ======  ===========================================
 
 The field layouts of ``qry_data``, ``res_data`` and ``ref_data`` are given in

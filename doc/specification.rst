@@ -687,12 +687,22 @@ regression.
 ---------
 
 Full scan uses the kit's SDFH flops, swapped after the floorplan and stitched
-by location after global placement. There are 36 chains, four in each
-partition and four for the top's own registers, and all of them end on
+by location after global placement. There are 48 chains, four in each
+partition and 16 for the top's own registers, and all of them end on
 top-level pins on the west edge. Top chain 4s + j (s = 0 to 7, j = 0 to 3) runs
-through ``u_sector<s>`` chain j, and chains 32 to 35 hold the top's own clk
+through ``u_sector<s>`` chain j, and chains 32 to 47 hold the top's own clk
 registers, among them the pclk registers, which are clocked from clk while
 ``scan_mode`` is high.
+
+A pattern shifts for as many cycles as the longest chain has flops, so the
+chains are kept within 1.5 times their mean length. A partition has 3,879 scan
+flops on four chains of 969 or 970. The top's own 21,851 flops on 16 chains
+give about 1,366 each, against a mean over all 48 chains of
+(32 x 970 + 21,851) / 48 = about 1,100, so the longest chain is about 1.24
+times the mean. The earlier four top chains of about 5,460 were 3.7 times
+the mean of 1,469 over 36 chains. The package constants
+``SECTOR_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` hold the counts, and the scan
+shift check fails any chain record over the 1.5 bound.
 
 Each level gates every ``scan_in`` and ``scan_out`` with ``scan_mode`` at its
 ports, so in ``func`` and ``mbist`` these ports are constant and no path runs

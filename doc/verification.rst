@@ -79,7 +79,7 @@ Port                                  Check
 The scan ports are also checked once, in the ``apb`` run, before the power-on
 reset. With ``scan_mode`` low every ``scan_out`` must stay 0 under random
 ``scan_in`` values. With ``scan_mode`` and ``scan_en`` high, a random bit
-stream is shifted into each of the 36 chains, and each ``scan_out`` must
+stream is shifted into each of the 48 chains, and each ``scan_out`` must
 repeat its own ``scan_in`` stream after a fixed delay. The delay is found by
 matching a 48-bit window of the stream and then confirmed over 64 more bits.
 In the RTL a chain holds no register, so the delay is 0. In a stitched

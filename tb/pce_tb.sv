@@ -52,6 +52,7 @@ module pce_tb;
   // chain searched for in a stitched netlist
   localparam int SCAN_CONFIRM = 64;
   localparam int SCAN_LIMIT = 12000;
+  localparam int SCAN_CHAINS = pce_pkg::SCAN_CHAINS;
 
   // Coverage bins
   localparam int C_ORIGIN = 0;
@@ -103,8 +104,8 @@ module pce_tb;
   logic         tdo;
   logic         scan_mode;
   logic         scan_en;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   pce_top dut (
     .clk       (clk),
@@ -929,7 +930,7 @@ module pce_tb;
         fail($sformatf("port active while clk is in reset (qry_ready %b ref_ready %b res_valid %b)",
                        qry_ready, ref_ready, res_valid));
       end
-      if (scan_mode === 1'b0 && scan_out !== 36'd0) begin
+      if (scan_mode === 1'b0 && scan_out !== '0) begin
         fail($sformatf("scan_out %h with scan_mode low", scan_out));
       end
       if (!bench_loaded && qry_ready === 1'b1 && rst_low_edges == 0 && !load_wait_ready) begin
@@ -1751,43 +1752,43 @@ module pce_tb;
   // 0. In a stitched netlist the delay is the chain length, found by matching
   // a window of the shifted bits.
   task automatic test_scan();
-    logic [35:0] shifted [$];
-    logic [35:0] pattern;
-    logic [47:0] sent [36];
-    logic [47:0] seen [36];
-    int sent_at [36][logic [47:0]];
-    int delay [36];
-    int confirmed [36];
+    logic [SCAN_CHAINS-1:0] shifted [$];
+    logic [SCAN_CHAINS-1:0] pattern;
+    logic [47:0] sent [SCAN_CHAINS];
+    logic [47:0] seen [SCAN_CHAINS];
+    int sent_at [SCAN_CHAINS][logic [47:0]];
+    int delay [SCAN_CHAINS];
+    int confirmed [SCAN_CHAINS];
     int done_count;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     repeat (16) begin
       @(negedge clk);
-      scan_in = {4'(test_random(16)), next_random(test_seed)};
+      scan_in = SCAN_CHAINS'({next_random(test_seed), next_random(test_seed)});
       #(clk_period / 4.0);
-      if (scan_out !== 36'd0) begin
+      if (scan_out !== '0) begin
         fail($sformatf("scan_out %h with scan_mode low and scan_in %h", scan_out, scan_in));
       end
     end
     scan_mode = 1'b1;
     scan_en = 1'b1;
-    for (int c = 0; c < 36; c++) begin
+    for (int c = 0; c < SCAN_CHAINS; c++) begin
       delay[c] = -1;
       confirmed[c] = 0;
       sent[c] = '0;
       seen[c] = '0;
     end
     done_count = 0;
-    for (int t = 0; t < SCAN_LIMIT && done_count < 36; t++) begin
+    for (int t = 0; t < SCAN_LIMIT && done_count < SCAN_CHAINS; t++) begin
       @(negedge clk);
-      pattern = {4'(test_random(16)), next_random(test_seed)};
+      pattern = SCAN_CHAINS'({next_random(test_seed), next_random(test_seed)});
       if (t < 4) begin
-        pattern = (t % 2 == 0) ? 36'hF_FFFF_FFFF : 36'd0;
+        pattern = (t % 2 == 0) ? '1 : '0;
       end
       scan_in = pattern;
       shifted.push_back(pattern);
       @(posedge clk);
-      for (int c = 0; c < 36; c++) begin
+      for (int c = 0; c < SCAN_CHAINS; c++) begin
         if (delay[c] >= 0) begin
           if (scan_out[c] !== shifted[t - delay[c]][c]) begin
             fail($sformatf("scan chain %0d: bit %0d out differs from bit %0d in", c, t,
@@ -1815,18 +1816,18 @@ module pce_tb;
         end
       end
     end
-    for (int c = 0; c < 36; c++) begin
+    for (int c = 0; c < SCAN_CHAINS; c++) begin
       if (delay[c] == -1 || (delay[c] >= 0 && confirmed[c] < SCAN_CONFIRM)) begin
         fail($sformatf("scan chain %0d: input never seen at its output", c));
       end
     end
-    $display("scan: chain delays %0d %0d %0d %0d (chains 0 to 3), %0d (chain 35)", delay[0],
-             delay[1], delay[2], delay[3], delay[35]);
+    $display("scan: chain delays %0d %0d %0d %0d (chains 0 to 3), %0d (chain %0d)", delay[0],
+             delay[1], delay[2], delay[3], delay[SCAN_CHAINS - 1], SCAN_CHAINS - 1);
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
     @(negedge clk);
-    if (scan_out !== 36'd0) begin
+    if (scan_out !== '0) begin
       fail($sformatf("scan_out %h after scan_mode fell", scan_out));
     end
   endtask

@@ -76,10 +76,10 @@ set bump_pitch      50.0
 set bump_pad_width  16.0
 
 # Scan
-# Chains 32 to 35 hold the top's own clk registers. The partitions' chains
+# Chains 32 to 47 hold the top's own clk registers. The partitions' chains
 # pass through the top on the ports' bits 0 to 31.
 set scan_clocks      {clk}
-set scan_chain_count 4
+set scan_chain_count 16
 set scan_chain_first 32
 set scan_enable_port scan_en
 set scan_mode_port   scan_mode

@@ -14,6 +14,12 @@ package pce_pkg;
   localparam int LANDING_DEPTH = 4;
   localparam int TAGS = 64;
 
+  // Scan chains: four in each partition, then the top's own registers on
+  // chains long enough to match the partitions' chains
+  localparam int SECTOR_SCAN_CHAINS = 4;
+  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = SECTORS * SECTOR_SCAN_CHAINS + TOP_SCAN_CHAINS;
+
   // Spine packet types
   localparam logic [1:0] SQ_QUERY = 2'd0;
   localparam logic [1:0] SQ_REF_WRITE = 2'd1;

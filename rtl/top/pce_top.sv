@@ -45,8 +45,8 @@ module pce_top
   // Scan
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out
 );
 
 
@@ -524,13 +524,13 @@ module pce_top
   // ==========================================================================
   // Scan ports
   // ==========================================================================
-  // Chain 4s + j runs through chain j of partition s; chains 32 to 35 are
+  // Chain 4s + j runs through chain j of partition s; chains 32 to 47 are
   // stitched through the top's own registers between the two gates.
-  logic [35:0]       scan_in_gated;
-  logic [35:0]       scan_out_raw;
-  logic [7:0][3:0]   part_scan_out;
+  logic [pce_pkg::SCAN_CHAINS-1:0] scan_in_gated;
+  logic [pce_pkg::SCAN_CHAINS-1:0] scan_out_raw;
+  logic [7:0][3:0]                 part_scan_out;
 
-  for (genvar c = 0; c < 36; c++) begin : g_scan
+  for (genvar c = 0; c < pce_pkg::SCAN_CHAINS; c++) begin : g_scan
     pce_scan_gate u_scan_in_gate (
       .scan_mode (scan_mode),
       .data_in   (scan_in[c]),
@@ -544,7 +544,7 @@ module pce_top
     );
   end
 
-  assign scan_out_raw = {scan_in_gated[35:32], part_scan_out};
+  assign scan_out_raw = {scan_in_gated[pce_pkg::SCAN_CHAINS-1:32], part_scan_out};
 
   // ==========================================================================
   // Partitions

@@ -46,8 +46,8 @@ module reset_xcheck_tb;
   logic         tdo;
   logic         scan_mode;
   logic         scan_en;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [pce_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [pce_pkg::SCAN_CHAINS-1:0] scan_out;
 
   pce_top dut (
     .clk       (clk),

@@ -30,7 +30,9 @@ case $level in
       || fail "no chains in $sector_chains"
     ;;
   pce_top)
-    chains=36
+    top_own=$(sed -n 's/^ *localparam int TOP_SCAN_CHAINS = \([0-9]*\);/\1/p' rtl/common/pce_pkg.sv)
+    [[ -n $top_own ]] || fail "no TOP_SCAN_CHAINS in the package"
+    chains=$((32 + top_own))
     dut=pce_top
     top_chains=$build/pce_top/scan_chains.txt
     [[ -f $top_chains ]] || fail "missing $top_chains"
@@ -50,6 +52,20 @@ for file in "${netlists[@]}" "$sector_chains"; do
 done
 count=$(wc -l < "$out/lengths.txt")
 [[ $count -eq $chains ]] || fail "$count chain lengths for $chains chains"
+
+# Chain balance
+# A pattern shifts for as many cycles as the longest chain has flops, so no
+# chain may be longer than 1.5 times the mean.
+awk -v level=$level '
+  { length_of[$1] = $2; total += $2; if ($2 > longest) { longest = $2; chain = $1 } }
+  END {
+    mean = total / NR
+    printf "FIGURE scan_chains %s %d chains, mean %.1f, longest %d (chain %d), %.2f times the mean\n", level, NR, mean, longest, chain, longest / mean
+    if (longest > 1.5 * mean) {
+      printf "RESULT scan_shift FAIL chain %d of %d flops is longer than 1.5 times the mean of %.1f\n", chain, longest, mean
+      exit 1
+    }
+  }' "$out/lengths.txt" || exit 1
 
 # Netlists without fill, decap and tap cells
 # These cells have no pins, and at the top they are two thirds of the

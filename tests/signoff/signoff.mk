@@ -224,6 +224,8 @@ own-signoff-cases: FORCE
 	  $(OWN_PNR) tests/signoff/floorplan_figures.tcl; \
 	expect_fail scan_shift env BUILD=$(B) SCAN_SIM=$(SCAN_SIM) \
 	  tests/signoff/scan_shift.sh pce_sector $(OWN_CASES)/scan tests/cases/scan_chains_bad.txt; \
+	expect_fail scan_balance env BUILD=$(B) SCAN_SIM=$(SCAN_SIM) \
+	  tests/signoff/scan_shift.sh pce_sector $(OWN_CASES)/scan_balance tests/cases/scan_chains_unbalanced.txt; \
 	expect_fail floorplan_top env CHECK_CASE=tests/cases/floorplan_top_bad.tcl DESIGN=pce_top \
 	  BUILD_DIR=$(B)/pce_top THREADS=$(THREADS) $(OWN_PNR) tests/check_floorplan_top.tcl; \
 	expect_fail reset_xcheck $(OWN_MAKE) own-reset_xcheck OWN=$(OWN_CASES) \
