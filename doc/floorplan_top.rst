@@ -134,7 +134,7 @@ following table lists.
 Layer      Direction   Width       Pair pitch    Use
 =========  ==========  ==========  ============  ==========================================
 M1, M2     horizontal  0.018 um    0.54 um       rails of the center block and corridor rows
-M5         vertical    0.12 um     10.864 um     straps over the rows, fitted to the center block
+M5         vertical    0.12 um     5.432 um      straps over the rows, fitted to the center block
 M6         horizontal  0.288 um    about 10.65   straps over the rows, fitted to the corridor
 M7         vertical    0.544 um    2.16 um       whole die, over the partitions' M6 pins
 M8         horizontal  1.5 um      5.0 um        mesh, whole die
@@ -150,6 +150,14 @@ straps alone. In the trial the spine registers packed there then dropped
 pair just inside each of its edges. At the kit's 10.8 um the block's last VDD
 strap fell into the east partitions' halo, and its last 10.7 um of VDD rails
 were fed from one side (1.77% of drop against the top's 1.8%).
+
+Under the power virus the worst drop of the first layout lay in the corridor
+east of the center block, at the clock root buffers and the spine registers
+of the east partitions, where each rail segment between two M5 straps feeds
+a row of heavy cells. The M5 pitch is therefore half the kit's, so that no
+cell lies more than about 2.7 um of rail from a strap. The extra straps take
+vertical tracks only, 0.312 um in each 5.432 um (5.7% of M5), and leave the
+spine's horizontal tracks on M4 and M6 as they were.
 
 M7 is fine because the grid analysis feeds each supply pin of a partition,
 a strap across its whole width, at the pin's centre. Every centre then lies

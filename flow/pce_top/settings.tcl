@@ -58,7 +58,7 @@ set grid_rail_width   0.018
 set grid_rail_pitch   0.54
 set grid_m5_width     0.12
 set grid_m5_spacing   0.072
-set grid_m5_pitch     10.8
+set grid_m5_pitch     5.4
 set grid_m6_width     0.288
 set grid_m6_spacing   0.096
 set grid_m6_pitch     10.8
