@@ -8,7 +8,19 @@ source flow/setup.tcl
 
 set corner $::env(CORNER)
 set corners [list $corner]
-set view $build_dir/6_final_[string tolower $corner_tag($corner)]
+set tag [string tolower $corner_tag($corner)]
+set spef $build_dir/6_final_$tag.spef
+
+# A named view, such as a hand-off view of one mode, goes to its own path and
+# library name, and reads the corner's extraction instead of writing it.
+set view $build_dir/6_final_$tag
+set library ${design}_$corner
+set extract 1
+if {[info exists ::env(VIEW)]} {
+  set view $::env(VIEW)
+  set library [file tail $view]
+  set extract 0
+}
 
 read_libraries
 read_db $build_dir/6_final.odb
@@ -21,8 +33,10 @@ read_constraints
 write_sdc $view.sdc
 
 # Timing takes the extraction only from its SPEF
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $view.spef
-read_spef $view.spef
-write_timing_model -corner $corner -library_name ${design}_$corner $view.lib
+if {$extract} {
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+}
+read_spef $spef
+write_timing_model -corner $corner -library_name $library $view.lib
 report_checks -corner $corner -path_delay min_max > $view.rpt
