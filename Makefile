@@ -126,6 +126,154 @@ $(SECTOR_VIEWS): $(B)/pce_sector/views/pce_sector%: $(B)/pce_sector/6_final%
 
 .PHONY: $(addprefix views-,$(LEVELS))
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each level's set is built from its final layout and its whole sign-off
+# run into $(B)/handoff/LEVEL, under the level's name. Scratch files, logs
+# and check tables stay in $(B)/LEVEL/handoff.
+HANDOFF           := $(B)/handoff
+HANDOFF_MODES     := func mbist shift
+HANDOFF_LIB_MODES := func shift
+VIEW_CORNERS      := slow typical fast
+VIEW_TAGS         := ss tt ff
+corner_of_ss      := slow
+corner_of_tt      := typical
+corner_of_ff      := fast
+
+handoff_out    = $(HANDOFF)/$(1)
+handoff_work   = $(B)/$(1)/handoff
+handoff_run    = $(B)/signoff/$(1)
+handoff_files  = $(addprefix $(1),.gds .lef .v _pg.v $(foreach tag,$(VIEW_TAGS),_$(tag).spef) \
+                   $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach tag,$(VIEW_TAGS),_$(mode)_$(tag).lib)) \
+                   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt \
+                   _activity.tcl _power_instances.tsv _VDD_voltage.csv _VSS_voltage.csv \
+                   _ir_VDD.png _ir_VSS.png)
+
+# Each corner's extraction is written beside its flow view.
+$(foreach level,$(LEVELS),$(foreach tag,$(VIEW_TAGS),$(eval $(B)/$(level)/6_final_$(tag).spef: $(B)/$(level)/6_final_$(tag).lib ;)))
+
+# $(call handoff_copy,TARGET,SOURCE): static, so that make never takes a
+# missing view for an intermediate file and skips it
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+# $(call handoff_level,LEVEL)
+define handoff_level
+$(call handoff_copy,$(call handoff_out,$(1))/$(1).gds,$(B)/$(1)/6_final.gds)
+$(call handoff_copy,$(call handoff_out,$(1))/$(1).v,$(B)/$(1)/6_final.v)
+$(call handoff_copy,$(call handoff_out,$(1))/$(1)_scan_chains.txt,$(B)/$(1)/scan_chains.txt)
+$(foreach tag,$(VIEW_TAGS),$(call handoff_copy,$(call handoff_out,$(1))/$(1)_$(tag).spef,$(B)/$(1)/6_final_$(tag).spef)
+)
+
+$(call handoff_out,$(1))/$(1).lef: $(B)/$(1)/6_final.lef $(B)/$(1)/6_final.def tests/handoff/check_lef.py
+	@mkdir -p $$(dir $$@) $(call handoff_work,$(1))
+	python3 tests/handoff/check_lef.py $$< $(B)/$(1)/6_final.def | tee $(call handoff_work,$(1))/lef_check.log
+	cp $$< $$@
+
+$(call handoff_out,$(1))/$(1)_pg.v: $(B)/$(1)/6_final.odb flow/handoff_netlist.tcl
+	@mkdir -p $$(dir $$@) $(call handoff_work,$(1))
+	DESIGN=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(THREADS) HANDOFF_NETLIST=$$@ \
+	  $(PNR_RUN) flow/handoff_netlist.tcl > $(call handoff_work,$(1))/netlist.log 2>&1 \
+	  || { tail -n 40 $(call handoff_work,$(1))/netlist.log; exit 1; }
+
+# Power-virus figures of the level's own sign-off run
+$(call handoff_copy,$(call handoff_out,$(1))/$(1)_activity.tcl,$(call handoff_run,$(1))/activity/activity.tcl)
+$(call handoff_copy,$(call handoff_out,$(1))/$(1)_power_instances.tsv,$(call handoff_run,$(1))/power/instances.tsv)
+$(foreach rail,VDD VSS,$(call handoff_copy,$(call handoff_out,$(1))/$(1)_$(rail)_voltage.csv,$(call handoff_run,$(1))/ir/$(rail).voltage.csv)
+)
+
+# Text needs Qt's font database, which the batch mode (-zz) leaves out.
+$(addprefix $(call handoff_out,$(1))/$(1)_ir_,VDD.png VSS.png) &: $(addprefix $(call handoff_run,$(1))/, \
+    report.json placement/survey.tsv ir/VDD.voltage.csv ir/VSS.voltage.csv) tests/signoff/ir_map.py
+	@mkdir -p $(call handoff_work,$(1))
+	QT_QPA_PLATFORM=offscreen klayout -z -rd run=$(call handoff_run,$(1)) -rd design=$(1) \
+	  -rd out=$(call handoff_out,$(1)) -r tests/signoff/ir_map.py > $(call handoff_work,$(1))/ir_map.log 2>&1 \
+	  || { tail -n 40 $(call handoff_work,$(1))/ir_map.log; exit 1; }
+	test -s $(call handoff_out,$(1))/$(1)_ir_VDD.png && test -s $(call handoff_out,$(1))/$(1)_ir_VSS.png
+
+$(call handoff_out,$(1))/MANIFEST: $(addprefix $(call handoff_out,$(1))/,$(call handoff_files,$(1)))
+	@stray=$$$$(ls $(call handoff_out,$(1)) | grep -vxF -e MANIFEST $(addprefix -e ,$(call handoff_files,$(1))) || true); \
+	  if [[ -n "$$$$stray" ]]; then echo "files outside the hand-off set: $$$$stray"; exit 1; fi
+	cd $(call handoff_out,$(1)) && for file in $(call handoff_files,$(1)); do \
+	  printf '%-32s %12d  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1); \
+	done > MANIFEST.new && mv MANIFEST.new MANIFEST
+
+handoff-$(1): $(call handoff_out,$(1))/MANIFEST
+.PHONY: handoff-$(1)
+endef
+
+# $(call handoff_liberty,LEVEL,MODE,TAG): one corner a session, from the
+# mode's constraints without port drivers
+define handoff_liberty
+$(call handoff_out,$(1))/$(1)_$(2)_$(3).lib: $(B)/$(1)/6_final.odb $(B)/$(1)/6_final_$(3).spef flow/view.tcl $(call sdc_level,$(1))
+	@mkdir -p $$(dir $$@) $(call handoff_work,$(1))
+	DESIGN=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(THREADS) CORNER=$(corner_of_$(3)) \
+	  FLOW_SDC=constraints/$(1)/$(2).sdc VIEW=$(call handoff_work,$(1))/$(1)_$(2)_$(3) \
+	  $(PNR_RUN) flow/view.tcl > $(call handoff_work,$(1))/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 40 $(call handoff_work,$(1))/$(1)_$(2)_$(3).log; exit 1; }
+	cp $(call handoff_work,$(1))/$(1)_$(2)_$(3).lib $$@
+endef
+
+# $(call handoff_sdc,LEVEL,MODE): written with the clock-arrival reference pins
+# resolved, then read back alone with the delivered netlist and parasitics
+define handoff_sdc
+$(call handoff_out,$(1))/$(1)_$(2).sdc: $(B)/$(1)/6_final.odb $(B)/$(1)/6_final_ss.spef $(B)/$(1)/6_final_ff.spef \
+    flow/handoff.tcl flow/port_times.tcl tests/handoff/check_sdc.tcl $(call sdc_level,$(1)) \
+    $(addprefix $(call handoff_out,$(1))/$(1),.v _ss.spef _ff.spef)
+	@mkdir -p $$(dir $$@) $(call handoff_work,$(1))
+	DESIGN=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(THREADS) MODE=$(2) HANDOFF_SDC=$(call handoff_work,$(1))/$(1)_$(2).sdc \
+	  PORT_TIMES=$(call handoff_work,$(1))/$(2)_written.tsv \
+	  $(PNR_RUN) flow/handoff.tcl > $(call handoff_work,$(1))/sdc_$(2).log 2>&1 \
+	  || { tail -n 40 $(call handoff_work,$(1))/sdc_$(2).log; exit 1; }
+	DESIGN=$(1) MODE=$(2) THREADS=$(THREADS) SDC=$(call handoff_work,$(1))/$(1)_$(2).sdc \
+	  NETLIST=$(call handoff_out,$(1))/$(1).v SPEF=$(call handoff_out,$(1))/$(1)_CORNER.spef \
+	  PORT_TIMES=$(call handoff_work,$(1))/$(2)_written.tsv OUT_TIMES=$(call handoff_work,$(1))/$(2)_read.tsv \
+	  $(PNR_RUN) tests/handoff/check_sdc.tcl > $(call handoff_work,$(1))/sdc_$(2)_check.log 2>&1 \
+	  || { grep '^RESULT' $(call handoff_work,$(1))/sdc_$(2)_check.log; tail -n 20 $(call handoff_work,$(1))/sdc_$(2)_check.log; exit 1; }
+	@grep '^RESULT' $(call handoff_work,$(1))/sdc_$(2)_check.log
+	cp $(call handoff_work,$(1))/$(1)_$(2).sdc $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_LIB_MODES),$(foreach tag,$(VIEW_TAGS),\
+  $(eval $(call handoff_liberty,$(level),$(mode),$(tag))))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Every target of this Makefile is secondary, so make would leave a missing
+# view alone while the MANIFEST is newer than the view's own inputs.
+.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(addprefix $(call handoff_out,$(level))/,$(call handoff_files,$(level))))
+
+handoff: $(addprefix handoff-,$(LEVELS))
+
+# Each check of the views must fail on a bad input.
+handoff-cases: $(B)/pce_sector/6_final.def $(HANDOFF)/pce_sector/pce_sector_func.sdc
+	@mkdir -p $(B)/pce_sector/handoff/cases
+	@status=0; \
+	expect_fail() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(B)/pce_sector/handoff/cases/$$name.log 2>&1; then \
+	    echo "$$name: PASSED on a bad input"; status=1; \
+	  else \
+	    echo "$$name: fails as it must:"; grep '^RESULT .*FAIL' $(B)/pce_sector/handoff/cases/$$name.log || echo "  no result line"; \
+	  fi; \
+	}; \
+	expect_fail handoff_lef python3 tests/handoff/check_lef.py tests/cases/handoff_lef_bad.lef $(B)/pce_sector/6_final.def; \
+	for case in standalone load; do \
+	  sdc=$$([[ $$case == standalone ]] && echo tests/cases/handoff_sdc_bad.sdc || echo $(HANDOFF)/pce_sector/pce_sector_func.sdc); \
+	  extra=$$([[ $$case == load ]] && echo CHECK_CASE=tests/cases/handoff_sdc_load_bad.tcl || true); \
+	  expect_fail handoff_sdc_$$case env $$extra DESIGN=pce_sector MODE=func THREADS=$(THREADS) SDC=$$sdc \
+	    NETLIST=$(HANDOFF)/pce_sector/pce_sector.v SPEF=$(HANDOFF)/pce_sector/pce_sector_CORNER.spef \
+	    PORT_TIMES=$(B)/pce_sector/handoff/func_written.tsv OUT_TIMES=$(B)/pce_sector/handoff/cases/$$case.tsv \
+	    $(PNR_RUN) tests/handoff/check_sdc.tcl; \
+	done; \
+	exit $$status
+
+.PHONY: handoff handoff-cases
+
 # Pictures of each level
 picture-%: $(B)/%/6_final.odb flow/picture.tcl
 	mkdir -p runs
