@@ -33,12 +33,16 @@ proc fail {message} {
 # Netlists and parasitics
 # ============================================================================
 
-set sector_netlist $build/pce_sector/6_final.v
-set sector_spef    $build/pce_sector/6_final_$tag.spef
-set inputs [list $sector_netlist $sector_spef constraints/$design/$mode.sdc]
+# Every file comes from the levels' hand-off folders, so that the views
+# handed over are the ones timed here.
+set handoff        $build/handoff
+set sector_netlist $handoff/pce_sector/pce_sector.v
+set sector_spef    $handoff/pce_sector/pce_sector_$tag.spef
+set constraints    $handoff/$design/${design}_$mode.sdc
+set inputs [list $sector_netlist $sector_spef $constraints]
 if {$design eq "pce_top"} {
-  set top_netlist $build/pce_top/6_final.v
-  set top_spef    $build/pce_top/6_final_$tag.spef
+  set top_netlist $handoff/pce_top/pce_top.v
+  set top_spef    $handoff/pce_top/pce_top_$tag.spef
   lappend inputs $top_netlist $top_spef
 }
 foreach file $inputs {
@@ -83,8 +87,9 @@ foreach {path file} $parasitics {
 # Constraints
 # ============================================================================
 
-set ::clock_tree_built 1
-if {[catch {read_sdc constraints/$design/$mode.sdc} message]} {
+# The hand-off constraints are stand-alone: their reference pins were
+# resolved on the level's own tree when they were written.
+if {[catch {read_sdc $constraints} message]} {
   fail "constraints: $message"
 }
 

@@ -64,7 +64,11 @@ endef
 
 own_flat_sessions = $(words $(OWN_CORNERS) $(OWN_CORNERS) $(OWN_CORNERS))
 
-$(OWN)/flat.log: FORCE
+# Flat timing reads the hand-off netlists, parasitics and constraints.
+OWN_FLAT_VIEWS = $(foreach level,pce_sector pce_top,$(addprefix $(HANDOFF)/$(level)/$(level),.v \
+                   $(foreach corner,$(OWN_CORNERS),_$(corner_tag_$(corner)).spef) $(foreach mode,$(OWN_MODES),_$(mode).sdc)))
+
+$(OWN)/flat.log: FORCE $(OWN_FLAT_VIEWS)
 	@mkdir -p $(OWN)
 	@rm -f $@
 	@touch $@
@@ -216,6 +220,8 @@ own-signoff-cases: FORCE
 	}; \
 	expect_fail flat_timing env CHECK_CASE=tests/cases/flat_timing_bad.tcl DESIGN=pce_sector CORNER=fast MODE=func \
 	  BUILD=$(B) THREADS=$(THREADS) FLAT_CHECKS="timing skew" $(OWN_PNR) tests/signoff/flat_timing.tcl; \
+	expect_fail flat_timing_missing env DESIGN=pce_top CORNER=slow MODE=func \
+	  BUILD=$(OWN_CASES)/no_build THREADS=$(THREADS) $(OWN_PNR) tests/signoff/flat_timing.tcl; \
 	expect_fail slvt_share env CHECK_CASE=tests/cases/slvt_bad.tcl DESIGN=pce_sector BUILD=$(B) \
 	  $(OWN_PNR) tests/signoff/slvt_share.tcl; \
 	expect_fail channels env CHECK_DEF=tests/cases/channels_bad.def DESIGN=pce_top BUILD=$(B) \
