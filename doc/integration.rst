@@ -148,8 +148,9 @@ chains 32 to 35 hold the top's own registers. The hookup is as follows.
   while it is low.
 * ``scan_en`` is the shift enable. It also holds every clock gate open.
 * Every chain is uninverting. Its length in flops, which is its delay in
-  shift cycles, is listed in each level's chain record (``scan_chains.txt``
-  in the build folder), in the order of the flops from ``scan_in``.
+  shift cycles, is listed in each level's chain record
+  (``LEVEL_scan_chains.txt`` among the hand-off views), in the order of the
+  flops from ``scan_in``.
 * The shift and capture clock is clk, at up to 100 MHz. Shift and capture
   paths are both timed at 10 ns.
 * The scan ports have 40% of the 10 ns shift period, 4 ns, on each side.
@@ -192,22 +193,68 @@ power. The drop outside the bumps belongs to the SoC's budget.
 11. Hand-off views
 ==================
 
-The views below are built by the project's Makefile for both ``pce_top`` and
-``pce_sector``. Only ``pce_top``'s views are needed to integrate the block.
+``make handoff`` builds the views of both levels from their final layouts and
+their sign-off runs, into ``build/handoff/pce_top`` and
+``build/handoff/pce_sector``. Only ``pce_top``'s set is needed to integrate the
+block, and ``pce_sector``'s is given for the partition's own checks. Each
+folder holds the files below, where ``LEVEL`` is the level's name.
 
-==============================  ================================================
-View                            Content
-==============================  ================================================
-GDS                             final layout, partitions merged into the top
-LEF                             abstract with pins, blockages and power pins
-Liberty                         timing views at the SS and FF corners
-Verilog netlist                 routed netlist
-SPEF                            extracted parasitics
-SDC                             constraints for ``func``, ``mbist`` and
-                                ``shift``
-power-virus activity            activity from the workload run
-IR maps                         static IR drop at both levels, on both rails
-==============================  ================================================
+===============================  ==============================================
+File                             Content and use
+===============================  ==============================================
+``LEVEL.gds``                    final layout, merged with the SRAM macros and,
+                                 at the top, with the partitions
+``LEVEL.lef``                    abstract with every signal pin, the VDD and
+                                 VSS pins with their shapes, and obstructions
+                                 on every layer that the level routes
+``LEVEL_func_CORNER.lib``        timing view of the functional mode at each
+                                 corner (``ss``, ``tt``, ``ff``)
+``LEVEL_shift_CORNER.lib``       timing view of scan shift and capture (clk at
+                                 10 ns, ``scan_mode`` held at 1) at each
+                                 corner, for the SoC's own scan timing
+``LEVEL.v``                      routed netlist
+``LEVEL_pg.v``                   routed netlist with supply pins, for the SoC's
+                                 LVS
+``LEVEL_CORNER.spef``            extracted parasitics of each corner
+``LEVEL_MODE.sdc``               stand-alone constraints of each mode
+                                 (``func``, ``mbist``, ``shift``)
+``LEVEL_scan_chains.txt``        scan chains with their flops in shift order
+``LEVEL_activity.tcl``           power-virus toggle rate and static
+                                 probability of every port and pin
+``LEVEL_power_instances.tsv``    power-virus power of every instance
+``LEVEL_RAIL_voltage.csv``       voltage of each rail (``VDD``, ``VSS``) at
+                                 every cell's supply pin under power-virus
+                                 power
+``LEVEL_ir_RAIL.png``            map of each rail's static IR drop
+``MANIFEST``                     size and SHA-256 of every file above
+===============================  ==============================================
+
+Each timing view is written in a session of its own corner, from the mode's
+constraints without their port drivers, because a driver on the clock port
+would be counted into every arc. The SPEF files are the extraction that the
+views were timed with.
+
+The project's mode constraints take each port budget's reference pin from the
+built clock tree (the register nearest the mean clock arrival). In the
+delivered SDC every such pin is written out by name. It was resolved with the
+SS and FF corners loaded together, so it is the register nearest the mean at
+both. The file sources nothing. The build reads it back in a fresh session
+with ``LEVEL.v`` and the SPEF files, and requires every reference pin to be a
+leaf pin and the arrival and slack of every port to equal those of the
+session that wrote it. The LEF abstract is checked against the final DEF for
+its pins, supply pins and obstructions. The project's flat timing of the top
+with all eight partition copies reads the delivered netlists, SPEF and SDC of
+both folders, so the views handed over are the views checked.
+
+The activity, power and IR files are copied from each level's whole sign-off
+run, and the build fails if that run lacks one of them. The activity is the
+one that the run's power check was computed with. It comes from the
+self-checking testbench's sustained workload (``+test=workload``, about
+20,000 clk cycles at the full query rate with every clock gate open),
+simulated on the level's final netlist. The partition's activity is that of
+``u_sector0`` in the top's testbench. The IR files give the static drop at
+that power, the top's fed at its bumps and the partition's at its supply
+pins. Section 10 gives the margin that they leave for 1.25 times the power.
 
 The SRAM macros have only a typical timing view, derated by 10%, so every
 figure that rests on a macro path is an estimate.
