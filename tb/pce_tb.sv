@@ -47,6 +47,23 @@ module pce_tb;
   localparam int GEN_RANDOM = 1;
   localparam int GEN_DIRECTED = 2;
   localparam int GEN_LANES = 3;
+  localparam int GEN_VIRUS = 4;
+
+  // Power virus: range of the surface and the query points, vertex offset
+  // in each coordinate, window phase, settling time and window length in
+  // cycles, and the walk share that a busy partition must reach in permille
+  localparam real         VIRUS_RANGE         = 384.0;
+  localparam int          VIRUS_OFFSET_MIN    = 400;
+  localparam int          VIRUS_OFFSET_SPAN   = 161;
+  localparam int          VIRUS_PHASE         = 0;
+  localparam int          VIRUS_SETTLE        = 600;
+  localparam int          VIRUS_CYCLES        = 20000;
+  localparam int          VIRUS_WALK_PERMILLE = 980;
+
+  // Every key below saturation; the normal gate fails about one pixel in
+  // twenty, since dot products lie between 4,300 and 7,400 in magnitude
+  localparam logic [31:0] VIRUS_DIST_THR      = 32'h000F_FFFF;
+  localparam logic [31:0] VIRUS_NORM_THR      = 32'h0000_E9BC;
 
   // Scan shift: bits compared once a chain's delay is found, and the longest
   // chain searched for in a stitched netlist
@@ -176,6 +193,39 @@ module pce_tb;
   longint       accept_window_start;
   longint       accept_window_count;
   bit           accept_window_on;
+
+  // Power virus stream and its window
+  typedef struct packed {
+    logic       straddle;
+    logic [2:0] sector;
+    logic [3:0] groups;
+    logic [2:0] next_sector;
+    logic [3:0] next_groups;
+  } virus_route_t;
+
+  int           virus_straddle_pct;
+  int           virus_sectors;
+  int           virus_sector;
+  int           virus_round;
+  int           virus_share;
+  int           virus_pending;
+  int           virus_step_straddles;
+  virus_route_t virus_route [bit [31:0]];
+  longint       virus_accept_edge [bit [31:0]];
+  longint       virus_start_edge;
+  longint       virus_end_edge;
+  longint       virus_first_hold;
+  int           virus_halves [8];
+  int           virus_groups [8];
+  int           virus_half_counts [5];
+  int           virus_empty_halves;
+  int           virus_aim_misses;
+  int           virus_aim_attempts;
+  int           virus_normal_retries;
+  longint       virus_pixels;
+  longint       virus_passes;
+  longint       virus_coordinates;
+  longint       virus_side_matches;
 
   // Result stream
   int           res_ready_pct;
@@ -632,6 +682,42 @@ module pce_tb;
     end
   endfunction
 
+  // Side of the surface of pixel (ring, column), +1 or -1. Slot k of a window
+  // whose phase 3 f + ring - 1 is VIRUS_PHASE modulo 8 has 3 column + ring -
+  // VIRUS_PHASE = k modulo 8, so a lane, which steps LANES = 4 slots a group,
+  // finds the side changing in every group and from slots 20 to 23 of one
+  // query to slots 0 to 3 of the next.
+  function automatic int virus_side(int ring, int column);
+    return ((((3 * column + ring - VIRUS_PHASE) % 8) + 8) % 8 < 4) ? 1 : -1;
+  endfunction
+
+  // Vertices 400 to 560 LSB off a surface 1.5 m out, on the pixel's side in
+  // every coordinate, so that p' - v changes sign while d2 stays below
+  // 2^20. The offset exceeds every coordinate of the surface, so the vertex
+  // coordinates change sign too. Normals face out or in with the side.
+  function automatic void build_virus_image(int buffer);
+    logic [47:0] surface;
+    logic [47:0] vertex;
+    int side;
+    real nx;
+    real ny;
+    real nz;
+    for (int ring = 0; ring < RINGS; ring++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        side = virus_side(ring, c);
+        surface = surface_point(ring + 0.5, c + 0.5, VIRUS_RANGE);
+        for (int i = 0; i < 3; i++) begin
+          vertex[32 - 16 * i +: 16] = surface[32 - 16 * i +: 16] -
+                                      16'(side * (VIRUS_OFFSET_MIN + gen_random(VIRUS_OFFSET_SPAN)));
+        end
+        nx = 0.3 + 0.7 * gen_uniform();
+        ny = 0.3 + 0.7 * gen_uniform();
+        nz = 0.3 + 0.7 * gen_uniform();
+        staged[buffer][global_index(ring, c)] = {vertex, encode_normal(side * nx, side * ny, side * nz)};
+      end
+    end
+  endfunction
+
   // ==========================================================================
   // Query generation
   // ==========================================================================
@@ -740,9 +826,203 @@ module pce_tb;
             odd_normal()};
   endfunction
 
+  // Walk cycles with at least one unclipped slot, for a relative first column
+  function automatic int reading_groups(int ring, int first);
+    int groups;
+    bit read;
+    int slot;
+    int slot_ring;
+    int slot_column;
+    groups = 0;
+    for (int g = 0; g < pce_pkg::WALK_CYCLES; g++) begin
+      read = 1'b0;
+      for (int l = 0; l < pce_pkg::LANES; l++) begin
+        slot = g * pce_pkg::LANES + l;
+        slot_ring = ring - 1 + slot % 3;
+        slot_column = first + slot / 3;
+        if (slot < 24 && slot_ring >= 0 && slot_ring <= 31 && slot_column >= 0 && slot_column <= 127) begin
+          read = 1'b1;
+        end
+      end
+      groups += int'(read);
+    end
+    return groups;
+  endfunction
+
+  // Passing pixels and operand signs of one half, for the run's statistics
+  function automatic void virus_statistics(projection_t proj, int sector, int first);
+    int ring;
+    int column;
+    logic [63:0] pixel;
+    logic pass;
+    logic [15:0] key;
+    int d;
+    for (int slot = 0; slot < 24; slot++) begin
+      ring = int'(proj.ring) - 1 + slot % 3;
+      column = first + slot / 3;
+      if (ring < 0 || ring > 31 || column < 0 || column > 127) begin
+        continue;
+      end
+      pixel = image[global_index(ring, sector * 128 + column)];
+      gate(proj.point, proj.normal, pixel, active_pose.dist_thr, active_pose.norm_thr, pass, key);
+      virus_pixels++;
+      virus_passes += longint'(pass);
+      for (int i = 0; i < 3; i++) begin
+        d = int'($signed(proj.point[i])) - int'($signed(pixel[48 - 16 * i +: 16]));
+        virus_coordinates++;
+        if ((d > 0) == (virus_side(ring, sector * 128 + column) > 0)) begin
+          virus_side_matches++;
+        end
+      end
+    end
+  endfunction
+
+  // Query whose window starts at absolute column first, on a ring that puts
+  // the window in phase, above the horizon for sign +1 and below for -1, with
+  // its normal facing the same way. The normal is drawn again until every
+  // half has a passing pixel.
+  function automatic logic [95:0] virus_aimed_query(int first, int sign, bit whole, pose_t pose);
+    logic [95:0] query;
+    projection_t proj;
+    dispatch_t route;
+    half_t first_half;
+    half_t second_half;
+    virus_route_t entry;
+    logic [15:0] code;
+    int column;
+    int residue;
+    int rings [$];
+    int ring;
+    int pick;
+    real spread;
+    bit found;
+    bit passing;
+
+    // Point aimed at the ring and column. At 1.5 m a column is about 2.3 LSB
+    // wide, so a rounded point can miss it. Another ring of the same phase
+    // is then tried, and for a window inside a sector another first column.
+    found = 1'b0;
+    for (int draw = 0; draw < (whole ? 8 : 1) && !found; draw++) begin
+      if (draw > 0) begin
+        first = (first & ~127) + gen_random(121);
+      end
+      column = (first + 4) % 1024;
+      residue = (((VIRUS_PHASE + 1 - 3 * first) % 8) + 8) % 8;
+      rings.delete();
+      for (int r = (sign > 0) ? 20 : 1; r <= ((sign > 0) ? 30 : 19); r++) begin
+        if (r % 8 == residue) begin
+          rings.push_back(r);
+        end
+      end
+      pick = gen_random(rings.size());
+      for (int choice = 0; choice < rings.size() && !found; choice++) begin
+        ring = rings[(pick + choice) % rings.size()];
+        for (int attempt = 0; attempt < 24 && !found; attempt++) begin
+          spread = (attempt < 12) ? 0.4 : 0.96;
+          query = {32'd0, undo_pose(pose, surface_point(ring + 0.5 + spread * (gen_uniform() - 0.5),
+                                                        column + 0.5 + spread * (gen_uniform() - 0.5),
+                                                        VIRUS_RANGE + real'(gen_random(25) - 12))), 16'd0};
+          proj = project(pose, query);
+          found = !proj.empty && int'(proj.ring) == ring && int'(proj.column) == column;
+          virus_aim_attempts++;
+        end
+      end
+    end
+    if (!found) begin
+      virus_aim_misses++;
+    end
+
+    // Normal facing the query's side
+    passing = 1'b0;
+    for (int attempt = 0; attempt < 16 && !passing; attempt++) begin
+      code = encode_normal(sign * (0.3 + 0.7 * gen_uniform()), sign * (0.3 + 0.7 * gen_uniform()),
+                           sign * (0.3 + 0.7 * gen_uniform()));
+      query[15:0] = code;
+      proj = project(pose, query);
+      route = dispatch(proj.column);
+      first_half = sector_half(pose, proj, int'(route.sector), int'($signed(route.first)));
+      passing = !proj.empty && first_half.count > 0;
+      if (route.straddle) begin
+        second_half = sector_half(pose, proj, int'(route.next_sector), int'($signed(route.next_first)));
+        passing = passing && second_half.count > 0;
+      end
+      if (!passing) begin
+        virus_normal_retries++;
+      end
+    end
+    if (!passing) begin
+      virus_empty_halves++;
+    end
+
+    // Route and statistics
+    query[95:64] = next_id();
+    entry = '0;
+    if (!proj.empty) begin
+      entry.sector = route.sector;
+      entry.groups = 4'(reading_groups(int'(proj.ring), int'($signed(route.first))));
+      virus_half_counts[first_half.count]++;
+      virus_statistics(proj, int'(route.sector), int'($signed(route.first)));
+      if (route.straddle) begin
+        entry.straddle = 1'b1;
+        entry.next_sector = route.next_sector;
+        entry.next_groups = 4'(reading_groups(int'(proj.ring), int'($signed(route.next_first))));
+        virus_half_counts[second_half.count]++;
+        virus_statistics(proj, int'(route.next_sector), int'($signed(route.next_first)));
+      end
+    end
+    virus_route[query[95:64]] = entry;
+    return query;
+  endfunction
+
+  function automatic void virus_next_sector();
+    virus_sector = (virus_sector + 1) % virus_sectors;
+    if (virus_sector == 0) begin
+      virus_round++;
+    end
+  endfunction
+
+  // Power virus mix: for each sector in turn one window inside it, then the
+  // straddling windows due at its upper edge, with o = 121 and 127 taking
+  // turns. The sign of the point's z and of its normal alternates between the
+  // window inside and the straddles, and from one round to the next, so that
+  // each partition sees it change from one query to the next. Only partition
+  // 0, which takes the straddle at edge 7-0 after its own window, sees two
+  // equal signs in a row.
+  function automatic logic [95:0] virus_query(pose_t pose);
+    logic [95:0] query;
+    int sign;
+    if (virus_pending > 0) begin
+      sign = (virus_round % 2 == 0) ? 1 : -1;
+      query = virus_aimed_query(virus_sector * 128 +
+                                (((virus_round + virus_step_straddles) % 2 == 0) ? 121 : 127), sign,
+                                1'b0, pose);
+      virus_pending--;
+      virus_step_straddles++;
+      if (virus_pending == 0) begin
+        virus_next_sector();
+      end
+      return query;
+    end
+    sign = (virus_round % 2 == 0) ? -1 : 1;
+    query = virus_aimed_query(virus_sector * 128 + gen_random(121), sign, 1'b1, pose);
+    virus_share += virus_straddle_pct;
+    while (virus_share >= 100 - virus_straddle_pct) begin
+      virus_pending++;
+      virus_share -= 100 - virus_straddle_pct;
+    end
+    virus_step_straddles = 0;
+    if (virus_pending == 0) begin
+      virus_next_sector();
+    end
+    return query;
+  endfunction
+
   function automatic logic [95:0] generate_query();
     int place;
     int swap;
+    if (gen_kind == GEN_VIRUS) begin
+      return virus_query(active_pose);
+    end
     if (gen_kind == GEN_DIRECTED) begin
       return directed_query(active_pose);
     end
@@ -841,6 +1121,30 @@ module pce_tb;
     end
     note_coverage(query, active_pose, expected);
     accepted_count++;
+    if (virus_route.exists(id)) begin
+      virus_accept_edge[id] = edge_count;
+    end
+  endfunction
+
+  // Halves accepted inside the virus window whose result leaves inside it.
+  // Their walks lie wholly inside the window and never overlap in one
+  // partition, so they give a lower bound on its walk and bank-read cycles.
+  function automatic void note_virus_result(bit [31:0] id);
+    virus_route_t route;
+    if (!virus_accept_edge.exists(id)) begin
+      return;
+    end
+    route = virus_route[id];
+    if (virus_accept_edge[id] >= virus_start_edge && edge_count <= virus_end_edge) begin
+      virus_halves[route.sector]++;
+      virus_groups[route.sector] += int'(route.groups);
+      if (route.straddle) begin
+        virus_halves[route.next_sector]++;
+        virus_groups[route.next_sector] += int'(route.next_groups);
+      end
+    end
+    virus_accept_edge.delete(id);
+    virus_route.delete(id);
   endfunction
 
   function automatic void take_result(logic [159:0] data);
@@ -849,6 +1153,7 @@ module pce_tb;
     bit match_new;
     id = data[159:128];
     result_total++;
+    note_virus_result(id);
     if (!sb_expect.exists(id)) begin
       fail($sformatf("result %h has no outstanding query (lost reset, repeat or bad ID)", data));
       return;
@@ -972,6 +1277,9 @@ module pce_tb;
       if (accept_window_on) begin
         accept_window_count++;
       end
+    end
+    if (qry_valid === 1'b1 && qry_ready !== 1'b1 && gen_kind == GEN_VIRUS && virus_first_hold < 0) begin
+      virus_first_hold = edge_count;
     end
     if (qry_valid !== 1'b1 || qry_ready === 1'b1) begin
       if (directed_queue.size() > 0) begin
@@ -1623,6 +1931,145 @@ module pce_tb;
       end
     end
     stop_and_drain(4000);
+  endtask
+
+  // Power virus: partitions walking in every cycle of the window, the lanes'
+  // operands changing sign in every group, every clock gate open. At
+  // LANES = 4 the partitions could walk 8 / 6 query halves a cycle, but the
+  // top takes one query a cycle and its merge arbiter one result (one half)
+  // a cycle, so at most six partitions can walk without a break. A
+  // straddling query also holds one of the 8 merge slots until its second
+  // half is merged, and reads the banks in only 7 of its 12 walk cycles.
+  // The run therefore sends windows inside sectors 0 to 5 in turn, one
+  // query a cycle, and partitions 6 and 7 stay idle. Partition 0, whose
+  // activity the partition's own power analysis takes, is among the six.
+  task automatic test_virus();
+    longint first_edge;
+    longint cycles;
+    realtime start_time;
+    realtime end_time;
+    int whole_groups;
+    int straddle_groups;
+    int whole_share;
+    int walk_permille;
+    int read_permille;
+    int read_ceiling;
+    int read_limit;
+
+    if (!$value$plusargs("virus_sectors=%d", virus_sectors)) begin
+      virus_sectors = 6;
+    end
+    if (!$value$plusargs("virus_straddle_pct=%d", virus_straddle_pct)) begin
+      virus_straddle_pct = 0;
+    end
+    if (virus_sectors < 1 || virus_sectors > 8 || virus_straddle_pct < 0 || virus_straddle_pct > 90 ||
+        (virus_straddle_pct > 0 && virus_sectors < 8)) begin
+      fail($sformatf("virus mix of %0d sectors with %0d%% straddling not supported", virus_sectors,
+                     virus_straddle_pct));
+      return;
+    end
+    build_virus_image(0);
+    load_and_wait(0, 64, "virus_load_cycles");
+    reg_write(A_CTRL, 32'd1);
+    reg_write(A_DIST_THR, VIRUS_DIST_THR);
+    reg_write(A_NORM_THR, VIRUS_NORM_THR);
+    commit_pose();
+    wait_status_clear(32'h4, 20);
+    check_pose_registers();
+    reg_expect(A_CTRL, 32'd1, 32'hFFFF_FFFF);
+
+    // Stream with no gaps, window after the queues have filled
+    virus_sector = 0;
+    virus_round = 0;
+    virus_share = 0;
+    virus_pending = 0;
+    virus_first_hold = -1;
+    virus_start_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    virus_end_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    gen_kind = GEN_VIRUS;
+    stream_gap_pct = 0;
+    res_ready_pct = 100;
+    stream_on = 1'b1;
+    wait (accepted_count > 0);
+    first_edge = edge_count;
+    wait_clk(VIRUS_SETTLE);
+    virus_start_edge = edge_count;
+    start_time = $realtime;
+    accept_window_count = 0;
+    accept_window_start = edge_count;
+    accept_window_on = 1'b1;
+    wait_clk(VIRUS_CYCLES);
+    virus_end_edge = edge_count;
+    end_time = $realtime;
+    accept_window_on = 1'b0;
+    wait_clk(50);
+    stop_and_drain(4000);
+
+    cycles = virus_end_edge - virus_start_edge;
+    $display("FIGURE virus_from_ns %0d", longint'($ceil(start_time)));
+    $display("FIGURE virus_to_ns %0d", longint'($floor(end_time)));
+    $display("virus: window of %0d cycles from edge %0d, %0d cycles after the first query", cycles,
+             virus_start_edge, virus_start_edge - first_edge);
+    if (virus_first_hold >= 0) begin
+      $display("virus: input first held back %0d cycles after the first query", virus_first_hold - first_edge);
+    end
+    $display("virus: %0d queries in the window, %0d per 1,000 cycles, sectors 0 to %0d, %0d%% straddling",
+             accept_window_count, accept_window_count * 1000 / cycles, virus_sectors - 1,
+             virus_straddle_pct);
+
+    // Bank-read ceiling of the mix. At LANES = 4 a window inside a sector
+    // reads in all 6 of its walk cycles, so the ceiling is 1000 permille
+    // without straddles. A straddle at o = 121 holds 7 columns in the lower
+    // sector (slots 0 to 20, 6 groups) and 1 in the upper (slots 21 to 23,
+    // 1 group), and at o = 127 the reverse, so it reads in 7 of its 12 walk
+    // cycles. With a straddling share x the ceiling is (6 + x) / (6 (1 + x)),
+    // 13 of 18 walk cycles or 722 permille at x = 1/2. The limit is 98% of
+    // the ceiling. A straddling half always walks groups whose slots are all
+    // clipped, so no mix with straddles reads the banks in every cycle.
+    whole_groups = reading_groups(16, 0);
+    straddle_groups = reading_groups(16, 121) + reading_groups(16, -7) + reading_groups(16, 127) +
+                      reading_groups(16, -1);
+    whole_share = 100 - virus_straddle_pct;
+    read_ceiling = 1000 * (2 * whole_share * whole_groups + virus_straddle_pct * straddle_groups) /
+                   (2 * pce_pkg::WALK_CYCLES * (whole_share + 2 * virus_straddle_pct));
+    read_limit = 98 * 1000 * (2 * whole_share * whole_groups + virus_straddle_pct * straddle_groups) /
+                 (100 * 2 * pce_pkg::WALK_CYCLES * (whole_share + 2 * virus_straddle_pct));
+    $display("virus: bank-read ceiling of the mix %0d permille, limit %0d", read_ceiling, read_limit);
+
+    // Walk and bank-read share of each partition
+    for (int k = 0; k < 8; k++) begin
+      walk_permille = int'(longint'(pce_pkg::WALK_CYCLES * virus_halves[k]) * 1000 / cycles);
+      read_permille = int'(longint'(virus_groups[k]) * 1000 / cycles);
+      $display("FIGURE virus_walk_permille_s%0d %0d", k, walk_permille);
+      $display("FIGURE virus_bank_read_permille_s%0d %0d", k, read_permille);
+      $display("virus: partition %0d walked %0d halves reading in %0d cycles", k, virus_halves[k],
+               virus_groups[k]);
+      if (k >= virus_sectors) begin
+        continue;
+      end
+      if (walk_permille < VIRUS_WALK_PERMILLE) begin
+        fail($sformatf("virus: partition %0d not saturated, walking %0d permille, limit %0d", k,
+                       walk_permille, VIRUS_WALK_PERMILLE));
+      end
+      if (read_permille < read_limit) begin
+        fail($sformatf("virus: partition %0d not saturated, reading banks %0d permille, limit %0d", k,
+                       read_permille, read_limit));
+      end
+    end
+
+    // Operands and candidates
+    $display("virus: pixels passing %0d of %0d (%0d permille), d sign on the pixel's side in %0d of %0d coordinates",
+             virus_passes, virus_pixels, (virus_pixels > 0) ? virus_passes * 1000 / virus_pixels : 0, virus_side_matches,
+             virus_coordinates);
+    $display("virus: halves with 0 to 4 candidates %0d %0d %0d %0d %0d, normal draws repeated %0d, aiming attempts %0d, misses %0d",
+             virus_half_counts[0], virus_half_counts[1], virus_half_counts[2], virus_half_counts[3],
+             virus_half_counts[4], virus_normal_retries, virus_aim_attempts, virus_aim_misses);
+    if (virus_empty_halves > 0) begin
+      fail($sformatf("virus: %0d queries with a half that has no passing pixel", virus_empty_halves));
+    end
+    if (virus_aim_misses > 0) begin
+      fail($sformatf("virus: %0d queries missed their ring and column", virus_aim_misses));
+    end
   endtask
 
   // Straddle, wrap, ties, clipping, empty and short results, stalls
@@ -2939,12 +3386,29 @@ module pce_tb;
     end
     for (int s = 0; s < 8; s++) begin
       sector_hits[s] = 0;
+      virus_halves[s] = 0;
+      virus_groups[s] = 0;
     end
+    for (int count = 0; count < 5; count++) begin
+      virus_half_counts[count] = 0;
+    end
+    virus_empty_halves = 0;
+    virus_aim_misses = 0;
+    virus_aim_attempts = 0;
+    virus_normal_retries = 0;
+    virus_pixels = 0;
+    virus_passes = 0;
+    virus_coordinates = 0;
+    virus_side_matches = 0;
+    virus_first_hold = -1;
+    virus_start_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    virus_end_edge = 64'h7FFF_FFFF_FFFF_FFFF;
     clear_image();
     clk_domain_reset();
 
     case (test_name)
       "workload":    watchdog_ns = 60000;
+      "virus":       watchdog_ns = 60000;
       "reset_min":   watchdog_ns = 200000;
       default:       watchdog_ns = 120000;
     endcase
@@ -2956,6 +3420,7 @@ module pce_tb;
     power_on_reset();
     case (test_name)
       "workload":       test_workload();
+      "virus":          test_virus();
       "directed":       test_directed();
       "lanes":          test_lanes();
       "load_traffic":   test_load_traffic();
