@@ -83,6 +83,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=virus",
       "+test=directed",
       "+test=lanes",
       "+test=load_traffic",
