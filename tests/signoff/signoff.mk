@@ -214,6 +214,16 @@ own-signoff-cases: FORCE
 	    echo "$$name: failed without its assertion, see $(OWN_CASES)/$$name.log"; status=1; \
 	  fi; \
 	}; \
+	expect_message() { \
+	  name=$$1; message=$$2; shift 2; \
+	  if "$$@" > $(OWN_CASES)/$$name.log 2>&1; then \
+	    echo "$$name: PASSED on a bad input"; status=1; \
+	  elif grep -rqs "$$message" $(OWN_CASES)/$$name/bench_fourstate; then \
+	    echo "$$name: fails as it must: $$(grep -rhm1 "$$message" $(OWN_CASES)/$$name/bench_fourstate)"; \
+	  else \
+	    echo "$$name: failed without '$$message', see $(OWN_CASES)/$$name.log"; status=1; \
+	  fi; \
+	}; \
 	expect_fail flat_timing env CHECK_CASE=tests/cases/flat_timing_bad.tcl DESIGN=pce_sector CORNER=fast MODE=func \
 	  BUILD=$(B) THREADS=$(THREADS) FLAT_CHECKS="timing skew" $(OWN_PNR) tests/signoff/flat_timing.tcl; \
 	expect_fail slvt_share env CHECK_CASE=tests/cases/slvt_bad.tcl DESIGN=pce_sector BUILD=$(B) \
@@ -237,6 +247,9 @@ own-signoff-cases: FORCE
 	expect_assertion held_stable_in_request $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES)/held_stable_in_request \
 	  OWN_BENCH_RUNS=$(OWN_CASES)/apb_runs.txt OWN_BENCH_COUNT=2 \
 	  OWN_BENCH_SWAP="rtl/top/pce_apb_bridge.sv=tests/cases/apb_bridge_late_hold_bad.sv"; \
+	printf '%s\n' '+test=virus +virus_sectors=8' > $(OWN_CASES)/virus_runs.txt; \
+	expect_message virus_spread "not saturated" $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES)/virus_spread \
+	  OWN_BENCH_RUNS=$(OWN_CASES)/virus_runs.txt OWN_BENCH_COUNT=1; \
 	exit $$status
 
 .PHONY: own-signoff own-signoff-cases $(addprefix own-,$(OWN_CHECKS))
