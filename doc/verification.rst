@@ -139,7 +139,17 @@ power-on reset. Every other run starts with the power-on reset.
        cycles, each group of eight covering all eight sectors, with
        ``res_ready`` high. Prints ``FIGURE queries_per_kcycle`` over the
        window and the load's length.
-     - Power virus, throughput goal, DR-4, DR-5
+     - Throughput goal, DR-4, DR-5
+   * - ``virus``
+     - Loads an image whose vertices lie 400 to 560 LSB off a surface 1.5 m
+       out, on a side that changes from one slot group to the next, with
+       normals facing out or in with the side. Sets CTRL bit 0, a distance
+       threshold of 0x000FFFFF and a normal threshold of -5,700 and commits
+       them, then streams windows inside sectors 0 to 5 in turn at one query
+       a cycle, with ``res_ready`` high. Prints the bounds of a 20,000-cycle
+       window and each partition's walk and bank-read shares in it, and
+       fails when a busy partition falls short (section 3.3).
+     - Power virus
    * - ``directed``
      - Loads an image with far and back-facing pixels, sparse bands and
        regions of nearly equal vertices across every sector edge at rings 0,
@@ -276,6 +286,59 @@ ties                            equal keys among the chosen entries
 counts 0 to 4                   each result length, including 1 to 3
 no pass                         a projected query with no passing pixel
 ==============================  ================================================
+
+3.3 Power virus
+---------------
+
+The ``virus`` run supplies the activity for the power and IR analysis of both
+levels. At ``LANES`` = 4 the eight partitions could walk 8 / 6 query halves a
+cycle, but the top takes at most one query a cycle at ``qry_*`` and its merge
+arbiter grants one landing buffer a cycle, so the engine walks at most one
+half a cycle. At most six partitions can therefore walk in every cycle, and
+the run keeps sectors 0 to 5 busy and leaves 6 and 7 idle. Partition 0 is
+among the busy ones because the partition's own analysis takes the activity
+of ``u_sector0``. Spread over all eight sectors, the same stream gives each
+partition 747 permille. A straddling query also holds one of the 8 merge
+slots until its second half is merged, and its two halves read the banks in
+only 7 of their 12 walk cycles, so the run sends no straddling queries. A mix
+with one straddle after each window inside a sector was measured at 516
+queries per 1,000 cycles, with 577 permille of walk cycles and 417 of
+bank-read cycles in each partition.
+
+The lanes' operands change sign in every group. Slot k of a window with first
+column f and ring r holds column f + k / 3 and ring r - 1 + k mod 3, so
+3 column + ring equals 3f + r - 1 + k. Every query's ring is chosen so that
+3f + r - 1 is 0 modulo 8, and each pixel lies on the positive side of the
+surface when 3 column + ring modulo 8 is below 4. A lane, which steps 4
+slots a group, then sees p' - v change sign in every group and from the end
+of one query's window to the start of the next. The offset exceeds every
+coordinate of the surface, so the vertex coordinates change sign as well, and
+so does the decoded normal. The sign of each query's z and normal changes
+from one query of a partition to the next. In the run every coordinate
+difference lies on its pixel's side, 950 permille of the pixels pass both
+gates with keys below saturation, and every result has four entries.
+
+The window of 20,000 cycles starts 600 cycles after the first query is taken
+and ends before the stream stops. The run prints its bounds in ns as
+``FIGURE virus_from_ns`` and ``FIGURE virus_to_ns``. For each partition it
+counts the halves taken at ``qry_*`` inside the window whose result left
+``res_data`` inside it. A walk takes exactly 6 cycles and the walks of one
+partition never overlap, so 6 times that count is a lower bound on the
+partition's walk cycles. A walk cycle reads the banks when one of its slots
+is unclipped, which gives the bank-read cycles in the same way. The shares
+are printed in permille as ``FIGURE virus_walk_permille_s<k>`` and
+``FIGURE virus_bank_read_permille_s<k>``. The run fails when a busy
+partition walks less than 980 permille, or reads the banks less than 98% of
+the ceiling of the mix, which is 1,000 permille for windows inside a sector.
+For a mix with a share x of straddling queries at first column offsets 121
+and 127 the ceiling is (6 + x) / (6 (1 + x)), 722 permille at x = 1/2,
+because a straddling half always walks groups whose slots are all clipped.
+
+The argument ``+virus_sectors=N`` spreads the windows over sectors 0 to
+N - 1, and with N = 8 ``+virus_straddle_pct=P`` makes P% of the queries
+straddle, each at the upper edge of the sector whose window came before it.
+With ``+virus_sectors=8`` the run must fail on the walk share, and the
+project's check cases run it so.
 
 4. Running
 ==========
@@ -429,6 +492,12 @@ macros named as in that netlist and in the synthesized one, where an entry for
 bank 1 of partition 1 selected neither bank 10 nor partitions 10 and 11.
 The sign-off command's gate-level runs of both levels place the faults in
 the flattened netlists, whose names differ again (section 4).
+
+The ``virus`` run was added after those runs. With it, all twelve runs pass
+the bench check of the sign-off command at both levels, in 19.9 s together
+for the top and 22.3 s for the partition, of which the ``virus`` run took
+2.3 s and 2.4 s. It also passes in the four-state simulator. The gate-level,
+coverage and mutation checks have not been repeated with it.
 
 Coverage of the RTL by all runs is 100% of the lines and branches at both
 levels, as the sign-off command measures it in the same whole runs. The
