@@ -743,19 +743,66 @@ are given in the interface document, section 6 (TAP).
 15. Workload and power virus
 ============================
 
-The workload run of the self-checking testbench loads a reference image whose
-vertex data toggles the gating lanes, forces every clock gate open (CTRL bit 0,
-written before the load or followed by a commit, so that the partitions receive
-it), and then streams at least 20,000 cycles of queries whose azimuths are
-evenly spread, each group of eight consecutive queries covering all eight
-sectors, with ``res_ready`` held high. Every partition then runs at its full
-query rate and its banks at the full window rate. The run prints ``FIGURE
-queries_per_kcycle N`` over that window, and the goal is at least 900. At
-``LANES`` = 3 a model of the dispatch and query credits gave about 920 with a
-four-entry queue, and the ceiling with 7 in 128 queries straddling is 948. At
-``LANES`` = 4 a partition takes a query every 6 cycles, so the partitions
-could take about 1,260 queries per 1,000 cycles with the same straddling, and
-the ceiling becomes the top's one query a cycle. The 4-entry landing buffers
-keep the result credits off that figure. The run's
-activity is the power-virus activity for the power and IR analysis of both
-levels.
+15.1 Workload
+-------------
+
+The workload run of the self-checking testbench measures throughput. It loads
+a reference image, forces every clock gate open (CTRL bit 0, written before
+the load or followed by a commit, so that the partitions receive it), and then
+streams at least 20,000 cycles of queries whose azimuths are evenly spread,
+each group of eight consecutive queries covering all eight sectors, with
+``res_ready`` held high. The run prints ``FIGURE queries_per_kcycle N`` over
+that window, and the goal is at least 900. At ``LANES`` = 3 a model of the
+dispatch and query credits gave about 920 with a four-entry queue, and the
+ceiling with 7 in 128 queries straddling is 948. At ``LANES`` = 4 a partition
+takes a query every 6 cycles, so the partitions could take about 1,260
+queries per 1,000 cycles with the same straddling, and the ceiling becomes the
+top's one query a cycle. The 4-entry landing buffers keep the result credits
+off that figure.
+
+Evenly spread queries give each partition about 1 in 8 of the input, 119
+halves per 1,000 cycles at the measured 949, against its full rate of 167. The
+workload therefore keeps a partition busy in only about 71% of its cycles, and
+its activity is not the power virus.
+
+15.2 Power virus
+----------------
+
+The virus run gives the activity for the power and IR analysis of both
+levels. Every busy partition runs at its full query rate with its queue never
+empty, every clock gate is open (CTRL bit 0), ``res_ready`` stays high, and
+the image and query points toggle the gating lanes. The run prints no
+throughput figure.
+
+The eight partitions could walk 8 / 6 = 1.33 query halves a cycle, but the
+input takes at most one query a cycle and the result merge grants one landing
+buffer a cycle, so the engine walks at most one half a cycle. At most six
+partitions can therefore run at their full rate at the same time, and no
+input stream brings all eight there. A straddling query makes this worse,
+since it holds one of the eight merge slots until its second half arrives,
+and its two halves read the banks in only 7 of their 12 walk cycles, because
+a clipped slot reads no bank. The virus therefore sends one query a cycle
+with no straddling window, to sectors 0 to 5 in turn, and leaves sectors 6
+and 7 idle. Sector 0 is among the busy ones because the partition's own
+analysis takes the activity of ``u_sector0``. The top's analysis counts every
+partition with the power of that analysis, so its figure holds all eight
+partitions at their full rate, which is more than the engine can draw, and
+the top's own logic at one query and one result a cycle.
+
+The vertices, normals and query points are chosen so that each lane's
+coordinate differences change sign, and so most of their bits, from one slot
+group to the next and from one query to the next, while most pixels pass
+both gates (``dist_thr`` 0x000FFFFF, ``norm_thr`` -5,700). Every query then
+has four candidates, so the sorter, the result send and the merge work on
+every query.
+
+The run measures a window of 20,000 cycles that begins 600 cycles after the
+first query is taken, and prints its bounds as ``FIGURE virus_from_ns`` and
+``FIGURE virus_to_ns``. For each partition k it prints, in per mille of the
+window's cycles, a lower bound on the cycles with an active walk
+(``virus_walk_permille_s<k>``, six cycles for each half taken and returned
+within the window) and on the cycles that read banks
+(``virus_bank_read_permille_s<k>``, the walk cycles of those halves with an
+unclipped slot). The run fails if a busy partition walks less than 980 per
+mille or reads its banks in less than 98% of the ceiling of the mix, which is
+1,000 per mille for windows inside a sector.

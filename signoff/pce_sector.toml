@@ -10,6 +10,12 @@ synth = "build/pce_sector/synth.v"
 def   = "build/pce_sector/6_final.def"
 gds   = "build/pce_sector/6_final.gds"
 
+# Power virus: the activity of the virus run's measured window
+[power]
+workload = "test=virus"
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"
+
 # Modes
 [[mode]]
 name = "func"
