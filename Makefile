@@ -333,6 +333,7 @@ signoff:
 	$(MAKE) signoff-pce_sector
 	$(MAKE) signoff-pce_top
 	$(MAKE) equiv-synth-pce_sector equiv-synth-pce_top equiv-pce_sector equiv-pce_top equiv-cases
+	$(MAKE) handoff
 	$(MAKE) own-signoff
 
 # ----------------------------------------------------------------------------
