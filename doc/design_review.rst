@@ -13,8 +13,10 @@ architecture are reviewed the same way and are added as new rows.
 ===========
 
 The findings are listed below. Rows DR-1 to DR-10 come from the review of the
-plan, rows DR-11 to DR-14 from cases settled in the plan later, and rows
-DR-15 onwards from faults that the project's own runs found.
+plan, rows DR-11 to DR-14 from cases settled in the plan later, rows DR-15
+to DR-18 from faults that the project's own runs found, and rows DR-19 to
+DR-22 from a review of the power activity and the scan chains of the signed-off
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +239,57 @@ DR-15 onwards from faults that the project's own runs found.
        clocks (run ``reset_min``). Each fails on a damaged copy among the
        project's own check cases: a register file whose request passes one
        flop, and a bridge that loads the held data one pclk cycle late.
+   * - DR-19
+     - The workload that gave the power activity sends evenly spread queries,
+       so a partition gets about 119 halves per 1,000 cycles against its full
+       rate of 167 and works in about 71% of its cycles, and the smooth image
+       changes only the lanes' low bits. The power (82.6 mW a partition,
+       723.0 mW in all) and the IR drop at both levels rested on less than the
+       power virus.
+     - serious
+     - A virus run of its own (specification, section 15.2) keeps its
+       partitions at their full rate for 20,000 cycles with every clock gate
+       open, an image and query points whose coordinate differences change
+       sign in every slot group, and four candidates in every query. It
+       prints each partition's walk and bank-read shares as lower bounds from
+       the ports, and fails below 980 per mille. Power and IR of both levels
+       take the activity of its window.
+     - Run ``virus`` at both levels, the sign-off power and IR checks, and
+       the check case ``virus_spread``.
+   * - DR-20
+     - The requirements' virus has every partition at its full rate at once.
+       The eight partitions could walk 1.33 query halves a cycle, but the
+       input takes one query a cycle and the result merge grants one landing
+       buffer a cycle, so at most six partitions can run at their full rate
+       together. Straddling queries lower this further, since each holds a
+       merge slot until its second half arrives (516 queries per 1,000 cycles
+       at one straddle in two).
+     - moderate
+     - None in the logic, since the throughput goal is met with one query a
+       cycle. The virus keeps sectors 0 to 5 busy, including ``u_sector0``,
+       whose activity the partition's analysis takes, and the top counts
+       every partition at that full-rate power. The top's figure therefore
+       covers all eight partitions at their full rate, which is more than
+       the engine can draw.
+     - Run ``virus`` (walk share 996 to 997 per mille in sectors 0 to 5), and
+       its spread form in the check cases (747 per mille).
+   * - DR-21
+     - A straddling half always walks slot groups that hold no slot inside its
+       sector, and a clipped slot reads no bank, so with straddling queries no
+       partition reads its banks in every cycle. At one straddle in two the
+       ceiling is 722 per mille of the walk cycles.
+     - minor
+     - None in the logic. The virus sends windows inside one sector only, and
+       its banks are then read in every walk cycle.
+     - Run ``virus`` (bank-read share 996 to 997 per mille).
+   * - DR-22
+     - The partition's 3,879 flops are on four chains of 969 or 970, but the
+       top's own 21,851 flops were on four chains of about 5,463, so every
+       pattern shifted for 3.7 times the mean chain length of the 36 chains.
+     - moderate
+     - The top's own flops are cut by location into 16 chains of 1,365 or
+       1,366, on ports widened to 48 bits. The longest chain is 1.24 times
+       the mean of 1,102. The scan shift check fails a chain record over
+       1.5 times the mean.
+     - Own check ``scan_shift`` at both levels, and the check case
+       ``scan_balance``.

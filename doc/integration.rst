@@ -250,8 +250,9 @@ both folders, so the views handed over are the views checked.
 The activity, power and IR files are copied from each level's whole sign-off
 run, and the build fails if that run lacks one of them. The activity is the
 one that the run's power check was computed with. It comes from the
-self-checking testbench's sustained workload (``+test=workload``, about
-20,000 clk cycles at the full query rate with every clock gate open),
+self-checking testbench's power-virus run (``+test=virus``), counted over its
+measured window of 20,000 clk cycles (``virus_from_ns`` to ``virus_to_ns``),
+in which sectors 0 to 5 walk at their full rate with every clock gate open,
 simulated on the level's final netlist. The partition's activity is that of
 ``u_sector0`` in the top's testbench. The IR files give the static drop at
 that power, the top's fed at its bumps and the partition's at its supply
