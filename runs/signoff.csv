@@ -2,6 +2,25 @@ name,figure,value
 pce_sector,bench_load_cycles,16388
 pce_sector,bench_load_cycles_busy,16471
 pce_sector,bench_queries_per_kcycle,949
+pce_sector,bench_virus_bank_read_permille_s0,996
+pce_sector,bench_virus_bank_read_permille_s1,996
+pce_sector,bench_virus_bank_read_permille_s2,996
+pce_sector,bench_virus_bank_read_permille_s3,996
+pce_sector,bench_virus_bank_read_permille_s4,996
+pce_sector,bench_virus_bank_read_permille_s5,997
+pce_sector,bench_virus_bank_read_permille_s6,0
+pce_sector,bench_virus_bank_read_permille_s7,0
+pce_sector,bench_virus_from_ns,13829
+pce_sector,bench_virus_load_cycles,16388
+pce_sector,bench_virus_to_ns,28628
+pce_sector,bench_virus_walk_permille_s0,996
+pce_sector,bench_virus_walk_permille_s1,996
+pce_sector,bench_virus_walk_permille_s2,996
+pce_sector,bench_virus_walk_permille_s3,996
+pce_sector,bench_virus_walk_permille_s4,996
+pce_sector,bench_virus_walk_permille_s5,997
+pce_sector,bench_virus_walk_permille_s6,0
+pce_sector,bench_virus_walk_permille_s7,0
 pce_sector,cell_area_um2,4072.72
 pce_sector,core_area_um2,24080.1
 pce_sector,die_area_um2,24080.1
@@ -9,7 +28,7 @@ pce_sector,excepted_endpoints,0
 pce_sector,exceptions,6
 pce_sector,hold_slack_ns,0.016328
 pce_sector,period_ns,0.7407
-pce_sector,power_mw,82.5507
+pce_sector,power_mw,95.7801
 pce_sector,setup_slack_ns,0.015396
 pce_sector,synth_cells,21692
 pce_sector,timed_endpoints,30880
