@@ -109,6 +109,17 @@ macros. A run that decided something has a record, named in the last column.
      - 0
      - 210,870
      - Top level: first whole sign-off run, section 4
+   * - top
+     - 16 top scan chains, M5 at 5.432 um ("Halve the top's M5 strap pitch
+       to 5.432 um")
+     - ECO
+     - +12.2
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 210,587
+     - Power virus and IR closure of both levels
 
 2. Sign-off runs
 ================
@@ -165,6 +176,33 @@ top_stopped2   top         no verdict: stopped in its layout checks      same re
                            after ``sector_full4`` failed
 pce_sector     partition   none: SIGNOFF PASS, 28 checks                 this list
 pce_top        top         none: SIGNOFF PASS, 30 checks, after          this list
-                           ``pce_sector``; setup +3.3 ps, hold +10.7 ps,
-                           IR 1.439% (VDD) and 1.556% (VSS) at 723.0 mW
+                           ``pce_sector``, setup +3.3 ps, hold
+                           +10.7 ps, IR 1.439% (VDD) and 1.556% (VSS)
+                           at 723.0 mW
+sector_virus   partition   record only (power 95.78 mW, recorded         Power virus and IR
+                           82.55): the virus run's first whole run,      closure of both
+                           into ``build/signoff/pce_sector``             levels
+=============  ==========  ============================================  ====================
+
+3. Partial runs
+===============
+
+The runs below took some checks only (``--only``), each into its own folder.
+``top_before`` was run on the earlier top layout with the virus activity.
+
+=============  ==========  ============================================  ====================
+Run            Level       Checks and outcome                            Record
+=============  ==========  ============================================  ====================
+top_timing     top         timing group: PASS, setup +14.5 ps, hold      Power virus and IR
+                           +12.1 ps (FF), skew 35.5 ps                   closure of both
+                                                                         levels
+sector_record  partition   bench and power, recorded into
+                           ``signoff.csv``: 95.78 mW                     same record
+top_before     top         power and IR: FAIL, IR 2.14% (VDD) and        same record
+                           2.25% (VSS) at 856.9 mW
+top_after      top         power and IR: PASS, IR 1.34% (VDD) and        same record
+                           1.45% (VSS) at 856.6 mW
+top_record     top         bench, size, placement, routing, power,       same record
+                           slack, constrained and exceptions, recorded
+                           into ``signoff.csv``
 =============  ==========  ============================================  ====================
