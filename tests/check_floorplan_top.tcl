@@ -92,7 +92,7 @@ set plan_signal_bottom    M2
 set plan_signal_top       M7
 set plan_power_layers     {M8 M9}
 set plan_partition_top    M6
-set plan_chains           4
+set plan_chains           16
 set plan_chain_first      32
 set plan_partition_chains 4
 set plan_scan_clock       clk
