@@ -8,31 +8,97 @@ hardened copies of the partition ``pce_sector``. The SoC sees only the ports of
 function, budgets and derivations in the specification. These notes list what
 the block expects from the chip around it.
 
+Every measured figure below stands in a table with the run that gave it, named
+as in the run list. The top's figures come from the layout that the runs
+``top_timing`` and ``top_after`` checked, and the partition's from its virus
+run ``sector_virus``. The release run will replace these figures in the same
+tables.
+
 1. Placement and pins
 =====================
 
+1.1 Outline
+-----------
+
 The outline is 1,183.356 um by 255.420 um (4.6:1, long axis east-west), as
-the specification, section 12.2, derives it. The outline is frozen with the
-RTL, and the delivered LEF is the reference for the final size. The block is meant to sit between the fabric's router column to the
-north and the camera pipeline to the south. Its pins are placed as follows.
+the specification, section 12.2, derives it and the delivered LEF states it.
+The block is meant to sit between the fabric's router column to the north and
+the camera pipeline to the south. The eight partitions stand in one row
+against the south edge, four on each side of a center block (x from 531.7 to
+651.7 um) that holds the top's own logic. A corridor about 55 um high runs
+along the whole north edge above them and carries the spine.
 
-==========================================  ==================================
-Pins                                        Place
-==========================================  ==================================
-``qry_*``, ``res_*``, ``ref_*`` and APB     north edge, above the center
-(``p*``, ``pclk``, ``presetn``)             block, inside the middle third
-``clk``                                     middle of the north edge
-TAP (``tck``, ``tms``, ``tdi``, ``tdo``,    west edge
-``trst_n``), ``scan_*``
-==========================================  ==================================
+1.2 Pins
+--------
 
-The delivered LEF gives the exact place of every pin, ``rst_n`` included.
+The stream and APB pins sit on the north edge above the center block, and the
+TAP and scan pins on the west edge, level with the corridor. Every signal pin
+is a shape of 0.024 um by 0.084 um that touches the edge on its track. The
+pins of the delivered LEF are grouped by interface in the following table,
+from west to east along the north edge and from south to north along the west
+edge. The span gives the range of the pin centres.
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh
-only. The SoC must route no signal across the block.
+=========================  ===========  =======  =====  ========  =====================
+Group                      Pins         Edge     Layer  Pitch     Span (um)
+=========================  ===========  =======  =====  ========  =====================
+``qry_*``                  98           north    M5     0.24 um   x 536.700 to 559.980
+``ref_*``                  130          north    M5     0.24 um   x 560.220 to 591.180
+``rst_n``                  1            north    M5     single    x 591.420
+``clk``                    1            north    M5     single    x 591.660
+``pclk``                   1            north    M5     single    x 591.900
+``presetn``                1            north    M5     single    x 592.140
+APB (``paddr``, ``psel``,  81           north    M5     0.24 um   x 592.380 to 611.580
+``penable``, ``pwrite``,
+``pwdata``, ``prdata``,
+``pready``, ``pslverr``)
+``res_*``                  162          north    M5     0.24 um   x 611.820 to 650.460
+``scan_out[47:0]``         48           west     M4     0.48 um   y 203.340 (bit 47) to
+                                                                  225.900 (bit 0)
+``scan_in[47:0]``          48           west     M4     0.48 um   y 226.380 (bit 47) to
+                                                                  248.940 (bit 0)
+``scan_en``                1            west     M4     single    y 249.420
+``scan_mode``              1            west     M4     single    y 249.900
+TAP (``tdo``, ``tdi``,     5            west     M4     0.48 um   y 250.380 to 252.300
+``tms``, ``trst_n``,
+``tck``)
+``VDD``                    236 straps   whole    M9     5 um      x 3.864 to 1,178.864,
+                                        outline                   y 1.071 to 254.349
+``VSS``                    237 straps   whole    M9     5 um      x 1.364 to 1,181.364,
+                                        outline                   y 1.071 to 254.349
+=========================  ===========  =======  =====  ========  =====================
+
+The 475 north pins form one row at 0.24 um from 536.700 to 650.460 um, inside
+the center block and the middle third of the edge (394.5 to 788.9 um), with
+``clk`` at the middle of the die. The 103 west pins form one column at
+0.48 um from 203.340 to 252.300 um, inside the corridor (200.2 to 255.4 um).
+The supply straps are 1.5 um wide, and the two nets alternate every 2.5 um
+across the whole width.
+
+1.3 Layers and keep-outs
+------------------------
+
+The top routes its signals on M2 to M7 and the partitions on M1 to M6, so
+every signal of the block ends at M7. M8 and M9 carry the block's power mesh
+only, and its M9 straps are the supply pins. The rules for the SoC are as
+follows.
+
+* No SoC signal may be routed over the block on any layer. The LEF's
+  obstructions on M1 to M8 follow the block's own shapes and leave gaps, so
+  the SoC must place a routing blockage over the whole outline.
+* The LEF obstructs M9 over the whole mesh. The SoC reaches the block's M9
+  supply pins only through its bumps (section 10.1).
+* Signals reach the block only at the pins of section 1.2, from the north on
+  M5 and from the west on M4.
+* Inside the block, every partition has a halo of 5 um, so the channels
+  between partitions and the 5 um margins on the west, east and south edges
+  hold no cell. These channels belong to the block and are not routing space
+  for the SoC.
 
 2. Clocks
 =========
+
+2.1 Clocks
+----------
 
 The block takes three clocks, which are asynchronous to each other. The clocks
 are listed below.
@@ -47,11 +113,80 @@ tck      50 MHz                                 TAP
 =======  =====================================  ================================
 
 The block's constraints reserve 22 ps of setup and 8 ps of hold uncertainty on
-every clock, and the SoC's clock sources must fit their jitter into it. The
-block's clock tree starts at its ``clk`` pin, and its insertion delay is given
-in the block's timing views, so the SoC balances its own clock to that pin.
+every clock, and the SoC's clock sources must fit their jitter into it.
 In scan mode the pclk registers run on clk, so pclk may stop. tck may stop
 whenever the TAP is not used.
+
+2.2 Insertion delay
+-------------------
+
+The block's clock trees start at its ``clk``, ``pclk`` and ``tck`` pins. The
+SoC balances its own clock to the latency at each pin, so that its registers
+at the block's ports see the clock when the block's port registers do. The
+mean clock arrival at the block's port registers at each corner, as sign-off
+measures it in the functional mode, is given below in ps.
+
+=======  ==========  ==========  ==========  ===================  ============
+Clock    SS          TT          FF          Port registers       Run
+=======  ==========  ==========  ==========  ===================  ============
+clk      624.4       459.4       362.6       418, within 8.1 ps   top_timing
+                                             of the mean at SS
+pclk     155.7       112.1       87.0        84, within 1.8 ps    top_timing
+tck      387.8       292.2       234.0       9, within 2.7 ps     top_timing
+=======  ==========  ==========  ==========  ===================  ============
+
+The clk figures hold in ``func`` and ``mbist`` and, within 0.1 ps, in
+``shift``. Sign-off measures a clock skew of 35.5 ps at the top
+(``top_timing``).
+
+A Liberty view carries the latency of each clock pin as a minimum and a
+maximum clock tree path, tabulated against the slew at the pin, and the SoC's
+timer takes the latency from the view that it reads. The values for the
+rising edge at zero slew are given below in ps. They were read from the
+layout's own timing view of each corner, which is written from the layout
+flow's constraints. The hand-off views of the functional mode
+(``pce_top_func_CORNER.lib``) are to be read again with the release run.
+
+=======  ==============  ==============  ==============  ====================
+Clock    SS              TT              FF              Layout checked by
+=======  ==============  ==============  ==============  ====================
+clk      561.5 to 636.9  409.6 to 479.1  318.2 to 387.3  top_timing, top_after
+pclk     140.2 to 151.4  101.5 to 110.0  79.0 to 86.4    top_timing, top_after
+tck      367.3 to 380.4  277.5 to 287.9  222.7 to 231.3  top_timing, top_after
+=======  ==============  ==============  ==============  ====================
+
+The two tables are different measures. Sign-off gives the mean over the port
+registers, with the port driver of the block's constraints on the clock pin,
+while the view gives the range over the clock pins for a given slew at the
+pin. They have not been reconciled, and pclk and tck at SS lie above the
+view's range at zero slew. ``tck`` also has a falling-edge range, since
+``tdo`` is launched on the falling edge.
+
+2.3 Port budgets
+----------------
+
+The port budgets are listed below. Each is the share of the clock period left
+to the SoC outside the block, on the input and on the output side alike, and
+the minimum delay outside is 0 on every port.
+
+====================================  ===========  ==========  ================
+Ports                                 Clock        Budget      Share of period
+====================================  ===========  ==========  ================
+``qry_*``, ``res_*``, ``ref_*``       clk          333 ps      45% of 740.7 ps
+APB and ``presetn``                   pclk         2.5 ns      50% of 5 ns
+``tms``, ``tdi``, ``tdo``             tck          8 ns        40% of 20 ns
+``scan_*``, and the stream and APB    clk (shift)  4 ns        40% of 10 ns
+ports in ``shift``
+====================================  ===========  ==========  ================
+
+Each budget counts from the clock's mean arrival at the block's registers,
+not from the clock pin. The delivered SDC states this on every port delay
+with a ``-reference_pin``, which names the register clock pin nearest the mean
+arrival of section 2.2. The ``tdo`` budget counts against the rising edge of
+``tck`` outside. ``rst_n`` and ``trst_n`` are asynchronous. The block times
+the wire from ``rst_n`` to its synchronizer at one clk period and the wire
+from ``trst_n`` to the TAP registers at 8 ns, and neither has a hold
+relation.
 
 3. Resets
 =========
@@ -119,11 +254,10 @@ the pose.
 
 The three streams are valid and ready handshakes on clk, with 128-bit,
 96-bit and 160-bit data. The block drives its ready and valid outputs from
-registers. The port budgets leave the SoC 333 ps of the clk period on each
-side of the stream ports, and 2.5 ns of the pclk period on the APB ports. The
-throughput goal is 900 queries per 1,000 cycles with azimuths evenly spread
-over the eight sectors, and results may leave in any order. The APB slave
-has a 12-bit byte address and 32-bit data, and every access has wait states.
+registers. Their port budgets are given in section 2.3. The throughput goal
+is 900 queries per 1,000 cycles with azimuths evenly spread over the eight
+sectors, and results may leave in any order. The APB slave has a 12-bit byte
+address and 32-bit data, and every access has wait states.
 
 7. TAP
 ======
@@ -140,18 +274,35 @@ TAP ports have 40% of the tck period, 8 ns, on each side.
 =======
 
 The block has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``, all
-on the west edge. Chain 4s + j runs through chain j of ``u_sector<s>``, and
-chains 32 to 47 hold the top's own registers, cut by location into 16 chains
-of nearly equal length. The hookup is as follows.
+on the west edge. Chain 4s + j (s = 0 to 7, j = 0 to 3) runs through chain j of
+``u_sector<s>``, and chains 32 to 47 hold the top's own registers, cut by
+location into 16 chains of nearly equal length. The chain lengths, read from
+the chain records of both levels, are given in the following table.
 
-* ``scan_mode`` is held at 1 for the whole scan test and at 0 in functional
-  use and MBIST. It gates every scan port at each level, so ``scan_out`` is 0
-  while it is low.
+=====================  ==========================  ===========  ===============
+Chains                 Registers                   Flops each   Run
+=====================  ==========================  ===========  ===============
+4s (0, 4, ... 28)      ``u_sector<s>`` chain 0     969          sector_virus
+4s + 1 to 4s + 3       ``u_sector<s>`` chains 1    970          sector_virus
+                       to 3
+32, 35, 38, 41, 44     top's own                   1,365        top_timing
+33, 34, 36, 37, 39,    top's own                   1,366        top_timing
+40, 42, 43, 45 to 47
+=====================  ==========================  ===========  ===============
+
+The chains hold 52,883 flops, 3,879 in each partition and 21,851 in the top.
+The longest chain has 1,366 flops, 1.24 times the mean of 1,102, so a pattern
+shifts for 1,366 cycles, 13.7 us at 100 MHz. The hookup is as follows.
+
+* ``scan_mode`` is static. It is held at 1 for the whole scan test and at 0
+  in functional use and MBIST. It gates every scan port at each level, so
+  ``scan_out`` is 0 while it is low.
 * ``scan_en`` is the shift enable. It also holds every clock gate open.
 * Every chain is uninverting. Its length in flops, which is its delay in
   shift cycles, is listed in each level's chain record
   (``LEVEL_scan_chains.txt`` among the hand-off views), in the order of the
-  flops from ``scan_in``.
+  flops from ``scan_in``. A chain of odd length ends on an inverter, which
+  the record lists after its last flop.
 * The shift and capture clock is clk, at up to 100 MHz. Shift and capture
   paths are both timed at 10 ns.
 * The scan ports have 40% of the 10 ns shift period, 4 ns, on each side.
@@ -162,34 +313,145 @@ of nearly equal length. The hookup is as follows.
 9. MBIST
 ========
 
-MBIST is started by a write of CMD bit 1 over APB or by the TAP's MBIST_CTRL
-register, and read back in STATUS or the TAP's MBIST_STATUS register, with a
-fail bit for each partition. It runs March C- at clk, 1.35 GHz, on all 64
-macros in parallel, after the engine has drained. March C- makes ten operations
-on each of the 256 words, one a cycle, so a run takes about 2,600 clk cycles
-(about 1.9 us). It overwrites the image, so a load must follow before queries
-are accepted again.
+MBIST runs March C- at clk, 1.35 GHz, on all 64 macros in parallel, after the
+engine has drained. March C- makes ten operations on each of the 256 words,
+one a cycle, so a run takes about 2,600 clk cycles (about 1.9 us). It
+overwrites the image, so a load must follow before queries are accepted
+again. A run can be started over APB or over the TAP, and requests from both
+that meet join one run. During the run ``scan_mode`` and ``scan_en`` are held
+at 0, clk runs at its functional rate and ``res_ready`` follows the rule of
+section 5, since the run waits for the drain.
+
+9.1 Over APB
+------------
+
+A run over APB takes the following steps.
+
+#. Write CMD with bit 1 set and bit 0 clear (0x00000002). A write with both
+   bits set completes with ``pslverr`` high and starts nothing. While a
+   commit is pending the write waits with ``pready`` low.
+#. Read STATUS until bit 3 (MBIST busy) is 0. The bit is high from the
+   request until the run ends, so every read after the write sees it high
+   until the run has ended.
+#. Read the result in STATUS: bit 4 (done) is 1, bit 5 is the fail flag of
+   the whole run and bit 8 + s the fail flag of ``u_sector<s>``. Done and the
+   fail flags hold until the next run starts.
+#. STATUS bit 0 (loaded) is now 0. Load a new image (section 4) before
+   streaming queries.
+
+9.2 Over the TAP
+----------------
+
+A run over the TAP needs neither APB nor pclk. Data and instructions are
+shifted bit 0 first. The steps are as follows.
+
+#. Load the instruction MBIST_CTRL (1000), shifting 0, 0, 0, 1 into ``tdi``.
+#. Shift a single 1 into the 1-bit data register and pass through Update-DR.
+   The update requests a run, as the CMD bit does.
+#. Load the instruction MBIST_STATUS (1001), shifting 1, 0, 0, 1.
+#. Wait at least 16 tck cycles after the Update-DR of step 2, for example in
+   Run-Test/Idle. MBIST_STATUS is a copy of the clk domain's bits taken
+   through a handshake and can lag them by about ten tck cycles.
+#. Capture and shift the 11-bit MBIST_STATUS until bit 0 (busy) is 0. Bit 1
+   (done) is then 1, bit 2 is the fail flag of the whole run and bit 3 + s the
+   fail flag of ``u_sector<s>``.
+#. Load a new image before streaming queries.
+
+A request made while clk is in reset is acknowledged but not performed.
 
 10. Power
 =========
 
-The block has one supply pair, VDD and VSS, with no power switch. Supply
-enters from bumps at a 50 um pitch over the whole outline, alternating VDD
-and VSS, about 115 sites. The block's M9 straps are generated from its outline
-to lie under the bumps, so the SoC's bump array must keep that pitch over the
-block. The estimates below rest on the typical-only SRAM model.
+10.1 Supply and bumps
+---------------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V, with no power switch.
+Supply enters from bumps over the whole outline, and the block's M9 straps
+(section 1.2) are the supply pins that the SoC's bumps land on. The bump map
+that the top's IR analysis was fed from (``top_after``) is given below.
 
 ==================================  ==========================================
 Item                                Value
 ==================================  ==========================================
-power-virus power                   about 790 mW, 1.13 A a rail at 0.7 V
-partition                           about 95 mW, 136 mA a rail
-static IR drop at power-virus       at most 2.4% from the bumps to the cells
-power                               (1.8% top, 0.6% partition)
+pitch                               50 um in x and y
+pad                                 16 um square
+columns and rows                    23 columns by 5 rows, centred on the die
+first bump (south-west), centre     x 41.678 um, y 27.710 um
+last bump (north-east), centre      x 1,141.678 um, y 227.710 um
+bump in column i, row j             x 41.678 + 50i um, y 27.710 + 50j um
+net                                 VDD where i + j is even, VSS where odd
+bumps                               115, 58 VDD and 57 VSS
+straps under each pad               3 M9 straps of the bump's own net
 ==================================  ==========================================
 
-The 2.4% leaves the block within 3% per rail at 1.25 times the power-virus
-power. The drop outside the bumps belongs to the SoC's budget.
+The bumps alternate VDD and VSS in both directions, and the first bump is
+VDD. The 5 um pitch of each net's straps divides the bump pitch, so every pad
+covers exactly three straps of its own net. The SoC's bump array must keep
+this grid over the block. Sign-off fed each bump at 30 points along its three
+straps under the pad (1,740 VDD and 1,710 VSS points).
+
+10.2 Supply currents
+--------------------
+
+The supply currents of the die at power-virus power are given below, for
+each rail and each bump, at 0.7 V. Each rail carries the whole current, VDD to
+the cells and VSS back. The bump currents are means over the bumps of each
+rail.
+
+==========================  ==========  ==========  ========  ========  =========
+Item                        Power       Each rail   VDD bump  VSS bump  Run
+==========================  ==========  ==========  ========  ========  =========
+die at virus power          856.6 mW    1,223.7 mA  21.1 mA   21.5 mA   top_after
+die at 1.25 times virus     1,070.7 mW  1,529.6 mA  26.4 mA   26.8 mA   top_after
+power
+==========================  ==========  ==========  ========  ========  =========
+
+The die's current divides between the partitions, which draw theirs from the
+top's grid at their M6 pins, and the top's own logic, as follows.
+
+==========================  ==========  ==========  ============
+Item                        Power       Each rail   Run
+==========================  ==========  ==========  ============
+one partition               95.78 mW    136.8 mA    sector_virus
+eight partitions            766.2 mW    1,094.6 mA  top_after
+top's own logic             90.3 mW     129.0 mA    top_after
+==========================  ==========  ==========  ============
+
+The die's figure counts all eight partitions at the power of their own
+virus run, that is every partition at its full query rate, and the top's
+logic at one query and one result a cycle. That is more than the engine can
+draw, since at most six partitions can run at their full rate together
+(specification, section 15.2). The power is computed at the typical corner
+and rests on estimates (section 12).
+
+10.3 Static IR drop
+-------------------
+
+The block's limit is 3% per rail at 1.25 times the power-virus power. Static
+drop scales with current, so the block is budgeted at 2.4% at virus power,
+shared between the levels as in the specification, section 13.1. The budget
+and the measured drops at virus power are given below.
+
+============================================  ======  ===========  ===========  ==============
+Level                                         Budget  VDD          VSS          Run
+============================================  ======  ===========  ===========  ==============
+partition, from its M6 pins to the cells      0.6%    0.33%        0.30%        sector_virus
+                                                      (2.29 mV)    (2.07 mV)
+top, from the bumps to the partition pins     1.8%    1.34%        1.45%        top_after
+and the top's cells                                   (9.39 mV)    (10.14 mV)
+total at virus power                          2.4%    1.67%        1.75%        the two above
+                                                      (11.68 mV)   (12.21 mV)
+total at 1.25 times virus power               3.0%    2.09%        2.18%        the two above
+                                                      (14.6 mV)    (15.3 mV)
+============================================  ======  ===========  ===========  ==============
+
+The totals add the worst drop of each level, so they bound every path from a
+bump to a cell. The drop was computed with ideal supplies at the bumps. At
+1.25 times virus power the block therefore leaves 0.91% (6.4 mV) of VDD and
+0.82% (5.7 mV) of VSS within 3% for the SoC's grid and package. The budget
+itself gives all of the 3% to the block, so an SoC that counts its 3% from
+its own supply must fit its drop into that margin. The IR maps of both rails
+and the voltage at every cell are among the hand-off views.
 
 11. Hand-off views
 ==================
@@ -256,7 +518,24 @@ in which sectors 0 to 5 walk at their full rate with every clock gate open,
 simulated on the level's final netlist. The partition's activity is that of
 ``u_sector0`` in the top's testbench. The IR files give the static drop at
 that power, the top's fed at its bumps and the partition's at its supply
-pins. Section 10 gives the margin that they leave for 1.25 times the power.
+pins. Section 10.3 gives the margin that they leave for 1.25 times the power.
 
-The SRAM macros have only a typical timing view, derated by 10%, so every
-figure that rests on a macro path is an estimate.
+12. Estimates
+=============
+
+The SRAM macro ``fakeram_256x128`` has only a typical timing view, and its
+Liberty gives only a clock energy of 2.69 pJ a cycle for its power, so some
+figures rest on estimates.
+
+* Timing. At the slow and fast corners the macro's typical delays are derated
+  by 10% early and late, twice the standard cells' derate. Every slack of a
+  path into or out of a macro, the bank-to-lane read among them, is an
+  estimate.
+* Power. Sign-off adds 5 mW to each macro on top of its Liberty's own clock
+  energy. The 5 mW stands for a read in every cycle, more often than the
+  window walk reads a bank. The partition's 95.78 mW holds 71.40 mW in its
+  eight macros (``sector_virus``), so the partition's and the die's power,
+  the supply currents of section 10.2 and the IR drops of section 10.3 are
+  estimates.
+* Activity. The virus activity comes from a simulation without cell delays,
+  so glitch power is left out.
