@@ -109,10 +109,10 @@ center block and the middle third of the edge (416.7 to 833.4 um).
 ==========================  ========================================  =====  ========  =======  ==================
 Group                       Ports                                     Edge   Layer     Pitch    Span
 ==========================  ========================================  =====  ========  =======  ==================
-Clock                       ``clk``                                   north  M5        single   625.068 um
+Clock                       ``clk``                                   north  M5        single   591.660 um
 West of ``clk``             ``qry_*``, ``ref_*``, ``rst_n``           north  M5        0.24 um  229 pins, 55.0 um
 East of ``clk``             ``pclk``, ``presetn``, APB, ``res_*``     north  M5        0.24 um  245 pins, 58.8 um
-Test                        TAP, ``scan_mode``, ``scan_en``,          west   M4        0.48 um  79 pins, 37.4 um
+Test                        TAP, ``scan_mode``, ``scan_en``,          west   M4        0.48 um  103 pins, 49.4 um
                             ``scan_in*``, ``scan_out*``                                         centred on the corridor
 ==========================  ========================================  =====  ========  =======  ==================
 
@@ -173,8 +173,8 @@ spacing rules.
 ---------
 
 The bumps stand on a 50 um grid over the whole outline, centred on the die,
-25 columns by 5 rows (x from 25.05 um, y from 34.19 um), alternating VDD and
-VSS in both directions: 63 VDD and 62 VSS bumps. Each pad is taken as 16 um
+23 columns by 5 rows (x from 41.678 um, y from 27.710 um), alternating VDD
+and VSS in both directions: 58 VDD and 57 VSS bumps. Each pad is taken as 16 um
 square. The M8 and M9 pitch of 5 um divides the bump pitch, so every pad
 covers exactly three M9 straps of its own net. Sign-off is given, for each
 bump, points one strap width apart along each of those straps over the

@@ -310,7 +310,7 @@ Every ``scan_in`` and ``scan_out`` is gated with ``scan_mode`` at the ports of
 each level, so while ``scan_mode`` is low every ``scan_out`` is 0 and the
 chains see 0 at their inputs. While ``scan_mode`` is high, ``scan_en`` high
 shifts the chains by one bit on every clk edge. Top chain 4s + j runs through
-``u_sector<s>`` chain j, and chains 32 to 35 hold the top's own registers.
+``u_sector<s>`` chain j, and chains 32 to 47 hold the top's own registers.
 
 9. Reset
 ========

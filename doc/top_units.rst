@@ -477,7 +477,7 @@ first outbound spine stage   8       packet sent
 Every ``scan_in`` and ``scan_out`` bit passes a ``pce_scan_gate`` at the top's
 ports (``g_scan[k].u_scan_in_gate`` and ``g_scan[k].u_scan_out_gate``). Top
 chain 4s + j feeds ``u_sector<s>`` ``scan_in[j]`` from its gated input and
-takes its output from that partition's ``scan_out[j]``. Chains 32 to 35 connect
+takes its output from that partition's ``scan_out[j]``. Chains 32 to 47 connect
 the gated input to the output gate directly. They are stitched through the
 top's own registers between the two gates after placement, and both gates must
 be kept through synthesis. While ``scan_mode`` is low every ``scan_out`` is 0.
