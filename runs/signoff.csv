@@ -36,16 +36,35 @@ pce_sector,wire_length_um,242955
 pce_top,bench_load_cycles,16388
 pce_top,bench_load_cycles_busy,16471
 pce_top,bench_queries_per_kcycle,949
-pce_top,cell_area_um2,17992.6
+pce_top,bench_virus_bank_read_permille_s0,996
+pce_top,bench_virus_bank_read_permille_s1,996
+pce_top,bench_virus_bank_read_permille_s2,996
+pce_top,bench_virus_bank_read_permille_s3,996
+pce_top,bench_virus_bank_read_permille_s4,996
+pce_top,bench_virus_bank_read_permille_s5,997
+pce_top,bench_virus_bank_read_permille_s6,0
+pce_top,bench_virus_bank_read_permille_s7,0
+pce_top,bench_virus_from_ns,13829
+pce_top,bench_virus_load_cycles,16388
+pce_top,bench_virus_to_ns,28628
+pce_top,bench_virus_walk_permille_s0,996
+pce_top,bench_virus_walk_permille_s1,996
+pce_top,bench_virus_walk_permille_s2,996
+pce_top,bench_virus_walk_permille_s3,996
+pce_top,bench_virus_walk_permille_s4,996
+pce_top,bench_virus_walk_permille_s5,997
+pce_top,bench_virus_walk_permille_s6,0
+pce_top,bench_virus_walk_permille_s7,0
+pce_top,cell_area_um2,17709.7
 pce_top,core_area_um2,299259
 pce_top,die_area_um2,302253
-pce_top,excepted_endpoints,1886
+pce_top,excepted_endpoints,1966
 pce_top,exceptions,18
-pce_top,hold_slack_ns,0.010713
+pce_top,hold_slack_ns,0.012109
 pce_top,max_delays_ns,18.7407
 pce_top,period_ns,0.7407
-pce_top,power_mw,722.966
-pce_top,setup_slack_ns,0.003288
-pce_top,synth_cells,85293
-pce_top,timed_endpoints,157826
-pce_top,wire_length_um,1.27098e+06
+pce_top,power_mw,856.557
+pce_top,setup_slack_ns,0.014498
+pce_top,synth_cells,85527
+pce_top,timed_endpoints,157814
+pce_top,wire_length_um,1.25875e+06
