@@ -82,6 +82,9 @@ dropped 4.3 to 8.6 mV, mostly in the spreading from the bumps through the M8
 and M9 mesh, which already has the densest pitch its spacing rules allow.
 The top's own logic had risen from about 62 to 90 mW with the virus.
 
+The map of that run is ``pce_top_ir_VSS_before_m5.png``, drawn from
+``top_before`` by the project's map script.
+
 The M5 pitch was halved to 5.432 um (commit "Halve the top's M5 strap pitch
 to 5.432 um"), in the same layout as the 16 top scan chains of review row
 DR-22. The straps take vertical tracks only, 5.7% of M5, and the spine's
