@@ -327,6 +327,14 @@ SIGNOFF_JOBS ?= 8
 signoff-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(B)/signoff/$*
 
+# The release bars, each level into a folder of its own, after make signoff
+release-%: FORCE
+	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out $(B)/signoff/release_$*
+
+release:
+	$(MAKE) release-pce_sector
+	$(MAKE) release-pce_top
+
 signoff:
 	$(MAKE) pce_sector-final views-pce_sector $(SECTOR_VIEWS)
 	$(MAKE) pce_top-final views-pce_top
@@ -356,4 +364,4 @@ ci-layout:
 	$(MAKE) early-pce_sector early-pce_top
 	$(MAKE) floorplan-check-pce_sector floorplan-check-pce_top
 
-.PHONY: ci ci-function ci-layout signoff FORCE
+.PHONY: ci ci-function ci-layout signoff release FORCE
