@@ -496,8 +496,12 @@ the flattened netlists, whose names differ again (section 4).
 The ``virus`` run was added after those runs. With it, all twelve runs pass
 the bench check of the sign-off command at both levels, in 19.9 s together
 for the top and 22.3 s for the partition, of which the ``virus`` run took
-2.3 s and 2.4 s. It also passes in the four-state simulator. The gate-level,
-coverage and mutation checks have not been repeated with it.
+2.3 s and 2.4 s. It also passes in the four-state simulator. In the whole
+runs of both levels from a clean checkout (run record "Sign-off from a clean
+checkout, virus") all twelve runs pass on the RTL, and on the synthesized and
+final netlists from three random starts and from all ones, coverage stays at
+100% of lines and branches at both levels, and the mutation check catches 29
+and 17 at the partition and 28 and 19 at the top.
 
 Coverage of the RTL by all runs is 100% of the lines and branches at both
 levels, as the sign-off command measures it in the same whole runs. The
