@@ -182,6 +182,11 @@ pce_top        top         none: SIGNOFF PASS, 30 checks, after          this li
 sector_virus   partition   record only (power 95.78 mW, recorded         Power virus and IR
                            82.55): the virus run's first whole run,      closure of both
                            into ``build/signoff/pce_sector``             levels
+clean_sector2  partition   none: SIGNOFF PASS, 29 checks, from a         Sign-off from a
+                           clean checkout with the virus activity        clean checkout, virus
+clean_top2     top         drc: 3 V4 cut pairs 30 nm apart at the        same record
+                           partitions' north edge, in 619 of 3,094
+                           windows; 29 checks passed
 =============  ==========  ============================================  ====================
 
 3. Partial runs
