@@ -38,7 +38,26 @@ The verdict lines are given below::
              (1093.12, 195.15) in pce_top, (179.24, 195.15) in pce_top; stock blocks have none
         note: the deck ran on 619 of the die's 3094 windows; --seed draws others
 
-OWN_RESULTS
+The equivalence checks of both levels (synthesized and routed netlists
+against the RTL, and the failing case) pass, ``make handoff`` builds both
+hand-off sets with every view check passing, and the project's own checks
+give::
+
+  bench_fourstate: PASS (12 of 12)
+  clock_skew: PASS (12 of 12)
+  clock_slew: PASS (1 of 1)
+  flat_timing: PASS (6 of 6)
+  floorplan: PASS (2 of 2)
+  reset_xcheck: PASS (1 of 1)
+  scan_shift: PASS (2 of 2)
+  slvt_share: PASS (2 of 2)
+
+Flat timing of the top with all eight partitions, from the hand-off
+netlists, SPEF and SDC, gives +7.1 ps of setup at SS and +28.6 ps of hold at
+SS, with a partition skew of 24.1 ps (limit 60) and a level skew of 59.5 ps
+(limit 120). SLVT cells are 12.9% of the partition and 10.1% of the top (limit
+32%). The scan shift check passes 4 chains of 969 or 970 at the partition
+and 48 chains at the top, the longest 1,366, 1.24 times the mean.
 
 3. Figures
 ==========
@@ -64,7 +83,7 @@ die area                           24,080 um2          302,253 um2
 The partition's whole run took 28 minutes and the top's 86, and the whole
 ``make signoff`` up to the top's verdict 120 minutes. The equivalence checks,
 the hand-off set and the project's own checks were then run in the same clone
-by hand, since make stops at the failed run; they took OWN_TIME.
+by hand, since make stops at the failed run; they took 5 minutes.
 
 5. Not run or not judged
 ========================
