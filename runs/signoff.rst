@@ -25,7 +25,10 @@ under the end of an M5 pin stub (for example ``sq_data[86]`` of ``u_sector1``
 at 42.588, 189.996 um in the partition), and the other is the top router's,
 placed on the same stub 54 nm higher. The partition's abstract shows the pin
 but not its cut, so the top's router sees no conflict. The deck ran on 619 of
-the 3,094 windows, so more such pairs can lie elsewhere on the edge. The miss
+the 3,094 windows. A scratch count on the two DEF files, not a project
+check, of the top's V4 cuts inside the partitions' outlines against the
+partition's own V4 cuts finds 11 pairs with the same 54 nm pitch, on
+partitions 1, 2, 3, 5 and 7, the three above among them. The miss
 stands in ``signoff/pending``, with the fix to be made (a V4 blockage over the
 partitions' pin band in the top's route, so that every pin is reached on M5).
 
