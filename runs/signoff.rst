@@ -88,6 +88,13 @@ The partition's whole run took 28 minutes and the top's 86, and the whole
 the hand-off set and the project's own checks were then run in the same clone
 by hand, since make stops at the failed run; they took 5 minutes.
 
+A trial layout of the top, not committed, blocked V4 over every partition's
+outline before global routing, so that the top reaches each pin on M5. It
+routed with no router violation and 241 gcell edges over the adjusted
+capacity, the ECO stage ended at +10.4 ps of setup and +12.3 ps of hold, and
+the same count found no top V4 cut inside a partition. Its DRC deck was not
+run.
+
 5. Not run or not judged
 ========================
 
