@@ -114,6 +114,11 @@ set hold_margin     10
 
 # Routing
 set route_adjustment 0.25
+# The partition's abstract shows its M5 pins but not its own V4 cuts on them,
+# so a top V4 landed on a pin stub can stand 30 nm from the partition's cut
+# (the deck's V4 spacing wants 33). With V4 blocked over each partition the
+# top reaches every pin on M5 and puts no cut inside a partition.
+set partition_cut_blockages {V4}
 
 # ECO
 # The sign-off timer read the top's routed ports 5 ps worse than the flow's
