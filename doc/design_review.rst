@@ -296,3 +296,15 @@ layouts.
        1.5 times the mean.
      - Own check ``scan_shift`` at both levels, and the check case
        ``scan_balance``.
+   * - DR-23
+     - The partition's abstract gives its M5 pin stubs but not its own V4
+       cuts under them, so the top's router landed V4 cuts on the stubs
+       inside the partitions' outlines, 54 nm from the partition's cut. The
+       deck's V4 spacing (33 nm) failed on three pairs at the partitions'
+       north edge, and a scratch count of the top's V4 cuts inside the
+       outlines found 59.
+     - serious
+     - The top's route blocks V4 over each partition's outline, so the top
+       reaches every pin on M5 and puts no cut inside a partition.
+     - The top's sign-off DRC deck (rule V4.S.1-2-3). The scratch count,
+       given in the run record and not a project check, finds none.
