@@ -120,6 +120,17 @@ macros. A run that decided something has a record, named in the last column.
      - 0
      - 210,587
      - Power virus and IR closure of both levels
+   * - top
+     - V4 blocked over the partitions ("Block V4 over each partition in the
+       top's route")
+     - ECO
+     - +10.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 210,549
+     - Top level: V4 spacing at the partitions' pins
 
 2. Sign-off runs
 ================
@@ -210,4 +221,9 @@ top_after      top         power and IR: PASS, IR 1.34% (VDD) and        same re
 top_record     top         bench, size, placement, routing, power,       same record
                            slack, constrained and exceptions, recorded
                            into ``signoff.csv``
+top_v4         top         layout, timing and LVS groups on the layout   Top level: V4
+                           with V4 blocked over the partitions: PASS,    spacing at the
+                           setup +14.0 ps, hold +5.5 ps, IR 1.34% and    partitions' pins
+                           1.45%, 856.2 mW; recorded into
+                           ``signoff.csv``
 =============  ==========  ============================================  ====================
