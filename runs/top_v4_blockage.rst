@@ -50,9 +50,8 @@ come from its ECO stage report.
 Figure                                     Before               After
 =========================================  ===================  ===================
 top V4 cuts inside a partition (scratch)   59                   0
-gcell edges over the adjusted capacity     238 (as given in     221 at the first
-                                           the power virus      global route, 266
-                                           record)              after repair
+gcell edges over the adjusted capacity,    238                  241
+final global route (congestion map)
 router markers after detailed route        0                    0
 flow setup / hold at the ECO stage         +12.2 / +12.2 ps     +10.4 / +12.3 ps
 sign-off setup at SS                       +14.5 ps             +14.0 ps
