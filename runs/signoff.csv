@@ -26,10 +26,10 @@ pce_sector,core_area_um2,24080.1
 pce_sector,die_area_um2,24080.1
 pce_sector,excepted_endpoints,0
 pce_sector,exceptions,6
-pce_sector,hold_slack_ns,0.016328
+pce_sector,hold_slack_ns,0.025018
 pce_sector,period_ns,0.7407
 pce_sector,power_mw,95.7801
-pce_sector,setup_slack_ns,0.015396
+pce_sector,setup_slack_ns,0.015153
 pce_sector,synth_cells,21692
 pce_sector,timed_endpoints,30880
 pce_sector,wire_length_um,242955
