@@ -144,61 +144,71 @@ the partition's first, into ``build/signoff/pce_sector`` and
 ``build/signoff/pce_top``. ``top_pass2`` is the first whole run of the top made
 after the partition's run of the same configuration, at commit "Record the
 last whole runs and the sign-off state", and its IR figures are the top's
-valid ones of that configuration.
+valid ones of that configuration. The runs from ``clean_sector3`` on judged
+the layouts of release 1.0, in a clean checkout of commit "Remove the top's
+V4 spacing row from the pending list".
 
-=============  ==========  ============================================  ====================
-Run            Level       Failed checks                                 Record
-=============  ==========  ============================================  ====================
-sector_full1   partition   none of timing, layout or power               not kept
-sector_full2   partition   gatesim (scan pass-through on chain 0)        Scan chain polarity
-sector_full3   partition   record (cell area and wire length +2%)        Scan chain polarity
-top_full1      top         structure, crossings, slack and others        Top level: first
-                                                                         whole sign-off run
-sector_pass1   partition   none: SIGNOFF PASS, 28 checks                 ``signoff.csv``
-top_pass1      top         none: SIGNOFF PASS, 29 checks                 Top level: first
-                                                                         whole sign-off run
-clean_sector   partition   none: SIGNOFF PASS, 27 checks                 Rebuild from a
-                                                                         clean checkout
-clean_top      top         none: SIGNOFF PASS, 29 checks                 Rebuild from a
-                                                                         clean checkout
-sector_pass2   partition   none: SIGNOFF PASS, 28 checks, with the       superseded
-                           faulty-memory run of the stuck-at model
-top_stopped    top         no verdict: stopped during the layout         none
-                           checks, since the SRAM model was changed
-                           while its simulations ran
-sector_pass3   partition   none: SIGNOFF PASS, 28 checks (commit         this list
-                           "Catch an early end of the descending March
-                           elements with a coupling fault")
-top_late       top         levels and record: started while              this list
-                           ``sector_pass3`` was still going, it read no
-                           partition verdict and no partition power
-                           (61.8 mW, recorded 723.0); its IR figures
-                           rest on that power too
-top_recheck    top         none of levels, power and record (722.97 mW)  this list
-                           run alone after ``sector_pass3``, into
-                           ``pce_top_recheck``: SIGNOFF PARTIAL
-top_pass2      top         none: SIGNOFF PASS, 30 checks, after          this list
-                           ``sector_pass3``; IR 1.439% (VDD) and
-                           1.556% (VSS) at 722.97 mW
-sector_full4   partition   gatesim: crossing assertions judged a         Partition: gate-level
-                           random start before reset, and the SRAM       runs with the
-                           model placed no fault in a netlist            crossing checks
-top_stopped2   top         no verdict: stopped in its layout checks      same record
-                           after ``sector_full4`` failed
-pce_sector     partition   none: SIGNOFF PASS, 28 checks                 this list
-pce_top        top         none: SIGNOFF PASS, 30 checks, after          this list
-                           ``pce_sector``, setup +3.3 ps, hold
-                           +10.7 ps, IR 1.439% (VDD) and 1.556% (VSS)
-                           at 723.0 mW
-sector_virus   partition   record only (power 95.78 mW, recorded         Power virus and IR
-                           82.55): the virus run's first whole run,      closure of both
-                           into ``build/signoff/pce_sector``             levels
-clean_sector2  partition   none: SIGNOFF PASS, 29 checks, from a         Sign-off from a
-                           clean checkout with the virus activity        clean checkout, virus
-clean_top2     top         drc: 3 V4 cut pairs 30 nm apart at the        same record
-                           partitions' north edge, in 619 of 3,094
-                           windows; 29 checks passed
-=============  ==========  ============================================  ====================
+===============  ==========  ============================================  ====================
+Run              Level       Failed checks                                 Record
+===============  ==========  ============================================  ====================
+sector_full1     partition   none of timing, layout or power               not kept
+sector_full2     partition   gatesim (scan pass-through on chain 0)        Scan chain polarity
+sector_full3     partition   record (cell area and wire length +2%)        Scan chain polarity
+top_full1        top         structure, crossings, slack and others        Top level: first
+                                                                           whole sign-off run
+sector_pass1     partition   none: SIGNOFF PASS, 28 checks                 ``signoff.csv``
+top_pass1        top         none: SIGNOFF PASS, 29 checks                 Top level: first
+                                                                           whole sign-off run
+clean_sector     partition   none: SIGNOFF PASS, 27 checks                 Rebuild from a
+                                                                           clean checkout
+clean_top        top         none: SIGNOFF PASS, 29 checks                 Rebuild from a
+                                                                           clean checkout
+sector_pass2     partition   none: SIGNOFF PASS, 28 checks, with the       superseded
+                             faulty-memory run of the stuck-at model
+top_stopped      top         no verdict: stopped during the layout         none
+                             checks, since the SRAM model was changed
+                             while its simulations ran
+sector_pass3     partition   none: SIGNOFF PASS, 28 checks (commit         this list
+                             "Catch an early end of the descending March
+                             elements with a coupling fault")
+top_late         top         levels and record: started while              this list
+                             ``sector_pass3`` was still going, it read no
+                             partition verdict and no partition power
+                             (61.8 mW, recorded 723.0); its IR figures
+                             rest on that power too
+top_recheck      top         none of levels, power and record (722.97 mW)  this list
+                             run alone after ``sector_pass3``, into
+                             ``pce_top_recheck``: SIGNOFF PARTIAL
+top_pass2        top         none: SIGNOFF PASS, 30 checks, after          this list
+                             ``sector_pass3``; IR 1.439% (VDD) and
+                             1.556% (VSS) at 722.97 mW
+sector_full4     partition   gatesim: crossing assertions judged a         Partition: gate-level
+                             random start before reset, and the SRAM       runs with the
+                             model placed no fault in a netlist            crossing checks
+top_stopped2     top         no verdict: stopped in its layout checks      same record
+                             after ``sector_full4`` failed
+pce_sector       partition   none: SIGNOFF PASS, 28 checks                 this list
+pce_top          top         none: SIGNOFF PASS, 30 checks, after          this list
+                             ``pce_sector``, setup +3.3 ps, hold
+                             +10.7 ps, IR 1.439% (VDD) and 1.556% (VSS)
+                             at 723.0 mW
+sector_virus     partition   record only (power 95.78 mW, recorded         Power virus and IR
+                             82.55): the virus run's first whole run,      closure of both
+                             into ``build/signoff/pce_sector``             levels
+clean_sector2    partition   none: SIGNOFF PASS, 29 checks, from a         Sign-off from a
+                             clean checkout with the virus activity        clean checkout, virus
+clean_top2       top         drc: 3 V4 cut pairs 30 nm apart at the        same record
+                             partitions' north edge, in 619 of 3,094
+                             windows; 29 checks passed
+clean_sector3    partition   none: SIGNOFF PASS, 29 checks, from a         Release 1.0
+                             clean checkout of the release commit
+clean_top3       top         none: SIGNOFF PASS, 30 checks, with V4        same record
+                             blocked over the partitions
+release_sector   partition   none: SIGNOFF PASS under the release bars,    same record
+                             29 checks
+release_top      top         none: SIGNOFF PASS under the release bars,    same record
+                             30 checks
+===============  ==========  ============================================  ====================
 
 3. Partial runs
 ===============
@@ -226,4 +236,7 @@ top_v4         top         layout, timing and LVS groups on the layout   Top lev
                            setup +14.0 ps, hold +5.5 ps, IR 1.34% and    partitions' pins
                            1.45%, 856.2 mW; recorded into
                            ``signoff.csv``
+record_sector  partition   slack of the release layout, recorded into    Release 1.0
+                           ``signoff.csv``: setup +15.2 ps, hold
+                           +25.0 ps
 =============  ==========  ============================================  ====================
