@@ -136,9 +136,9 @@ layouts.
        136 mA a rail for a partition, and the straps are sized from them.
      - The power and IR checks at both levels, with the IR maps in the run
        records. On the virus activity a partition draws 95.78 mW and the die
-       856.6 mW, 8% over the plan, mostly in the top's own logic (90 mW
-       against 30 mW), and IR stays within the limits (run record "Power
-       virus and IR closure of both levels").
+       856.2 mW, 8% over the plan, mostly in the top's own logic (90 mW
+       against 30 mW), and IR stays within the limits (release runs
+       ``release_sector`` and ``release_top``, record "Release 1.0").
    * - DR-11
      - A pose write made right after the commit write lands in the shadow
        registers while the commit still waits for the drain, and the copy

@@ -9,10 +9,10 @@ function, budgets and derivations in the specification. These notes list what
 the block expects from the chip around it.
 
 Every measured figure below stands in a table with the run that gave it, named
-as in the run list. The top's figures come from the layout that the runs
-``top_timing`` and ``top_after`` checked, and the partition's from its virus
-run ``sector_virus``. The release run will replace these figures in the same
-tables.
+as in the run list. They come from the release runs of release 1.0,
+``release_sector`` and ``release_top``, made from a clean checkout of commit
+"Remove the top's V4 spacing row from the pending list", and from the
+hand-off set built in the same clone.
 
 1. Placement and pins
 =====================
@@ -129,30 +129,29 @@ measures it in the functional mode, is given below in ps.
 =======  ==========  ==========  ==========  ===================  ============
 Clock    SS          TT          FF          Port registers       Run
 =======  ==========  ==========  ==========  ===================  ============
-clk      624.4       459.4       362.6       418, within 8.1 ps   top_timing
+clk      622.9       458.3       361.7       418, within 7.9 ps   release_top
                                              of the mean at SS
-pclk     155.7       112.1       87.0        84, within 1.8 ps    top_timing
-tck      387.8       292.2       234.0       9, within 2.7 ps     top_timing
+pclk     155.1       111.5       86.5        84, within 2.4 ps    release_top
+tck      387.6       292.1       234.0       9, within 2.8 ps     release_top
 =======  ==========  ==========  ==========  ===================  ============
 
 The clk figures hold in ``func`` and ``mbist`` and, within 0.1 ps, in
-``shift``. Sign-off measures a clock skew of 35.5 ps at the top
-(``top_timing``).
+``shift``. Sign-off measures a clock skew of 36.1 ps at the top
+(``release_top``).
 
 A Liberty view carries the latency of each clock pin as a minimum and a
 maximum clock tree path, tabulated against the slew at the pin, and the SoC's
 timer takes the latency from the view that it reads. The values for the
 rising edge at zero slew are given below in ps. They were read from the
-layout's own timing view of each corner, which is written from the layout
-flow's constraints. The hand-off views of the functional mode
-(``pce_top_func_CORNER.lib``) are to be read again with the release run.
+hand-off views of the functional mode (``pce_top_func_CORNER.lib``) built
+from the released layout.
 
 =======  ==============  ==============  ==============  ====================
 Clock    SS              TT              FF              Layout checked by
 =======  ==============  ==============  ==============  ====================
-clk      561.5 to 636.9  409.6 to 479.1  318.2 to 387.3  top_timing, top_after
-pclk     140.2 to 151.4  101.5 to 110.0  79.0 to 86.4    top_timing, top_after
-tck      367.3 to 380.4  277.5 to 287.9  222.7 to 231.3  top_timing, top_after
+clk      564.1 to 637.2  411.3 to 478.3  319.8 to 386.9  release_top
+pclk     140.8 to 148.8  101.8 to 108.6  79.2 to 85.3    release_top
+tck      367.3 to 380.5  277.5 to 287.9  222.7 to 231.4  release_top
 =======  ==============  ==============  ==============  ====================
 
 The two tables are different measures. Sign-off gives the mean over the port
@@ -282,11 +281,11 @@ the chain records of both levels, are given in the following table.
 =====================  ==========================  ===========  ===============
 Chains                 Registers                   Flops each   Run
 =====================  ==========================  ===========  ===============
-4s (0, 4, ... 28)      ``u_sector<s>`` chain 0     969          sector_virus
-4s + 1 to 4s + 3       ``u_sector<s>`` chains 1    970          sector_virus
+4s (0, 4, ... 28)      ``u_sector<s>`` chain 0     969          release_sector
+4s + 1 to 4s + 3       ``u_sector<s>`` chains 1    970          release_sector
                        to 3
-32, 35, 38, 41, 44     top's own                   1,365        top_timing
-33, 34, 36, 37, 39,    top's own                   1,366        top_timing
+32, 35, 38, 41, 44     top's own                   1,365        release_top
+33, 34, 36, 37, 39,    top's own                   1,366        release_top
 40, 42, 43, 45 to 47
 =====================  ==========================  ===========  ===============
 
@@ -368,7 +367,7 @@ A request made while clk is in reset is acknowledged but not performed.
 The block has one supply pair, VDD and VSS, at 0.7 V, with no power switch.
 Supply enters from bumps over the whole outline, and the block's M9 straps
 (section 1.2) are the supply pins that the SoC's bumps land on. The bump map
-that the top's IR analysis was fed from (``top_after``) is given below.
+that the top's IR analysis was fed from (``release_top``) is given below.
 
 ==================================  ==========================================
 Item                                Value
@@ -401,8 +400,8 @@ rail.
 ==========================  ==========  ==========  ========  ========  =========
 Item                        Power       Each rail   VDD bump  VSS bump  Run
 ==========================  ==========  ==========  ========  ========  =========
-die at virus power          856.6 mW    1,223.7 mA  21.1 mA   21.5 mA   top_after
-die at 1.25 times virus     1,070.7 mW  1,529.6 mA  26.4 mA   26.8 mA   top_after
+die at virus power          856.2 mW    1,223.1 mA  21.1 mA   21.5 mA   release_top
+die at 1.25 times virus     1,070.2 mW  1,528.9 mA  26.4 mA   26.8 mA   release_top
 power
 ==========================  ==========  ==========  ========  ========  =========
 
@@ -412,9 +411,9 @@ top's grid at their M6 pins, and the top's own logic, as follows.
 ==========================  ==========  ==========  ============
 Item                        Power       Each rail   Run
 ==========================  ==========  ==========  ============
-one partition               95.78 mW    136.8 mA    sector_virus
-eight partitions            766.2 mW    1,094.6 mA  top_after
-top's own logic             90.3 mW     129.0 mA    top_after
+one partition               95.78 mW    136.8 mA    release_sector
+eight partitions            766.2 mW    1,094.6 mA  release_top
+top's own logic             89.9 mW     128.5 mA    release_top
 ==========================  ==========  ==========  ============
 
 The die's figure counts all eight partitions at the power of their own
@@ -435,20 +434,20 @@ and the measured drops at virus power are given below.
 ============================================  ======  ===========  ===========  ==============
 Level                                         Budget  VDD          VSS          Run
 ============================================  ======  ===========  ===========  ==============
-partition, from its M6 pins to the cells      0.6%    0.33%        0.30%        sector_virus
+partition, from its M6 pins to the cells      0.6%    0.33%        0.30%        release_sector
                                                       (2.29 mV)    (2.07 mV)
-top, from the bumps to the partition pins     1.8%    1.34%        1.45%        top_after
-and the top's cells                                   (9.39 mV)    (10.14 mV)
+top, from the bumps to the partition pins     1.8%    1.34%        1.45%        release_top
+and the top's cells                                   (9.37 mV)    (10.17 mV)
 total at virus power                          2.4%    1.67%        1.75%        the two above
-                                                      (11.68 mV)   (12.21 mV)
-total at 1.25 times virus power               3.0%    2.09%        2.18%        the two above
+                                                      (11.66 mV)   (12.24 mV)
+total at 1.25 times virus power               3.0%    2.08%        2.19%        the two above
                                                       (14.6 mV)    (15.3 mV)
 ============================================  ======  ===========  ===========  ==============
 
 The totals add the worst drop of each level, so they bound every path from a
 bump to a cell. The drop was computed with ideal supplies at the bumps. At
-1.25 times virus power the block therefore leaves 0.91% (6.4 mV) of VDD and
-0.82% (5.7 mV) of VSS within 3% for the SoC's grid and package. The budget
+1.25 times virus power the block therefore leaves 0.92% (6.4 mV) of VDD and
+0.81% (5.7 mV) of VSS within 3% for the SoC's grid and package. The budget
 itself gives all of the 3% to the block, so an SoC that counts its 3% from
 its own supply must fit its drop into that margin. The IR maps of both rails
 and the voltage at every cell are among the hand-off views.
@@ -534,7 +533,7 @@ figures rest on estimates.
 * Power. Sign-off adds 5 mW to each macro on top of its Liberty's own clock
   energy. The 5 mW stands for a read in every cycle, more often than the
   window walk reads a bank. The partition's 95.78 mW holds 71.40 mW in its
-  eight macros (``sector_virus``), so the partition's and the die's power,
+  eight macros (``release_sector``), so the partition's and the die's power,
   the supply currents of section 10.2 and the IR drops of section 10.3 are
   estimates.
 * Activity. The virus activity comes from a simulation without cell delays,

@@ -14,24 +14,24 @@ notes are in `doc/`, and the run records in `runs/`.
 
 ## Status
 
-The partition is signed off and the top is not. `make signoff` from a clean
-checkout of commit "Record the top's figures on its new layout and the virus
-activity" (`runs/signoff.rst`) gives SIGNOFF PASS for the partition (29
-checks) and SIGNOFF FAIL for the top, whose DRC deck finds three pairs of V4
-cuts 30 nm apart at the partitions' north edge. That miss stands in
-`signoff/pending` with its cause and fix, so the top's verdict is OPEN against
-the list. Every other check of the top passes, power and IR rest on the
-power-virus run of the testbench, and the figures below come from those two
-runs.
+Release 1.0 is signed off at both levels. `make signoff` from a clean
+checkout of commit "Remove the top's V4 spacing row from the pending list",
+with an empty build folder, gives SIGNOFF PASS for the partition (29 checks)
+and for the top (30 checks), and every one of the project's own checks
+passes. The release runs (`make release`) of the same clone give SIGNOFF PASS
+at both levels under the release bars. Nothing stands in `signoff/pending`.
+The record is `runs/release.rst`, and the figures below come from its
+release runs `release_sector` and `release_top`, whose main figures are
+in `runs/signoff.csv`.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup at SS, every mode | 0 | +15.2 ps | +14.5 ps | `pce_sector`, `pce_top` of `runs/signoff.rst` |
-| Hold at SS and FF, every mode | 0 | +25.0 ps | +12.1 ps | as above |
-| Clock skew (sign-off) | 60 ps / 120 ps | 27.0 ps | 35.5 ps | as above |
+| Setup at SS, every mode | 0 | +15.2 ps | +14.0 ps | `release_sector`, `release_top` |
+| Hold at SS and FF, every mode | 0 | +25.0 ps | +5.5 ps | as above |
+| Clock skew (sign-off) | 60 ps / 120 ps | 27.0 ps | 36.1 ps | as above |
 | Static IR drop at virus power | 0.6% / 1.8% | VDD 0.33%, VSS 0.30% | VDD 1.34%, VSS 1.45% | as above |
-| Power at virus (plan, DR-10) | 95 mW / 790 mW | 95.78 mW | 856.6 mW | as above (estimate) |
-| DRC, LVS, router violations | none | none | DRC: 3 V4 spacing pairs (pending); LVS and router: none | as above |
+| Power at virus (plan, DR-10) | 95 mW / 790 mW | 95.78 mW | 856.2 mW | as above (estimate) |
+| DRC, LVS, router violations | none | none | none | as above |
 | Throughput | 900 per 1,000 cycles | 949 | 949 | bench `workload` |
 | Partitions walking at full rate in the virus | every one | 6 of 8 (996 to 997 per mille) | | bench `virus` (DR-20) |
 | Longest scan chain against the mean | 1.5 times | 1.00 | 1.24 (48 chains) | own `scan_shift` |
@@ -41,8 +41,6 @@ runs.
 
 ## Open
 
-- The top's DRC miss above, to be fixed in the top's route and run again.
-- Release 1.0 (`make release`) has not been run.
 - The requirements' virus puts every partition at its full rate at once,
   which the engine can't do: one merged result a cycle limits it to six. The
   top counts every partition at the full-rate power of its own run (DR-20).
@@ -52,6 +50,8 @@ runs.
   logic (90 mW against 30 mW planned).
 - The SRAM's timing and power views are typical only, so macro paths, power
   and IR drop are estimates.
+- The top's worst hold slack is +5.5 ps, on input paths from `res_ready`,
+  where sign-off's extraction reads about 7 ps less than the flow's.
 - The weaknesses of the verification (the held APB crossing checked in
   simulation only, the MBIST fault set, the surviving mutants' argued cases)
   are listed in the verification plan, section 6 (Limits).
@@ -70,6 +70,6 @@ the tool that runs each step. Build results go to `build/`.
 | `make pce_top-final views-pce_top` | the top from RTL to GDS with its views, after the partition |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, equivalence, the hand-off set and the project's own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
-| `make release` | the release bars of each level, after `make signoff` |
+| `make release` | the release runs of both levels, after `make signoff` |
 | `make own-signoff` | the project's own checks |
 | `make picture-LEVEL congestion-LEVEL ir-maps` | the layout picture, congestion map and IR maps in `runs/` |
