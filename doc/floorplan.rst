@@ -193,7 +193,8 @@ VSS, 0.50% of the slow corner's 0.63 V. The worst points lie at the west edge
 of the centre column beside the inner banks, where the crossbar's drivers
 crowd, and the banks' own drop is under 2 mV. These figures are estimates: the
 banks' model is typical only, and the drop is judged by sign-off's ir check on
-the routed partition, which has not been run yet.
+the routed partition. On the power-virus activity that check gives 0.33% on
+VDD and 0.30% on VSS (release run ``release_sector``).
 
 7. Layers
 =========
