@@ -38,6 +38,12 @@ equiv_resets_pce_top := rst_n: 0, presetn: 0, trst_n: 0
 equiv_boxes_pce_top  := --blackbox pce_sector
 equiv_rules_pce_top  := control_rule: off
 
+# The ECO's top is proved against the patched RTL, with the top's settings.
+equiv_clocks_pce_top_eco1 := $(equiv_clocks_pce_top)
+equiv_resets_pce_top_eco1 := $(equiv_resets_pce_top)
+equiv_boxes_pce_top_eco1  := $(equiv_boxes_pce_top)
+equiv_rules_pce_top_eco1  := $(equiv_rules_pce_top)
+
 # ----------------------------------------------------------------------------
 # One proof
 # ----------------------------------------------------------------------------
@@ -57,7 +63,7 @@ define equiv_run
 	rm -rf $$work; \
 	mkdir -p $$work/in; \
 	\
-	$(SYNTH) ref --top $(1) $(equiv_boxes_$(1)) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	$(SYNTH) ref --top $(or $(design_of_$(1)),$(1)) $(equiv_boxes_$(1)) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --remove-port scan_out -o $$work/in/reference.v \
 	  --findings $$work/in/reference.findings $(synth_sources_$(1)) \
 	  > $$work/reference.log 2>&1 || { tail -n 20 $$work/reference.log; exit 1; }; \
@@ -73,8 +79,8 @@ define equiv_run
 	  echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: $(1)"; \
-	  echo "verilog_design2_top: $(1)"; \
+	  echo "verilog_design1_top: $(or $(design_of_$(1)),$(1))"; \
+	  echo "verilog_design2_top: $(or $(design_of_$(1)),$(1))"; \
 	  echo "liberty_files: [$${libs%, }]"; \
 	  echo "mode: replace"; \
 	  echo "coarse_cells: true"; \
@@ -130,6 +136,16 @@ $(addprefix equiv-synth-,$(LEVELS)): equiv-synth-%: FORCE
 
 equiv: $(addprefix equiv-,$(LEVELS))
 
+# The ECO's layout keeps the 1.0 register names, so the 1.0 netlist lends
+# them their synthesized names.
+equiv-$(ECO1): FORCE
+	$(call equiv_run,$(ECO1),$(B)/$(ECO1)/6_final.v,final,--names-earlier $(B)/pce_top/synth.v)
+	$(call equiv_expect,$(ECO1),final,0,EQUIVALENT)
+
+equiv-synth-$(ECO1): FORCE
+	$(call equiv_run,$(ECO1),$(B)/$(ECO1)/synth.v,synth)
+	$(call equiv_expect,$(ECO1),synth,0,EQUIVALENT)
+
 # ----------------------------------------------------------------------------
 # Damaged netlist
 # ----------------------------------------------------------------------------
@@ -142,6 +158,6 @@ equiv-cases: FORCE
 	$(call equiv_run,pce_sector,$(B)/pce_sector/6_final.v,damaged,--damage $(EQUIV_DAMAGE))
 	$(call equiv_expect,pce_sector,damaged,1,NOT-EQUIVALENT)
 
-.PHONY: equiv equiv-cases $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-synth-,$(LEVELS))
+.PHONY: equiv equiv-cases $(addprefix equiv-,$(LEVELS) $(ECO1)) $(addprefix equiv-synth-,$(LEVELS) $(ECO1))
 
 .DEFAULT_GOAL := $(equiv_default_goal)

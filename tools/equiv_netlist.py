@@ -32,13 +32,33 @@ def plain_name(name):
     return re.sub(r"[\[\].$]", "_", name)
 
 
-def restore_names(text, synthesized):
-    synth_names = re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", synthesized.read_text(), re.M)
+def cell_names(path):
+    return re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", path.read_text(), re.M)
+
+
+def base_name(name):
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+
+def restore_names(text, synthesized, earlier):
+    synth_names = cell_names(synthesized)
     originals = {}
     for name in synth_names:
         originals.setdefault(plain_name(name), []).append(name)
     originals = {plain: names[0] for plain, names in originals.items()
                  if len(names) == 1 and names[0] != plain}
+
+    # A layout that an ECO changed keeps the register names of the earlier
+    # synthesis, whose cell tags can differ. Those take the name that the
+    # later synthesis gives the same register.
+    by_base = {}
+    for name in synth_names:
+        by_base.setdefault(base_name(name), []).append(name)
+    for path in earlier:
+        for name in cell_names(path):
+            later = by_base.get(base_name(name), [])
+            if base_name(name) != name and len(later) == 1:
+                originals.setdefault(plain_name(name), later[0])
 
     restored = 0
 
@@ -72,6 +92,7 @@ def main():
     parser.add_argument("copy", type=Path)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--names-from", type=Path)
+    parser.add_argument("--names-earlier", type=Path, action="append", default=[])
     parser.add_argument("--damage")
     options = parser.parse_args()
 
@@ -87,7 +108,7 @@ def main():
     # signs. Their synthesized names are put back, because the check pairs
     # registers by name.
     if options.names_from:
-        text = restore_names(text, options.names_from)
+        text = restore_names(text, options.names_from, options.names_earlier)
 
     if options.damage:
         text = damage(text, options.damage)
