@@ -189,7 +189,7 @@ ELEV_BASE and ELEV_SCALE are shadowed in the same way.
 =======  ===========  ====  ============  ====================================
 Address  Name         Type  Reset         Bits
 =======  ===========  ====  ============  ====================================
-0x000    INFO         RO    see bits      [7:0] LANES, [15:8] 8, [31:16] 1
+0x000    INFO         RO    see bits      [7:0] LANES, [15:8] 8, [31:16] 2
 0x004    CTRL         RW    0             [0] clock gates forced open
 0x008    CMD          WO    0             [0] commit, [1] MBIST start
 0x00C    STATUS       RO    0             [0] loaded, [1] load busy, [2]
@@ -203,9 +203,15 @@ Address  Name         Type  Reset         Bits
 0x044    NORM_THR     RW    0x8000        [15:0]
 0x048    ELEV_BASE    RW    0xEE39        [15:0] (-4551, that is -25 degrees)
 0x04C    ELEV_SCALE   RW    288           [15:0] (32 rings over 40 degrees)
+0x050    QUERY_COUNT  RW    0             [31:0] event counter, section 5.4
+0x054    RESULT_COUNT RW    0             [31:0] event counter, section 5.4
+0x058    QUERY_STALL  RW    0             [31:0] event counter, section 5.4
+0x05C    RESULT_STALL RW    0             [31:0] event counter, section 5.4
 =======  ===========  ====  ============  ====================================
 
-With ``LANES`` = 4, INFO reads 0x00010804. TX, TY and TZ lie at 0x034, 0x038
+With ``LANES`` = 4, INFO reads 0x00020804. Bits [31:16] of INFO give the
+block's revision, which is 2 from release 1.1 on (release 1.0 reads 1 and
+has no counters, so 0x050 to 0x05C are errors there). TX, TY and TZ lie at 0x034, 0x038
 and 0x03C. STATUS bit 8 + s is the MBIST fail bit of ``u_sector<s>``.
 
 5.2 Active set
@@ -240,6 +246,43 @@ of a load until the next load begins, a reset or an MBIST run. STATUS bits 3 to
 5 and 8 to 15 follow the MBIST control, with done and fail held until the next
 run starts.
 
+5.4 Event counters
+------------------
+
+The four counters measure the load on the streams and their stalls. Each one
+is 32 bits wide, counts one in each clk cycle in which its event occurs, and
+wraps from 0xFFFFFFFF to 0. The events are listed below.
+
+=======  ============  ====================================================
+Address  Counter       Event in a clk cycle
+=======  ============  ====================================================
+0x050    QUERY_COUNT   ``qry_valid`` and ``qry_ready`` high (a query
+                       transfer)
+0x054    RESULT_COUNT  ``res_valid`` and ``res_ready`` high (a result
+                       transfer)
+0x058    QUERY_STALL   ``qry_valid`` high and ``qry_ready`` low
+0x05C    RESULT_STALL  ``res_valid`` high and ``res_ready`` low
+=======  ============  ====================================================
+
+An event is sampled at the rising clk edge that ends its cycle and is counted
+at the next edge, so a counter lags its ports by two edges. The register file
+performs an APB access at one clk edge (the edge that raises its acknowledge
+to the APB side). A read returns the value that the counter holds just before
+that edge, which counts every event sampled up to two edges earlier. A write
+loads the written value at that edge. An event that would have been counted
+at the same edge is lost, and events sampled at that edge and later count on
+from the written value.
+
+``rst_n`` clears the counters and their event flops. The first event counted
+after a reset is the one sampled at the first clk edge at which the clk
+domain is out of reset. An access that was pending while the clk domain was
+in reset is performed after it and returns the events counted since the
+reset ended, not 0. With ``qry_valid`` held high across the reset,
+``qry_ready`` stays low after it, so QUERY_STALL then reads from 1 to 3. An
+access that starts after the reset has ended counts on from there like any
+other read. The counters are cleared by nothing else, and ``presetn`` leaves
+them alone.
+
 6. TAP
 ======
 
@@ -252,7 +295,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 =======  ============  =====================================================
 Code     Instruction   Data register
 =======  ============  =====================================================
-0001     IDCODE        32 bits, 0x10CE8001 (version 1, part 0x0CE8); the
+0001     IDCODE        32 bits, 0x20CE8001 (version 2, part 0x0CE8); the
                        reset instruction
 1000     MBIST_CTRL    1 bit; Update-DR with 1 requests an MBIST run, as the
                        CMD bit does
@@ -384,6 +427,13 @@ says so, and the testbench must accept either outcome.
        completes on the reset values. After ``presetn``: the APB access starts
        normally. After ``trst_n``: the TAP is in Test-Logic-Reset with IDCODE
        selected.
+   * - APB read of an event counter pending while the clk domain is in reset
+     - The read returns the events counted since the clk domain left reset.
+       With ``qry_valid`` held high across the reset, QUERY_STALL reads 1 to
+       3.
+   * - APB write to an event counter in a cycle with its event
+     - The counter holds the written value after the access, and the event
+       counted at the write's edge is lost.
    * - ``ref_valid`` and ``qry_valid`` together
      - A query transferred in the first cycle in which ``ref_valid`` is high
        is served on the old image. From the next cycle ``qry_ready`` is low,

@@ -347,6 +347,19 @@ only with a commit. The register map, with addresses, reset values and
 fields, is given in the interface document, section 5 (Register map). The APB
 protocol and its wait states are given in section 4 of that document.
 
+Release 1.1 adds four 32-bit event counters at 0x050 to 0x05C (QUERY_COUNT,
+RESULT_COUNT, QUERY_STALL and RESULT_STALL), so that the SoC's driver can
+measure the engine's load and its stalls. Each counts one in each clk cycle in
+which its transfer or stall is seen at the stream ports, and the revision in
+INFO bits [31:16] and in the IDCODE version field becomes 2. The outcome of a
+write and an event at one edge, the edge that a read samples and the value
+read after a reset are given in the interface document, section 5.4 (Event
+counters). The stall events are registered in one flop beside ``qry_valid``
+and one beside ``res_ready``, and a result transfer is taken from a delayed
+``res_valid`` and that stall flop, so each of the two port nets gains one
+load next to its pin. A query transfer is the port register's existing valid
+flag. The change is made as an ECO on the routed 1.0 top (section 16).
+
 9. Operations that drain the engine
 ===================================
 
@@ -806,3 +819,88 @@ within the window) and on the cycles that read banks
 unclipped slot). The run fails if a busy partition walks less than 980 per
 mille or reads its banks in less than 98% of the ceiling of the mix, which is
 1,000 per mille for windows inside a sector.
+
+16. Release 1.1 ECO
+===================
+
+16.1 Change
+-----------
+
+Release 1.1 adds the four event counters of section 8 and moves the revision
+to 2. It is made as an ECO on the routed 1.0 top, which keeps the top's pins,
+outline and partitions and every placed 1.0 cell in its place. The 1.0 RTL,
+testbench, model, scripts and constraints stay as they are, so make rebuilds
+the 1.0 layouts of both levels exactly. The RTL, testbench and model changes
+are patches that make applies to a copy, and the ECO has a sign-off
+configuration of its own (``pce_top-eco1``) with the 1.0 top's limits.
+
+16.2 Method
+-----------
+
+The patched top is synthesized with the 1.0 script. Resynthesis maps the whole
+top differently, so the ECO takes from the new netlist only the fan-in cones
+of the registers that the change adds or alters, down to registers, clock
+gates, partitions and ports. The altered 1.0 registers are the 32 read data
+registers and the error flag of the register file and the two IDCODE bits of
+the TAP's data register that the revision changes. The cones are built in the
+routed 1.0 database, joined to the 1.0 nets by register and port name, and
+the old cones that lose their last load are removed. The layout tool's own
+netlist update is not used, because on the resynthesized top it rewired
+90,730 nets.
+
+Every 1.0 cell but fill is locked in place and kept from repair, and so is
+every net that joins 1.0 cells alone. New cells start at the mean place of
+their connections and are spread over 10 um bins so that they take at most
+25% of a bin's fill area. The register file's 129 new flops are cut by place
+into eight groups of 16 or 17, and each group gets a leaf buffer of its own,
+a copy of the nearest 1.0 leaf buffer whose flops arrive within 10 ps of the
+read data registers, on that buffer's input net. The 1.0 leaves keep their
+loads. The three event flops join 1.0 leaves that do not clock a register
+behind ``qry_valid`` or ``res_ready``, one flop a leaf.
+
+Each clock group is stitched into the 1.0 chain of the nearest flop of its
+template leaf, as one stretch behind that flop and ahead of the hold buffers
+that led to the next entry. A chain of odd length then ends on an inverter
+and one of even length on none, as the 1.0 stitch does, so no chain inverts.
+The edit is placed and routed in the router's edit session, the new cones
+are sized and buffered for setup, and hold is mended only at ends that miss
+the margin. The flow's repair rounds on extracted wires follow with the
+ECO's bounds: the 1.0 cells stay locked in place, a cell may change only for
+one of the same footprint (a threshold-voltage swap for a 1.0 cell), no pin
+is swapped, no buffer removed and no logic rebuilt, and hold cells go only
+to ends that miss. The flow's final stage then lays fill again in the free
+sites.
+
+16.3 Bounds of the frozen check
+-------------------------------
+
+The bounds below are derived from the size of the change. The cones of the
+new and changed registers hold 1,256 cells and 132 flops in the patched
+netlist. The 1.0 top grew from 85,535 synthesized cells to 115,253 placed
+logic cells (clock tree, buffers and hold cells), a factor of 1.35, and new
+logic is taken to grow by the same factor. The sign-off command's figures
+leave fill, decap and tap cells out, so the bounds hold logic cells alone.
+
+=================  ===================================================  =======
+Figure             Derivation                                           Bound
+=================  ===================================================  =======
+cells_added        1.35 x (1,388 cone cells and flops + 8 leaf          1,900
+                   buffers), plus one chain-end inverter for each of
+                   the 16 chains
+cells_removed      1.35 x 520 cells of the 35 changed registers' cones    720
+                   in the 1.0 netlist, plus 16 chain-end inverters
+cells_moved        every 1.0 cell stays in place                            0
+nets_rerouted      the new cells' nets (1,900), the 1.0 nets that       7,600
+                   the cones join (804), the inputs of removed cells
+                   (720), the scan and clock nets of the new flops
+                   (3 x 132), all doubled for neighbours that the
+                   router rips up and routes again
+=================  ===================================================  =======
+
+16.4 Timing
+-----------
+
+The ECO closes timing in every mode at SS and FF with no slack below the
+worst of release 1.0 (setup +14.0 ps, hold +5.5 ps), unless the run record
+shows why a path moved and it stays positive. The stream ports' paths and the
+clock arrival of their endpoints are reported before and after the ECO.
