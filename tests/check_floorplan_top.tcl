@@ -5,6 +5,9 @@
 set design    $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set database  $build_dir/3_place.odb
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+}
 
 source flow/platform.tcl
 source flow/$design/settings.tcl
@@ -920,8 +923,18 @@ judge [expr {$scan_chain_count == $plan_chains && $scan_chain_first == $plan_cha
   "$scan_chain_count top chains from bit $scan_chain_first, $partition_chains in each partition, $ports_in $scan_in_ports and $ports_out $scan_out_ports ports"
 judge [expr {[dict size $on_chain] == [llength $scan_flops]}] "chain cover" \
   "[dict size $on_chain] of [llength $scan_flops] scan flops on the top chains"
-judge [expr {[tcl::mathfunc::min {*}$lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
-  "chain balance" "lengths $lengths"
+# The stitch cuts the chains to within one flop of each other. An ECO that
+# adds flops to the stitched chains is held to the specification's target
+# instead, 1.5 times the mean length.
+if {[info exists ::env(CHAIN_BALANCE)] && $::env(CHAIN_BALANCE) eq "mean"} {
+  set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+  judge [expr {[tcl::mathfunc::min {*}$lengths] > 0 && [tcl::mathfunc::max {*}$lengths] <= 1.5 * $mean}] \
+    "chain balance" [format "longest %d against 1.5 times the mean of %.1f, lengths %s" \
+    [tcl::mathfunc::max {*}$lengths] $mean $lengths]
+} else {
+  judge [expr {[tcl::mathfunc::min {*}$lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+    "chain balance" "lengths $lengths"
+}
 judge [expr {[llength $scan_clocks] > 1 || $lockups == 0}] "lockup latches" "$lockups on [llength $scan_clocks] scan clocks"
 
 # ============================================================================

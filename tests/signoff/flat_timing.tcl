@@ -3,6 +3,7 @@
 # ============================================================================
 
 set design    $::env(DESIGN)
+set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set corner    $::env(CORNER)
 set mode      $::env(MODE)
 set build     $::env(BUILD)
@@ -34,15 +35,16 @@ proc fail {message} {
 # ============================================================================
 
 # Every file comes from the levels' hand-off folders, so that the views
-# handed over are the ones timed here.
+# handed over are the ones timed here. An ECO level's views carry its own
+# name, and the design's settings apply.
 set handoff        $build/handoff
 set sector_netlist $handoff/pce_sector/pce_sector.v
 set sector_spef    $handoff/pce_sector/pce_sector_$tag.spef
-set constraints    $handoff/$design/${design}_$mode.sdc
+set constraints    $handoff/$level/${level}_$mode.sdc
 set inputs [list $sector_netlist $sector_spef $constraints]
 if {$design eq "pce_top"} {
-  set top_netlist $handoff/pce_top/pce_top.v
-  set top_spef    $handoff/pce_top/pce_top_$tag.spef
+  set top_netlist $handoff/$level/$level.v
+  set top_spef    $handoff/$level/${level}_$tag.spef
   lappend inputs $top_netlist $top_spef
 }
 foreach file $inputs {

@@ -3,13 +3,14 @@
 # ============================================================================
 
 set design $::env(DESIGN)
+set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set build  $::env(BUILD)
 
 # The plan sizes the partition's outline for its utilization at placement, so
 # that figure is judged. The final figure, after the clock tree and repair,
 # is only reported.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
-set layout $build/$design/[expr {$stage eq "place" ? "3_place" : "6_final"}].def
+set layout $build/$level/[expr {$stage eq "place" ? "3_place" : "6_final"}].def
 if {[info exists ::env(CHECK_DEF)]} {
   set layout $::env(CHECK_DEF)
 }
@@ -23,8 +24,8 @@ set channel_limit    10.0
 set check            [expr {$design eq "pce_top" ? "channels" : "utilization"}]
 
 proc fail {message} {
-  global check design
-  puts "RESULT $check $design FAIL $message"
+  global check level
+  puts "RESULT $check $level FAIL $message"
   exit 1
 }
 
@@ -142,8 +143,8 @@ for {set i 1} {$i < [llength $boxes]} {incr i} {
 }
 puts [format "FIGURE channel_width_um %.2f (%s, limit %.0f, [file tail $layout])" $widest $widest_name $channel_limit]
 if {$failures > 0} {
-  puts "RESULT channels $design FAIL $failures channels over the limit"
+  puts "RESULT channels $level FAIL $failures channels over the limit"
   exit 1
 }
-puts "RESULT channels $design PASS"
+puts "RESULT channels $level PASS"
 exit 0

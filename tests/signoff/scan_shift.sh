@@ -19,10 +19,13 @@ fail() {
 
 # Netlists and chain lengths
 # At the top, chains 0 to 31 run through the partitions in order, four
-# each, and the top's own chains follow.
+# each, and the top's own chains follow. An ECO level gives the name of its
+# design and the package of its patched sources.
+design=${DESIGN:-$level}
+package=${PACKAGE:-rtl/common/pce_pkg.sv}
 sector_chains=${3:-$build/pce_sector/scan_chains.txt}
 netlists=("$build/pce_sector/6_final.v")
-case $level in
+case $design in
   pce_sector)
     chains=4
     dut=pce_sector
@@ -30,13 +33,14 @@ case $level in
       || fail "no chains in $sector_chains"
     ;;
   pce_top)
-    top_own=$(sed -n 's/^ *localparam int TOP_SCAN_CHAINS = \([0-9]*\);/\1/p' rtl/common/pce_pkg.sv)
+    [[ -f $package ]] || fail "missing $package"
+    top_own=$(sed -n 's/^ *localparam int TOP_SCAN_CHAINS = \([0-9]*\);/\1/p' "$package")
     [[ -n $top_own ]] || fail "no TOP_SCAN_CHAINS in the package"
     chains=$((32 + top_own))
     dut=pce_top
-    top_chains=$build/pce_top/scan_chains.txt
+    top_chains=$build/$level/scan_chains.txt
     [[ -f $top_chains ]] || fail "missing $top_chains"
-    netlists+=("$build/pce_top/6_final.v")
+    netlists+=("$build/$level/6_final.v")
     : > "$out/lengths.txt"
     for sector in 0 1 2 3 4 5 6 7; do
       grep '^chain ' "$sector_chains" | awk -v base=$((sector * 4)) '{print base + $2, $3}' >> "$out/lengths.txt"
@@ -44,7 +48,7 @@ case $level in
     grep '^chain ' "$top_chains" | awk '{print $2, $3}' >> "$out/lengths.txt"
     ;;
   *)
-    fail "unknown level $level"
+    fail "unknown design $design"
     ;;
 esac
 for file in "${netlists[@]}" "$sector_chains"; do

@@ -7,12 +7,19 @@ include tools/xcheck.mk
 endif
 
 OWN        := $(B)/own_signoff
-OWN_LEVELS ?= pce_sector pce_top
+OWN_TOP    ?= pce_top
+OWN_LEVELS ?= pce_sector $(OWN_TOP)
 OWN_CHECKS := flat_timing clock_skew slvt_share floorplan scan_shift reset_xcheck bench_fourstate clock_slew
 OWN_MODES  := func mbist shift
 OWN_PNR     = $(PNR) -exit
 OWN_SEED   ?= 1
 OWN_MAKE    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Design file and sources of the checked top. An ECO reads its patched copy.
+OWN_DESIGN_FILE ?= designs/pce_top.json
+OWN_SOURCES     ?=
+own_source       = $(if $(OWN_SOURCES),$(OWN_SOURCES)/)$(1)
+own_design       = $(or $(design_of_$(1)),$(1))
 
 # ----------------------------------------------------------------------------
 # Results
@@ -55,7 +62,7 @@ define own_flat
 	for corner in $(OWN_CORNERS); do \
 	  for mode in $(OWN_MODES); do \
 	    echo "== $(1) $$corner $$mode" >> $(3); \
-	    DESIGN=$(1) CORNER=$$corner MODE=$$mode BUILD=$(B) THREADS=$(THREADS) FLAT_CHECKS="$(2)" \
+	    DESIGN=$(call own_design,$(1)) LEVEL=$(1) CORNER=$$corner MODE=$$mode BUILD=$(B) THREADS=$(THREADS) FLAT_CHECKS="$(2)" \
 	      timeout 1800 $(OWN_PNR) tests/signoff/flat_timing.tcl >> $(3) 2>&1 \
 	      || echo "session exit $$?" >> $(3); \
 	  done; \
@@ -65,14 +72,14 @@ endef
 own_flat_sessions = $(words $(OWN_CORNERS) $(OWN_CORNERS) $(OWN_CORNERS))
 
 # Flat timing reads the hand-off netlists, parasitics and constraints.
-OWN_FLAT_VIEWS = $(foreach level,pce_sector pce_top,$(addprefix $(HANDOFF)/$(level)/$(level),.v \
+OWN_FLAT_VIEWS = $(foreach level,pce_sector $(OWN_TOP),$(addprefix $(HANDOFF)/$(level)/$(level),.v \
                    $(foreach corner,$(OWN_CORNERS),_$(corner_tag_$(corner)).spef) $(foreach mode,$(OWN_MODES),_$(mode).sdc)))
 
 $(OWN)/flat.log: FORCE $(OWN_FLAT_VIEWS)
 	@mkdir -p $(OWN)
 	@rm -f $@
 	@touch $@
-	@$(if $(filter pce_top,$(OWN_LEVELS)),$(call own_flat,pce_top,timing skew,$@),echo "RESULT flat_timing top FAIL pce_top is not in OWN_LEVELS" >> $@)
+	@$(if $(filter $(OWN_TOP),$(OWN_LEVELS)),$(call own_flat,$(OWN_TOP),timing skew,$@),echo "RESULT flat_timing top FAIL $(OWN_TOP) is not in OWN_LEVELS" >> $@)
 	@$(if $(filter pce_sector,$(OWN_LEVELS)),$(call own_flat,pce_sector,skew,$@),true)
 
 own-flat_timing: $(OWN)/flat.log
@@ -89,20 +96,16 @@ own-clock_skew: $(OWN)/flat.log
 own-slvt_share: FORCE
 	@mkdir -p $(OWN)
 	@rm -f $(OWN)/slvt_share.log
-	@for level in $(OWN_LEVELS); do \
-	  DESIGN=$$level BUILD=$(B) timeout 900 $(OWN_PNR) tests/signoff/slvt_share.tcl >> $(OWN)/slvt_share.log 2>&1 || true; \
-	done
+	@$(foreach level,$(OWN_LEVELS),DESIGN=$(call own_design,$(level)) LEVEL=$(level) BUILD=$(B) \
+	  timeout 900 $(OWN_PNR) tests/signoff/slvt_share.tcl >> $(OWN)/slvt_share.log 2>&1 || true;)
 	$(call own_result,slvt_share,slvt_share,$(words $(OWN_LEVELS)))
 
 own-floorplan: FORCE
 	@mkdir -p $(OWN)
 	@rm -f $(OWN)/floorplan.log
-	@for level in $(OWN_LEVELS); do \
-	  stages=$$([[ $$level == pce_top ]] && echo final || echo "place final"); \
-	  for stage in $$stages; do \
-	    DESIGN=$$level STAGE=$$stage BUILD=$(B) timeout 900 $(OWN_PNR) tests/signoff/floorplan_figures.tcl >> $(OWN)/floorplan.log 2>&1 || true; \
-	  done; \
-	done
+	@$(foreach level,$(OWN_LEVELS),$(foreach stage,$(if $(filter pce_top,$(call own_design,$(level))),final,place final), \
+	  DESIGN=$(call own_design,$(level)) LEVEL=$(level) STAGE=$(stage) BUILD=$(B) \
+	  timeout 900 $(OWN_PNR) tests/signoff/floorplan_figures.tcl >> $(OWN)/floorplan.log 2>&1 || true;))
 	$(call own_result,floorplan,utilization|channels,$(words $(OWN_LEVELS)))
 
 # ----------------------------------------------------------------------------
@@ -111,12 +114,33 @@ own-floorplan: FORCE
 own-scan_shift: FORCE
 	@mkdir -p $(OWN)
 	@rm -f $(OWN)/scan_shift.log
-	@for level in $(OWN_LEVELS); do \
-	  echo "== $$level" >> $(OWN)/scan_shift.log; \
+	@$(foreach level,$(OWN_LEVELS),echo "== $(level)" >> $(OWN)/scan_shift.log; \
+	  DESIGN=$(call own_design,$(level)) PACKAGE=$(call own_source,rtl/common/pce_pkg.sv) \
 	  BUILD=$(B) SCAN_SIM=$(SCAN_SIM) SEED=$(OWN_SEED) \
-	    tests/signoff/scan_shift.sh $$level $(OWN)/scan_$$level >> $(OWN)/scan_shift.log 2>&1 || true; \
-	done
+	  tests/signoff/scan_shift.sh $(level) $(OWN)/scan_$(level) >> $(OWN)/scan_shift.log 2>&1 || true;)
 	$(call own_result,scan_shift,scan_shift,$(words $(OWN_LEVELS)))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan plan of the top's final layout
+# ----------------------------------------------------------------------------
+# The placed top is held to its plan in CI. An ECO never places the top
+# again, so its final layout is checked here.
+OWN_TOP_DATABASE ?= $(B)/$(OWN_TOP)/6_final.odb
+OWN_CHAIN_BALANCE ?= stitch
+
+own-floorplan_top: FORCE
+	@mkdir -p $(OWN)
+	@DESIGN=$(call own_design,$(OWN_TOP)) BUILD_DIR=$(B)/$(OWN_TOP) DATABASE=$(OWN_TOP_DATABASE) \
+	  CHAIN_BALANCE=$(OWN_CHAIN_BALANCE) THREADS=$(THREADS) \
+	  timeout 1800 $(OWN_PNR) tests/check_floorplan_top.tcl > $(OWN)/floorplan_top.log 2>&1 && exit_code=0 || exit_code=$$?; \
+	last=$$(tail -n 1 $(OWN)/floorplan_top.log); \
+	if [[ $$exit_code -eq 0 && $$last == "check_floorplan_top: all passed" ]]; then \
+	  echo "RESULT floorplan_top $(OWN_TOP) PASS" >> $(OWN)/floorplan_top.log; \
+	else \
+	  echo "RESULT floorplan_top $(OWN_TOP) FAIL exit $$exit_code, last line: $$last" >> $(OWN)/floorplan_top.log; \
+	fi
+	@grep -E '^(FAIL|RESULT) ' $(OWN)/floorplan_top.log
+	$(call own_result,floorplan_top,floorplan_top,1)
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation of the top RTL
@@ -125,8 +149,8 @@ OWN_XCHECK_FILES := $(OWN)/xcheck/files.f
 
 $(OWN_XCHECK_FILES): FORCE
 	@mkdir -p $(dir $@)
-	@python3 -c 'import json; print("\n".join(json.load(open("designs/pce_top.json"))["files"]))' > $@
-	@ls tb/models/*.sv >> $@
+	@python3 -c 'import json; print("\n".join(json.load(open("$(OWN_DESIGN_FILE)"))["files"]))' > $@
+	@ls $(call own_source,tb/models/*.sv) >> $@
 	@echo tests/signoff/reset_xcheck_tb.sv >> $@
 
 own-reset_xcheck: $(OWN_XCHECK_FILES)
@@ -141,9 +165,9 @@ own-reset_xcheck: $(OWN_XCHECK_FILES)
 # with the behavioural cell and SRAM models. A run passes only when the
 # simulator exits 0 and the last line of its log is BENCH PASS.
 OWN_BENCH        := $(OWN)/bench_fourstate
-OWN_BENCH_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+OWN_BENCH_MODELS ?= $(sort $(wildcard $(call own_source,tb/models/*.sv)))
 OWN_BENCH_RUNS   ?= $(OWN_BENCH)/runs.txt
-bench_json        = python3 -c 'import json; d = json.load(open("designs/pce_top.json")); $(1)'
+bench_json        = python3 -c 'import json; d = json.load(open("$(OWN_DESIGN_FILE)")); $(1)'
 OWN_BENCH_COUNT  ?= $(shell $(call bench_json,print(len(d["bench"]["plusargs"]))))
 
 # Source files replaced by damaged copies, as ORIGINAL=COPY pairs
@@ -189,6 +213,19 @@ own-clock_slew: FORCE
 	  echo "RESULT clock_slew PASS no clock-path slew limit in the constraints" >> $(OWN)/clock_slew.log; \
 	fi
 	$(call own_result,clock_slew,clock_slew,1)
+
+# ----------------------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------------------
+# The same checks on the ECO's top, from its layout, hand-off views, patched
+# sources and design file, into a folder of its own. The partition is the
+# 1.0 one, so it is timed inside the top alone.
+OWN_ECO1 := $(B)/own_signoff_eco1
+
+own-signoff-eco1: $(ECO1_SRC)/applied
+	@$(OWN_MAKE) own-signoff OWN=$(OWN_ECO1) OWN_TOP=$(ECO1) OWN_LEVELS=$(ECO1) \
+	  OWN_DESIGN_FILE=eco/$(ECO1).json OWN_SOURCES=$(ECO1_SRC) OWN_CHECKS="$(OWN_CHECKS) floorplan_top" \
+	  OWN_CHAIN_BALANCE=mean
 
 # ----------------------------------------------------------------------------
 # Failing cases
@@ -244,6 +281,11 @@ own-signoff-cases: FORCE
 	  tests/signoff/scan_shift.sh pce_sector $(OWN_CASES)/scan_balance tests/cases/scan_chains_unbalanced.txt; \
 	expect_fail floorplan_top env CHECK_CASE=tests/cases/floorplan_top_bad.tcl DESIGN=pce_top \
 	  BUILD_DIR=$(B)/pce_top THREADS=$(THREADS) $(OWN_PNR) tests/check_floorplan_top.tcl; \
+	expect_fail floorplan_top_balance env CHECK_CASE=tests/cases/floorplan_top_chains_bad.tcl DESIGN=pce_top \
+	  BUILD_DIR=$(B)/$(ECO1) DATABASE=$(B)/$(ECO1)/6_final.odb CHAIN_BALANCE=mean THREADS=$(THREADS) \
+	  $(OWN_PNR) tests/check_floorplan_top.tcl; \
+	expect_fail floorplan_top_final env CHECK_CASE=tests/cases/floorplan_top_bad.tcl \
+	  $(OWN_MAKE) own-floorplan_top OWN=$(OWN_CASES)/floorplan_top_final; \
 	expect_fail reset_xcheck $(OWN_MAKE) own-reset_xcheck OWN=$(OWN_CASES) \
 	  OWN_XCHECK_ARGS="-f tests/cases/reset_xcheck_bad.f"; \
 	expect_fail bench_fourstate $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES) \
@@ -260,4 +302,4 @@ own-signoff-cases: FORCE
 	  OWN_BENCH_RUNS=$(OWN_CASES)/virus_runs.txt OWN_BENCH_COUNT=1; \
 	exit $$status
 
-.PHONY: own-signoff own-signoff-cases $(addprefix own-,$(OWN_CHECKS))
+.PHONY: own-signoff own-signoff-eco1 own-signoff-cases own-floorplan_top $(addprefix own-,$(OWN_CHECKS))

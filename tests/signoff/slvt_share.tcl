@@ -3,8 +3,9 @@
 # ============================================================================
 
 set design $::env(DESIGN)
+set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set build  $::env(BUILD)
-set layout $build/$design/6_final.def
+set layout $build/$level/6_final.def
 if {[info exists ::env(CHECK_DEF)]} {
   set layout $::env(CHECK_DEF)
 }
@@ -23,7 +24,7 @@ if {$design eq "pce_top"} {
 }
 foreach file [concat $lefs [list $layout]] {
   if {![file readable $file]} {
-    puts "RESULT slvt_share $design FAIL missing $file"
+    puts "RESULT slvt_share $level FAIL missing $file"
     exit 1
   }
 }
@@ -31,7 +32,7 @@ foreach lef $lefs {
   read_lef $lef
 }
 if {[catch {read_def $layout} message]} {
-  puts "RESULT slvt_share $design FAIL cannot read $layout: $message"
+  puts "RESULT slvt_share $level FAIL cannot read $layout: $message"
   exit 1
 }
 set block [ord::get_db_block]
@@ -57,16 +58,16 @@ foreach inst [$block getInsts] {
   }
 }
 if {$cells == 0} {
-  puts "RESULT slvt_share $design FAIL no standard cells in $layout"
+  puts "RESULT slvt_share $level FAIL no standard cells in $layout"
   exit 1
 }
 
 set share [expr {100.0 * $slvt / $cells}]
 puts [format "FIGURE slvt_share_%s_pct %.1f (%d of %d standard cells, limit %.0f%%)" \
-  $design $share $slvt $cells $share_limit]
+  $level $share $slvt $cells $share_limit]
 if {$share > $share_limit} {
-  puts "RESULT slvt_share $design FAIL over the limit"
+  puts "RESULT slvt_share $level FAIL over the limit"
   exit 1
 }
-puts "RESULT slvt_share $design PASS"
+puts "RESULT slvt_share $level PASS"
 exit 0
