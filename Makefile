@@ -189,7 +189,13 @@ $(eval $(addprefix $(B)/$(ECO1)/6_final,.v .def .lef): $(B)/$(ECO1)/6_final.odb 
 $(B)/pce_top/scan_chains.txt: $(B)/pce_top/3_place.odb ;
 
 $(ECO1)-function: $(B)/$(ECO1)/5_route.odb
-.PHONY: $(ECO1)-function
+.PHONY: $(ECO1)-function eco-picture
+
+# The ECO's cells over the 1.0 layout
+eco-picture: $(B)/$(ECO1)/6_final.def $(B)/pce_top/6_final.def flow/eco/eco_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd start=$(B)/pce_top/6_final.def -rd final=$(B)/$(ECO1)/6_final.def \
+	  -rd "title=pce_top-eco1: the ECO's cells over the routed 1.0 top" -rd out=runs/$(ECO1)_edit.png \
+	  -r flow/eco/eco_picture.py
 
 # Stream port paths of a top layout, from its sign-off run's timing tables,
 # for the record of the ECO
@@ -213,7 +219,7 @@ corner_of_ff      := fast
 
 handoff_out    = $(HANDOFF)/$(1)
 handoff_work   = $(B)/$(1)/handoff
-handoff_run    = $(B)/signoff/$(1)
+handoff_run    = $(or $(signoff_run_$(1)),$(B)/signoff/$(1))
 handoff_files  = $(addprefix $(1),.gds .lef .v _pg.v $(foreach tag,$(VIEW_TAGS),_$(tag).spef) \
                    $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach tag,$(VIEW_TAGS),_$(mode)_$(tag).lib)) \
                    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan_chains.txt \
@@ -317,10 +323,20 @@ $(foreach level,$(LEVELS) $(ECO1),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 # view alone while the MANIFEST is newer than the view's own inputs.
 .NOTINTERMEDIATE: $(foreach level,$(LEVELS) $(ECO1),$(addprefix $(call handoff_out,$(level))/,$(call handoff_files,$(level))))
 
+# The ECO's abstract keeps the pins of the 1.0 top.
+$(B)/$(ECO1)/handoff/lef_pins.log: $(HANDOFF)/pce_top/pce_top.lef $(HANDOFF)/$(ECO1)/$(ECO1).lef tests/handoff/compare_lef_pins.py
+	@mkdir -p $(dir $@)
+	python3 tests/handoff/compare_lef_pins.py $(HANDOFF)/pce_top/pce_top.lef $(HANDOFF)/$(ECO1)/$(ECO1).lef > $@.new \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+handoff-$(ECO1): $(B)/$(ECO1)/handoff/lef_pins.log
+
 handoff: $(addprefix handoff-,$(LEVELS) $(ECO1))
 
 # Each check of the views must fail on a bad input.
-handoff-cases: $(B)/pce_sector/6_final.def $(HANDOFF)/pce_sector/pce_sector_func.sdc
+handoff-cases: $(B)/pce_sector/6_final.def $(HANDOFF)/pce_sector/pce_sector_func.sdc $(HANDOFF)/pce_top/pce_top.lef
 	@mkdir -p $(B)/pce_sector/handoff/cases
 	@status=0; \
 	expect_fail() { \
@@ -332,6 +348,9 @@ handoff-cases: $(B)/pce_sector/6_final.def $(HANDOFF)/pce_sector/pce_sector_func
 	  fi; \
 	}; \
 	expect_fail handoff_lef python3 tests/handoff/check_lef.py tests/cases/handoff_lef_bad.lef $(B)/pce_sector/6_final.def; \
+	sed '0,/^    DIRECTION INPUT ;/s//    DIRECTION OUTPUT ;/' $(HANDOFF)/pce_top/pce_top.lef > $(B)/pce_sector/handoff/cases/lef_pins_bad.lef; \
+	expect_fail handoff_lef_pins python3 tests/handoff/compare_lef_pins.py $(HANDOFF)/pce_top/pce_top.lef \
+	  $(B)/pce_sector/handoff/cases/lef_pins_bad.lef; \
 	for case in standalone load; do \
 	  sdc=$$([[ $$case == standalone ]] && echo tests/cases/handoff_sdc_bad.sdc || echo $(HANDOFF)/pce_sector/pce_sector_func.sdc); \
 	  extra=$$([[ $$case == load ]] && echo CHECK_CASE=tests/cases/handoff_sdc_load_bad.tcl || true); \
@@ -347,7 +366,8 @@ handoff-cases: $(B)/pce_sector/6_final.def $(HANDOFF)/pce_sector/pce_sector_func
 # Pictures of each level
 picture-%: $(B)/%/6_final.odb flow/picture.tcl
 	mkdir -p runs
-	STAGE=final DESIGN=$* BUILD_DIR=$(B)/$* THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(B)/$*/picture.log 2>&1
+	STAGE=final DESIGN=$(or $(design_of_$*),$*) LEVEL=$* BUILD_DIR=$(B)/$* THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(B)/$*/picture.log 2>&1
 
 # Congestion of the global route
 congestion-%: $(B)/%/6_final.odb flow/congestion_map.py
@@ -374,6 +394,10 @@ FUNCTION_JOBS   ?= 8
 # ----------------------------------------------------------------------------
 early-%: $(B)/%/3_place.odb FORCE
 	$(SIGNOFF) run signoff/$*.toml --early $(B)/$*/3_place.def --out $(B)/signoff/early_$*
+
+# The ECO has no placement stage of its own: its edit's route stands in.
+early-$(ECO1): $(B)/$(ECO1)/5_route.odb $(ECO1_SRC)/applied FORCE
+	$(SIGNOFF) run signoff/$(ECO1).toml --early $(B)/$(ECO1)/5_route.def --out $(B)/signoff/early_$(ECO1)
 
 floorplan-check-pce_top: $(B)/pce_top/3_place.odb FORCE
 	DESIGN=pce_top BUILD_DIR=$(B)/pce_top THREADS=$(THREADS) $(PNR_RUN) tests/check_floorplan_top.tcl
@@ -442,8 +466,8 @@ ci-layout:
 	$(MAKE) equiv-pce_sector equiv-pce_top
 	$(MAKE) $(B)/$(ECO1)/5_1_eco.odb $(B)/$(ECO1)/6_final.v
 	$(MAKE) equiv-$(ECO1)
-	$(MAKE) flow-check-pce_sector flow-check-pce_top
-	$(MAKE) early-pce_sector early-pce_top
+	$(MAKE) flow-check-pce_sector flow-check-pce_top flow-check-$(ECO1)
+	$(MAKE) early-pce_sector early-pce_top early-$(ECO1)
 	$(MAKE) floorplan-check-pce_sector floorplan-check-pce_top
 
 .PHONY: ci ci-function ci-layout signoff release FORCE

@@ -31,4 +31,5 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 900 {*}$options runs/${design}_$stage.png
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+save_image -width 900 {*}$options runs/${level}_$stage.png

@@ -87,6 +87,28 @@ required_hook eco1_open
 # ----------------------------------------------------------------------------
 # Boundary nets
 # ----------------------------------------------------------------------------
+# A port's buffer stays the only cell on its net, so new logic joins the
+# inner side of an input's buffer and the driving side of an output's.
+proc port_side_net {net} {
+  set inputs [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $inputs] == 1 && [string match BUF* [[[[lindex $inputs 0] getInst] getMaster] getName]]} {
+    foreach iterm [[[lindex $inputs 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  error "eco: [$net getName] has no port buffer"
+}
+
 # A new register's output net is made with the register.
 set new_register_names [dict create]
 foreach entry $eco_registers_new {
@@ -114,7 +136,7 @@ foreach entry $eco_boundary {
       if {$bterm eq "NULL"} {
         error "eco: no port $where"
       }
-      dict set net_map $name [$bterm getNet]
+      dict set net_map $name [port_side_net [$bterm getNet]]
     }
     clock {
     }
@@ -259,18 +281,18 @@ proc port_center {bterm} {
 }
 
 set eco_port_cells {qry_valid res_ready}
+set port_nets [dict create]
+foreach port $eco_port_cells {
+  set bterm [$block findBTerm $port]
+  dict set port_nets [[port_side_net [$bterm getNet]] getName] [port_center $bterm]
+}
 set position [dict create]
 set pinned [dict create]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} {
-      continue
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in $eco_port_cells} {
-        dict set pinned $inst [port_center $bterm]
-      }
+    if {$net ne "NULL" && [$iterm isInputSignal] && [dict exists $port_nets [$net getName]]} {
+      dict set pinned $inst [dict get $port_nets [$net getName]]
     }
   }
 }
