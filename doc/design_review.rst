@@ -16,7 +16,9 @@ The findings are listed below. Rows DR-1 to DR-10 come from the review of the
 plan, rows DR-11 to DR-14 from cases settled in the plan later, rows DR-15
 to DR-18 from faults that the project's own runs found, and rows DR-19 to
 DR-22 from a review of the power activity and the scan chains of the signed-off
-layouts.
+layouts. Rows DR-24 to DR-30 come from the review of the release 1.1 change
+before it was made, and rows DR-31 to DR-37 from faults found while it was
+made.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +310,139 @@ layouts.
        reaches every pin on M5 and puts no cut inside a partition.
      - The top's sign-off DRC deck (rule V4.S.1-2-3). The scratch count,
        given in the run record and not a project check, finds none.
+   * - DR-24
+     - With ``qry_valid`` held high across a ``rst_n`` reset, QUERY_STALL
+       counts from the first clk edge after the reset while ``qry_ready``
+       stays low, so an APB read that waits through the reset returns 1 to
+       3, not the reset value that the APB and reset sections promise.
+     - moderate
+     - The interface's counter section and reset table say that a read
+       pending through a reset returns the events counted since the clk
+       domain left reset, and which edge samples the first one.
+     - Bench run ``apb`` (counter test: QUERY_STALL 1 to 3, the others 0).
+   * - DR-25
+     - The scan flops shift through QN and the stitch ends each odd-length
+       chain on an inverter, so an odd number of new flops on a chain
+       inverts it (chain 40: 1,366 flops, plus 33 gives 1,399).
+     - serious
+     - After stitching, the ECO applies the stitch's end rule to every chain
+       it touched: an odd length ends on an inverter ahead of the
+       ``scan_mode`` gate, an even length on none (2 inverters added in the
+       ECO run).
+     - Own checks ``scan_shift`` and ``floorplan_top`` on the ECO layout
+       (chain polarity and gate), and the check case
+       ``floorplan_top_balance``.
+   * - DR-26
+     - The 1.0 layout has fill and decap in every free site, so no new cell
+       has a site until fill is removed, and fill counts in the frozen
+       check's figures.
+     - serious
+     - Fill gives way to new cells in the router's edit session, and the
+       final stage fills again. The sign-off command's figures leave fill,
+       decap and tap cells out, so the bounds of the specification
+       (section 16.3) count logic cells only.
+     - Sign-off ``frozen`` and ``goals`` of ``pce_top-eco1``.
+   * - DR-27
+     - Timing repair resizes and legalizes, and a wider cell moves its
+       neighbours, which breaks ``cells_moved`` at 0.
+     - moderate
+     - Every 1.0 cell but fill is locked in place. Through the edit the 1.0
+       cells and nets are kept from repair, and in the repair rounds a cell
+       may change only for one of the same footprint.
+     - Sign-off ``frozen`` (``cells_moved`` 0, ``cells_resized`` 0).
+   * - DR-28
+     - The top's worst hold ends (``res_ready`` to the output FIFO, +5.5 ps
+       at sign-off, +12.3 ps in the flow) are hurt by new sinks on their
+       clock leaves as much as by new loads on the port.
+     - moderate
+     - No new flop joins a leaf that clocks a register behind ``qry_valid``
+       or ``res_ready``. The counters hang on copies of 1.0 leaf buffers,
+       each on a branch of its own, and hold is mended only at ends that
+       miss. The port paths' slack and clock arrival are reported before and
+       after.
+     - Sign-off ``slack``, and the port report of the ECO run record.
+   * - DR-29
+     - QUERY_STALL needs ``qry_valid`` while ``qry_ready`` is low, which 1.0
+       does not register, so it loads the ``qry_valid`` port net as
+       RESULT_STALL loads ``res_ready``.
+     - minor
+     - Each stall is registered in one flop beside its pin (the gate and the
+       flop start at the pin), and a result transfer is a delayed
+       ``res_valid`` without a stall, so ``res_ready`` gains one load.
+     - Port report of the ECO run record, before and after.
+   * - DR-30
+     - The ECO runs outside CI, so a change that breaks it would be seen only
+       at ``make signoff``.
+     - moderate
+     - CI applies the patches, runs the function checks of the ECO
+       configuration, the ECO stage through detailed routing and its final
+       stage, and proves the final netlist equal to the patched RTL.
+     - CI (``make ci``).
+   * - DR-31
+     - The layout tool's netlist update, given the patched synthesis, rewired
+       90,730 nets, added 42,520 cells and removed 55,497, because the
+       resynthesized top maps differently everywhere.
+     - serious
+     - The ECO copies only the fan-in cones of the new and changed
+       registers from the patched netlist and joins them to the 1.0 nets by
+       register and port name.
+     - Equivalence of the ECO's final netlist with the patched RTL, and
+       sign-off ``frozen``.
+   * - DR-32
+     - The 32-bit counter's increment came out of synthesis as a ripple
+       chain of 14 gates, and missed setup by 51 ps after routing.
+     - moderate
+     - The increment carries into each nibble from the AND of the all-ones
+       flags below it.
+     - Sign-off ``slack`` of ``pce_top-eco1``, and the bench's carries into
+       each nibble.
+   * - DR-33
+     - New flops joined the nearest free leaf, whose arrivals differ by up
+       to 270 ps between neighbours (418 against 687 ps), so counter paths
+       missed hold by 130 ps and setup by 51 ps. Copies of leaf buffers that
+       shared one branch slowed it, and its leaves arrived 33 ps later.
+     - serious
+     - The counters take leaf-buffer copies whose flops arrive within 10 ps
+       of the read data registers, each beside its template on a branch of
+       its own. The 1.0 flops then arrive at most 5.7 ps later at SS (3.0 ps
+       at FF), 0.35 ps on average.
+     - Sign-off ``slack`` and ``clocks``, and own ``clock_skew``.
+   * - DR-34
+     - The flow's hold repair pads every end within reach of its margin once
+       any end misses, and put 805 to 950 hold cells on 1.0 paths to mend
+       the two event flops. One of them cost the ``ref_valid`` path to
+       ``qry_ready`` 29 ps of setup.
+     - moderate
+     - Hold is mended in the ECO stage at the ends that miss alone, and the
+       repair rounds take the same rule.
+     - Sign-off ``frozen`` (cells added) and ``slack``.
+   * - DR-35
+     - Removing a chain-end inverter wired the output gate straight to the
+       last flop across the die, past the repair's slew buffers (-330 ps),
+       and a new chain-end inverter landed behind the port buffer, after
+       the ``scan_mode`` gate, so ``scan_out`` read 1 in functional mode.
+     - serious
+     - The inverter's loads move to its input net, and the chain's end is
+       found by tracing back from the port through buffers to the
+       ``scan_mode`` gate.
+     - Own ``floorplan_top`` on the ECO layout (gate and polarity of every
+       chain), and flat timing.
+   * - DR-36
+     - New cells packed within 40 um of their connections left 2,252 router
+       violations after the edit session.
+     - moderate
+     - New cells are spread over 10 um bins, each taking at most 25% of its
+       fill area, and a pass of the router over the whole layout follows
+       any marker that the session leaves.
+     - The ECO stage's route (0 violations) and sign-off ``routing`` and
+       ``drc``.
+   * - DR-37
+     - The event gates took ``qry_valid`` and ``res_ready`` from the port
+       nets, ahead of the 1.0 input buffers, so logic met the ports with no
+       buffer between (sign-off ``electrical``, item ``port_buffers``).
+     - moderate
+     - New logic joins the inner side of an input's port buffer and the
+       driving side of an output's, so each port net keeps its buffer alone.
+       The gates still start beside the pin, where the buffer stands.
+     - Sign-off ``electrical`` of ``pce_top-eco1``.
+

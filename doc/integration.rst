@@ -262,7 +262,8 @@ address and 32-bit data, and every access has wait states.
 ======
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its reset
-instruction is IDCODE (0x10CE8001), and it holds BYPASS and the MBIST control
+instruction is IDCODE (0x20CE8001 from release 1.1, 0x10CE8001 in release
+1.0), and it holds BYPASS and the MBIST control
 and status registers. The block has no pads and no boundary-scan register,
 which belongs to the SoC. ``tdo`` is never tristated. It is low outside the
 Shift-IR and Shift-DR states and changes on the falling edge of ``tck``, so the
@@ -538,3 +539,33 @@ figures rest on estimates.
   estimates.
 * Activity. The virus activity comes from a simulation without cell delays,
   so glitch power is left out.
+
+13. Release 1.1
+===============
+
+Release 1.1 gives the SoC's driver four event counters for the engine's load
+and its stalls, and moves the revision to 2. Nothing else changes at the
+block's boundary: ports, pins, outline, partitions, clocks, port budgets,
+scan ports and supplies are those of release 1.0.
+
+=====================  =============================  ===========================
+Item                   Release 1.0                    Release 1.1
+=====================  =============================  ===========================
+INFO bits [31:16]      1 (INFO 0x00010804)            2 (INFO 0x00020804)
+IDCODE                 0x10CE8001                     0x20CE8001
+0x050 to 0x05C         error (``pslverr``)            QUERY_COUNT, RESULT_COUNT,
+                                                      QUERY_STALL, RESULT_STALL
+Top layout             ``build/pce_top``              ``build/pce_top_eco1``, an
+                                                      ECO on the 1.0 layout
+Hand-off set           ``build/handoff/pce_top``      ``build/handoff/pce_top_eco1``
+=====================  =============================  ===========================
+
+The counters are given in the interface document, section 5.4. A driver
+should read INFO first and use the counters only where bits [31:16] read 2
+or more. ``make handoff`` builds the release 1.1 set beside the 1.0 sets,
+with the same files under the level name ``pce_top_eco1`` (for example
+``pce_top_eco1.lef`` and ``pce_top_eco1_func_ss.lib``). The abstract's pins
+are checked to equal those of the 1.0 top. Its activity, power, IR files and
+maps come from the ECO's own sign-off run, in whose virus run the transfer
+counters count.
+

@@ -726,3 +726,43 @@ The top's draw leaves the following changes uncaught.
 Review findings DR-1, DR-8 and DR-14 are covered by timing and by the scan
 shift simulation, and DR-9 and DR-10 by the layout, power and IR checks, not by
 this testbench.
+
+7. Release 1.1 counters
+=======================
+
+The patched testbench counts the four port events itself in every clk cycle
+and keeps a model of each counter: the last written or reset value and the
+events counted since. Every run ends with a read of the four counters against
+that model, and the workload run also checks QUERY_COUNT and RESULT_COUNT
+against the scoreboard's totals (19,010 each way at seed 1, with 991 query
+stalls). The ``apb`` run, after its own checks and a new power-on reset, runs
+the counter test, which is listed below.
+
+* INFO and IDCODE read the release 1.1 values (0x00020804, 0x20CE8001).
+* ``res_ready`` is held low for 20 to 59 cycles while one result waits, and
+  ``qry_valid`` is held against a full input. The stall counters must match
+  the bench's counts exactly.
+* Each counter is written and then counts on from the written value.
+* A write meets an event at its edge, with stall events in every cycle and
+  with queries streaming at full rate, and the following read must show
+  exactly one lost event. Every counter has at least one such write.
+* Writes of 0xFFFFFFFE are followed by single events (0xFFFFFFFF, 0, 1), and
+  a carry enters each of nibbles 1 to 7.
+* ``rst_n`` alone in mid-count: a read pending through the reset with
+  ``qry_valid`` held returns QUERY_STALL from 1 to 3 and 0 in the other
+  counters, and reads in the first pclk cycle after the reset return 0 with
+  results waiting.
+* ``presetn``, a load and a commit leave the counters alone.
+
+The testbench cannot see from the ports at which clk edge the register file
+performs an access. It finds that edge once with a read of a counter whose
+event occurs in every cycle, and starts later accesses at the same clk phase,
+so the two-edge lag of section 5.4 of the interface is checked only against
+writes, under that assumption. After a reset the bench allows four edges of
+slack, as for the other reset checks, and checks only the range of 1 to 3.
+Hand-made changes of the counters and event flops were run against the
+patched bench besides the sign-off draw, and three of them are not caught:
+the reset of ``query_stall_event`` left out (QUERY_STALL then reads 2
+instead of 1, inside the range), and the resets of ``result_stall_event`` and
+``result_valid_delay`` left out, which sample a low ``res_valid`` through any
+reset of the minimum length and cannot be seen at the ports.
