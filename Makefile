@@ -181,8 +181,8 @@ $(B)/$(ECO1)/timing.stamp: FORCE $(B)/$(ECO1)/5_route.odb $(SECTOR_VIEWS)
 
 $(B)/$(ECO1)/5_1_eco.odb: $(B)/$(ECO1)/timing.stamp
 	DESIGN=pce_top BUILD_DIR=$(B)/$(ECO1) THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
-	  $(PNR_RUN) flow/eco/timing.tcl > $(B)/$(ECO1)/timing.log 2>&1 \
-	  || { tail -n 40 $(B)/$(ECO1)/timing.log; exit 1; }
+	  $(PNR_RUN) flow/eco/timing.tcl > $(B)/$(ECO1)/eco.log 2>&1 \
+	  || { tail -n 40 $(B)/$(ECO1)/eco.log; exit 1; }
 
 $(eval $(call layout_stage,$(ECO1),final))
 $(eval $(addprefix $(B)/$(ECO1)/6_final,.v .def .lef): $(B)/$(ECO1)/6_final.odb ;)
