@@ -534,7 +534,7 @@ proc by_distance {x y entries} {
 }
 
 # The register file's new flops are cut by place into groups of a leaf's
-# size. Each group gets a leaf buffer of its own, a copy of the nearest
+# size and span, so that each leaf wire stays short for the clock slew. Each group gets a leaf buffer of its own, a copy of the nearest
 # leaf buffer whose flops arrive within a few picoseconds of the changed
 # read data registers, beside it on the same input net. No two copies share
 # an input net, so that each 1.0 branch gains one buffer input and a stub,
@@ -543,7 +543,10 @@ proc by_distance {x y entries} {
 # the ports join the nearest leaf whose arrival lies near that of their
 # eight nearest flops, one flop a leaf.
 set group_limit 24
+set group_span [expr {40 * $dbu}]
 set arrival_window 10.0
+set leaf_copy_master BUFx16f_ASAP7_75t_R
+set copy_reach 0.35
 set read_arrivals {}
 foreach name $eco_registers_changed {
   if {[string match u_regfile.* $name]} {
@@ -556,14 +559,14 @@ puts [format "eco: read data registers arrive from %.1f to %.1f ps, median %.1f 
   [lindex $read_arrivals 0] [lindex $read_arrivals end] $read_arrival]
 
 proc split_group {flops limit} {
-  global position
-  if {[llength $flops] <= $limit} {
-    return [list $flops]
-  }
+  global position group_span
   set xs [lmap flop $flops {lindex [dict get $position $flop] 0}]
   set ys [lmap flop $flops {lindex [dict get $position $flop] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $flops] <= $limit && $width + $height <= $group_span || [llength $flops] < 2} {
+    return [list $flops]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set ranked [lsort -command [list apply {{axis a b} {
     global position
@@ -610,7 +613,16 @@ foreach group [split_group $register_file_flops $group_limit] {
   }
   dict set used_templates $template 1
   set driver [[net_driver $template] getInst]
-  set buffer [odb::dbInst_create $block [$driver getMaster] eco1_clkbuf_leaf_$group_index]
+
+  # The copy drives its group from beside the template, over a longer leaf
+  # wire than the template's, so it is taken at least as strong as the
+  # leaf copy master to keep the clock slew of its flops in bounds.
+  set master [$driver getMaster]
+  set strong [$db findMaster $leaf_copy_master]
+  if {[$master getWidth] < [$strong getWidth]} {
+    set master $strong
+  }
+  set buffer [odb::dbInst_create $block $master eco1_clkbuf_leaf_$group_index]
   set leaf [odb::dbNet_create $block eco1_clknet_leaf_$group_index]
   $leaf setSigType CLOCK
   foreach iterm [$driver getITerms] {
@@ -620,7 +632,9 @@ foreach group [split_group $register_file_flops $group_limit] {
       [$buffer findITerm [[$iterm getMTerm] getName]] connect $leaf
     }
   }
-  $buffer setLocation {*}[$driver getLocation]
+  lassign [$driver getLocation] template_x template_y
+  $buffer setLocation [expr {round($template_x + ($x - $template_x) * $copy_reach)}] \
+    [expr {round($template_y + ($y - $template_y) * $copy_reach)}]
   $buffer setPlacementStatus PLACED
   lappend new_cells $buffer
   foreach flop $group {
