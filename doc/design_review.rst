@@ -17,7 +17,7 @@ plan, rows DR-11 to DR-14 from cases settled in the plan later, rows DR-15
 to DR-18 from faults that the project's own runs found, and rows DR-19 to
 DR-22 from a review of the power activity and the scan chains of the signed-off
 layouts. Rows DR-24 to DR-30 come from the review of the release 1.1 change
-before it was made, and rows DR-31 to DR-37 from faults found while it was
+before it was made, and rows DR-31 to DR-38 from faults found while it was
 made.
 
 .. list-table::
@@ -403,9 +403,9 @@ made.
        shared one branch slowed it, and its leaves arrived 33 ps later.
      - serious
      - The counters take leaf-buffer copies whose flops arrive within 10 ps
-       of the read data registers, each beside its template on a branch of
-       its own. The 1.0 flops then arrive at most 5.7 ps later at SS (3.0 ps
-       at FF), 0.35 ps on average.
+       of the read data registers, each on a branch of its own. The 1.0
+       flops then arrive at most 8.4 ps later at SS (4.2 ps at FF), 0.6 ps
+       on average.
      - Sign-off ``slack`` and ``clocks``, and own ``clock_skew``.
    * - DR-34
      - The flow's hold repair pads every end within reach of its margin once
@@ -445,4 +445,13 @@ made.
        driving side of an output's, so each port net keeps its buffer alone.
        The gates still start beside the pin, where the buffer stands.
      - Sign-off ``electrical`` of ``pce_top-eco1``.
+   * - DR-38
+     - Each leaf-buffer copy stood beside its template, up to 85 um from its
+       group of counter flops, and the release run failed the clock slew
+       limit at TT (68.1 ps against 60 ps, 33 flops).
+     - moderate
+     - The copy is at least a BUFx16f and stands 35% of the way from its
+       template to its group, and groups span at most 40 um. The worst slew
+       of a counter leaf at SS falls from 68.4 to 48.6 ps.
+     - Sign-off ``clocks`` of ``pce_top-eco1``.
 

@@ -852,11 +852,15 @@ Every 1.0 cell but fill is locked in place and kept from repair, and so is
 every net that joins 1.0 cells alone. New cells start at the mean place of
 their connections and are spread over 10 um bins so that they take at most
 25% of a bin's fill area. The register file's 129 new flops are cut by place
-into eight groups of 16 or 17, and each group gets a leaf buffer of its own,
-a copy of the nearest 1.0 leaf buffer whose flops arrive within 10 ps of the
-read data registers, on that buffer's input net. The 1.0 leaves keep their
-loads. The three event flops join 1.0 leaves that do not clock a register
-behind ``qry_valid`` or ``res_ready``, one flop a leaf.
+into eight groups of 16 or 17 that span at most 40 um, and each group gets a
+leaf buffer of its own. It copies the nearest 1.0 leaf buffer whose flops
+arrive within 10 ps of the read data registers, on that buffer's input net,
+is at least a BUFx16f, and stands 35% of the way from its template to its
+group, so that the leaf keeps its clock slew and the branch gains little
+wire. No two copies share an input net, and the 1.0 leaves keep their loads.
+The three event flops join 1.0 leaves that do not clock a register behind
+``qry_valid`` or ``res_ready``, one flop a leaf. New logic joins a stream
+port behind its port buffer, which stays alone on the port's net.
 
 Each clock group is stitched into the 1.0 chain of the nearest flop of its
 template leaf, as one stretch behind that flop and ahead of the hold buffers
