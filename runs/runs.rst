@@ -131,6 +131,50 @@ macros. A run that decided something has a record, named in the last column.
      - 0
      - 210,549
      - Top level: V4 spacing at the partitions' pins
+   * - top ECO
+     - cones on the nearest free leaves, cells at their connections, no
+       repair rounds (work in progress, not committed)
+     - ECO edit
+     - -496
+     - -35,860
+     - -130
+     - 351
+     - 0
+     - 210,673
+     - Top level: release 1.1 event counters as ECO
+   * - top ECO
+     - nibble carry, leaves by arrival, the flow's repair rounds (work in
+       progress, not committed)
+     - repair
+     - +4.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 210,774
+     - same record
+   * - top ECO
+     - new logic behind the port buffers ("Keep the port buffers alone on
+       their nets, ...")
+     - repair
+     - +8.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 210,700
+     - same record
+   * - top ECO
+     - strong leaf copies a third of the way to their groups ("Drive the
+       counters' leaves from strong copies ...")
+     - repair
+     - +3.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 210,705
+     - same record
 
 2. Sign-off runs
 ================
@@ -208,6 +252,18 @@ release_sector   partition   none: SIGNOFF PASS under the release bars,    same 
                              29 checks
 release_top      top         none: SIGNOFF PASS under the release bars,    same record
                              30 checks
+eco1_first       top ECO     electrical (``port_buffers``: ``qry_valid``   Top level: release
+                             and ``res_ready`` meet logic unbuffered);     1.1 event counters
+                             stopped after its timing groups, which        as ECO
+                             passed with ``frozen``
+eco1_release1    top ECO     clocks (slew at TT 68.1 ps against 60 ps,     same record
+                             33 counter flops); stopped in its layout
+                             checks
+eco1_release2    top ECO     no verdict: stopped by the system when two    same record
+                             sign-off runs together ran out of memory
+release_eco1     top ECO     no verdict in this list: 21 checks had        same record
+                             passed and drc, clocks and others were
+                             still running when it was written
 ===============  ==========  ============================================  ====================
 
 3. Partial runs
@@ -239,4 +295,8 @@ top_v4         top         layout, timing and LVS groups on the layout   Top lev
 record_sector  partition   slack of the release layout, recorded into    Release 1.0
                            ``signoff.csv``: setup +15.2 ps, hold
                            +25.0 ps
+record_eco1    top ECO     bench, size, placement, routing, power,       Top level: release
+                           slack, constrained and exceptions of the      1.1 event counters
+                           ECO layout, recorded into ``signoff.csv``:    as ECO
+                           setup +10.4 ps, hold +6.5 ps, 856.8 mW
 =============  ==========  ============================================  ====================

@@ -14,33 +14,63 @@ notes are in `doc/`, and the run records in `runs/`.
 
 ## Status
 
-Release 1.0 is signed off at both levels. `make signoff` from a clean
-checkout of commit "Remove the top's V4 spacing row from the pending list",
-with an empty build folder, gives SIGNOFF PASS for the partition (29 checks)
-and for the top (30 checks), and every one of the project's own checks
-passes. The release runs (`make release`) of the same clone give SIGNOFF PASS
-at both levels under the release bars. Nothing stands in `signoff/pending`.
-The record is `runs/release.rst`, and the figures below come from its
-release runs `release_sector` and `release_top`, whose main figures are
-in `runs/signoff.csv`.
+Release 1.1 adds four event counters to the top's register file (QUERY_COUNT, RESULT_COUNT, QUERY_STALL and RESULT_STALL at
+0x050 to 0x05C) and moves the block's revision to 2, as an ECO on the routed
+release 1.0 top. The change is in `eco/`, its method and bounds in the
+specification, section 16, and its record in `runs/eco1.rst`. Its sign-off
+configuration `pce_top-eco1` (level `pce_top_eco1`) is not yet signed off:
+its release run `release_eco1` had passed 21 checks (among them frozen,
+design, bench, slack, electrical, power, IR, LVS and equivalence) and was
+still in its DRC, clock and constraint checks when this status was written.
+The frozen check passes against the 1.0 top as make rebuilds it (0 cells
+moved, 1,653 added, 431 removed, 4,016 nets rerouted), within the
+specification's bounds. The project's own checks of the ECO top pass, and
+its final netlist proves equivalent to the patched RTL. The ECO's figures
+come from the layout of commit "Drive the counters' leaves from strong copies
+a third of the way to their groups", which the later commits leave as it is.
 
-| Target | Limit | Partition | Top | Run |
-|---|---|---|---|---|
-| Setup at SS, every mode | 0 | +15.2 ps | +14.0 ps | `release_sector`, `release_top` |
-| Hold at SS and FF, every mode | 0 | +25.0 ps | +5.5 ps | as above |
-| Clock skew (sign-off) | 60 ps / 120 ps | 27.0 ps | 36.1 ps | as above |
-| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.33%, VSS 0.30% | VDD 1.34%, VSS 1.45% | as above |
-| Power at virus (plan, DR-10) | 95 mW / 790 mW | 95.78 mW | 856.2 mW | as above (estimate) |
-| DRC, LVS, router violations | none | none | none | as above |
-| Throughput | 900 per 1,000 cycles | 949 | 949 | bench `workload` |
-| Partitions walking at full rate in the virus | every one | 6 of 8 (996 to 997 per mille) | | bench `virus` (DR-20) |
-| Longest scan chain against the mean | 1.5 times | 1.00 | 1.24 (48 chains) | own `scan_shift` |
-| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29, 17 | 28, 19 | sign-off mutants |
-| Die area | 24,081 / 302,254 um2 | 24,080 | 302,253 | sign-off goals |
+Release 1.0 is signed off at both levels (`runs/release.rst`): a clean-checkout
+`make signoff` of commit "Remove the top's V4 spacing row from the pending
+list" gave SIGNOFF PASS for the partition (29 checks) and the top (30
+checks), and its release runs passed the release bars. Its sources, scripts
+and constraints are unchanged since; CI rebuilds both 1.0 layouts and passes
+their function, flow, equivalence and early checks.
+
+Not yet done: the clean-checkout `make signoff` of release 1.1, which rebuilds
+both 1.0 levels and the ECO and signs all three off in one run. The ECO's
+runs were made in the working build, on the release 1.0 layouts.
+
+The figures below come from the release runs `release_sector` and
+`release_top` (1.0) and `release_eco1` (1.1), and the ECO's slack and power
+from its recording run `record_eco1`; their main figures are in
+`runs/signoff.csv`.
+
+| Target | Limit | Partition | Top 1.0 | Top 1.1 (ECO) | Run |
+|---|---|---|---|---|---|
+| Setup at SS, every mode | 0 | +15.2 ps | +14.0 ps | +10.4 ps | release runs, `record_eco1` |
+| Hold at SS and FF, every mode | 0 | +25.0 ps | +5.5 ps | +6.5 ps | as above |
+| Clock skew, sign-off (one level) | 60 ps / 120 ps | 27.0 ps | 36.1 ps | not yet judged | release runs |
+| Clock skew across the hierarchy (flat) | 120 ps | | 57.9 ps | 57.9 ps | own `clock_skew` |
+| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.33%, VSS 0.30% | VDD 1.34%, VSS 1.45% | VDD 1.34%, VSS 1.45% | release runs |
+| Power at virus (plan, DR-10) | 95 mW / 790 mW | 95.78 mW | 856.2 mW | 856.8 mW | release runs, `record_eco1` (estimate) |
+| DRC, LVS, router violations | none | none | none | router none; DRC not yet judged; LVS passes | release runs |
+| Frozen ECO: cells moved, added, removed, nets rerouted | 0, 1,900, 720, 7,600 | | | 0, 1,653, 431, 4,016 | `release_eco1` |
+| Throughput | 900 per 1,000 cycles | 949 | 949 | 949 | bench `workload` |
+| Partitions walking at full rate in the virus | every one | 6 of 8 (996 to 997 per mille) | | | bench `virus` (DR-20) |
+| Longest scan chain against the mean | 1.5 times | 1.00 | 1.24 (48 chains) | 1.28 (48 chains) | own `scan_shift` |
+| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 29, 17 | 28, 19 | 26, 19 | sign-off mutants |
+| Die area | 24,081 / 302,254 um2 | 24,080 | 302,253 | 302,253 | sign-off goals |
 
 ## Open
 
+- Release 1.1 is not signed off: the ECO's release run `release_eco1` had
+  not ended (DRC, clocks, constraints, routing, mutants and the record
+  comparison outstanding), and the clean-checkout `make signoff` of release
+  1.1 has not been run.
+- Setup at SS of the ECO top is +10.4 ps, below release 1.0's +14.0 ps. The
+  worst paths are 1.0 paths from `ref_valid`, whose nets the router re-routed
+  beside the edit while every 1.0 cell stayed locked (`runs/eco1.rst`).
 - The requirements' virus puts every partition at its full rate at once,
   which the engine can't do: one merged result a cycle limits it to six. The
   top counts every partition at the full-rate power of its own run (DR-20).
@@ -50,11 +80,13 @@ in `runs/signoff.csv`.
   logic (90 mW against 30 mW planned).
 - The SRAM's timing and power views are typical only, so macro paths, power
   and IR drop are estimates.
-- The top's worst hold slack is +5.5 ps, on input paths from `res_ready`,
-  where sign-off's extraction reads about 7 ps less than the flow's.
+- The top's worst hold slack is +5.5 ps at release 1.0 and +6.5 ps at release
+  1.1, on input paths from `res_ready`, where sign-off's extraction reads
+  about 7 ps less than the flow's.
 - The weaknesses of the verification (the held APB crossing checked in
-  simulation only, the MBIST fault set, the surviving mutants' argued cases)
-  are listed in the verification plan, section 6 (Limits).
+  simulation only, the MBIST fault set, the surviving mutants' argued cases,
+  three resets of the counters' event flops that no port test can see) are
+  listed in the verification plan, sections 6 and 7.
 
 ## Building
 
@@ -65,11 +97,12 @@ the tool that runs each step. Build results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks, four-state runs, formal proofs, both flows to the ECO stage, equivalence, floorplan and early checks |
+| `make ci` | the test command: function checks of both levels and the ECO, four-state runs, formal proofs, both flows and the ECO to their final netlists, equivalence, flow, floorplan and early checks |
 | `make pce_sector-final views-pce_sector` | the partition from RTL to GDS with its views |
 | `make pce_top-final views-pce_top` | the top from RTL to GDS with its views, after the partition |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, equivalence, the hand-off set and the project's own checks |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` |
-| `make release` | the release runs of both levels, after `make signoff` |
-| `make own-signoff` | the project's own checks |
+| `make signoff` | both levels and the ECO to GDS, the whole sign-off run of each, equivalence, the hand-off sets and the project's own checks |
+| `make build/pce_top_eco1/6_final.gds` | the release 1.1 ECO on the routed 1.0 top, after the top |
+| `make handoff` | the hand-off views of both levels and the ECO top in `build/handoff/` |
+| `make release` | the release runs of both levels and the ECO, after `make signoff` |
+| `make own-signoff` `make own-signoff-eco1` | the project's own checks, of the 1.0 levels and of the ECO top |
 | `make picture-LEVEL congestion-LEVEL ir-maps` | the layout picture, congestion map and IR maps in `runs/` |
