@@ -186,28 +186,28 @@ below. The pose and threshold registers are shadows, copied to the active set by
 a commit. The active set is readable at the shadow address plus 0x100.
 ELEV_BASE and ELEV_SCALE are shadowed in the same way.
 
-=======  ===========  ====  ============  ====================================
-Address  Name         Type  Reset         Bits
-=======  ===========  ====  ============  ====================================
-0x000    INFO         RO    see bits      [7:0] LANES, [15:8] 8, [31:16] 2
-0x004    CTRL         RW    0             [0] clock gates forced open
-0x008    CMD          WO    0             [0] commit, [1] MBIST start
-0x00C    STATUS       RO    0             [0] loaded, [1] load busy, [2]
-                                          commit pending, [3] MBIST busy,
-                                          [4] MBIST done, [5] MBIST fail,
-                                          [15:8] fail of each partition
-0x010    R00 to R22   RW    identity      [15:0] r[i][j] at 0x010 + 4(3i+j),
-                                          0x4000 on the diagonal
-0x034    TX, TY, TZ   RW    0             [15:0] t[0] to t[2]
-0x040    DIST_THR     RW    0x00010000    [31:0]
-0x044    NORM_THR     RW    0x8000        [15:0]
-0x048    ELEV_BASE    RW    0xEE39        [15:0] (-4551, that is -25 degrees)
-0x04C    ELEV_SCALE   RW    288           [15:0] (32 rings over 40 degrees)
-0x050    QUERY_COUNT  RW    0             [31:0] event counter, section 5.4
-0x054    RESULT_COUNT RW    0             [31:0] event counter, section 5.4
-0x058    QUERY_STALL  RW    0             [31:0] event counter, section 5.4
-0x05C    RESULT_STALL RW    0             [31:0] event counter, section 5.4
-=======  ===========  ====  ============  ====================================
+=======  ============  ====  ============  ====================================
+Address  Name          Type  Reset         Bits
+=======  ============  ====  ============  ====================================
+0x000    INFO          RO    see bits      [7:0] LANES, [15:8] 8, [31:16] 2
+0x004    CTRL          RW    0             [0] clock gates forced open
+0x008    CMD           WO    0             [0] commit, [1] MBIST start
+0x00C    STATUS        RO    0             [0] loaded, [1] load busy, [2]
+                                           commit pending, [3] MBIST busy,
+                                           [4] MBIST done, [5] MBIST fail,
+                                           [15:8] fail of each partition
+0x010    R00 to R22    RW    identity      [15:0] r[i][j] at 0x010 + 4(3i+j),
+                                           0x4000 on the diagonal
+0x034    TX, TY, TZ    RW    0             [15:0] t[0] to t[2]
+0x040    DIST_THR      RW    0x00010000    [31:0]
+0x044    NORM_THR      RW    0x8000        [15:0]
+0x048    ELEV_BASE     RW    0xEE39        [15:0] (-4551, that is -25 degrees)
+0x04C    ELEV_SCALE    RW    288           [15:0] (32 rings over 40 degrees)
+0x050    QUERY_COUNT   RW    0             [31:0] event counter, section 5.4
+0x054    RESULT_COUNT  RW    0             [31:0] event counter, section 5.4
+0x058    QUERY_STALL   RW    0             [31:0] event counter, section 5.4
+0x05C    RESULT_STALL  RW    0             [31:0] event counter, section 5.4
+=======  ============  ====  ============  ====================================
 
 With ``LANES`` = 4, INFO reads 0x00020804. Bits [31:16] of INFO give the
 block's revision, which is 2 from release 1.1 on (release 1.0 reads 1 and

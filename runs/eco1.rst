@@ -142,23 +142,23 @@ The worst paths from the two ports whose nets the change loads, from the
 timing tables of each sign-off run (``make port-report-LEVEL``), in ps. The
 clock column is the endpoint's clock arrival.
 
-================  ======  =====  ===========================  ===========================
-Port, check       Corner  Kind   Release 1.0                  Release 1.1
-================  ======  =====  ===========================  ===========================
-``qry_valid``     SS      setup  +31.8 at port_valid, 629.4   +20.0 at port_valid, 632.4
-                  FF      setup  +207.2 at port_valid, 373.4  +200.7 at port_valid, 375.0
-                  SS      hold   +114.1 at port_valid, 629.4  +61.4 at query_stall_event,
-                                                              623.8
-                  FF      hold   +33.5 at port_valid, 373.4   +10.0 at query_stall_event,
-                                                              367.0
-``res_ready``     SS      setup  +20.1 at res_data[125],      +18.7 at res_data[125],
-                                 630.4                        630.6
-                  FF      setup  +173.9 at res_data[125],     +173.2 at res_data[125],
-                                 364.7                        364.8
-                  SS      hold   +5.5 at res_data[148], 628.3 +6.5 at res_data[148], 628.4
-                  FF      hold   +6.5 at occupancy[0], 367.2  +6.6 at result_stall_event,
-                                                              367.0; +7.1 at occupancy[0]
-================  ======  =====  ===========================  ===========================
+================  ======  =====  ===============================  ===============================
+Port, check       Corner  Kind   Release 1.0                      Release 1.1
+================  ======  =====  ===============================  ===============================
+``qry_valid``     SS      setup  +31.8 at port_valid, 629.4       +20.0 at port_valid, 632.4
+                  FF      setup  +207.2 at port_valid, 373.4      +200.7 at port_valid, 375.0
+                  SS      hold   +114.1 at port_valid, 629.4      +61.4 at query_stall_event,
+                                                                  623.8
+                  FF      hold   +33.5 at port_valid, 373.4       +10.0 at query_stall_event,
+                                                                  367.0
+``res_ready``     SS      setup  +20.1 at res_data[125],          +18.7 at res_data[125],
+                                 630.4                            630.6
+                  FF      setup  +173.9 at res_data[125],         +173.2 at res_data[125],
+                                 364.7                            364.8
+                  SS      hold   +5.5 at res_data[148], 628.3     +6.5 at res_data[148], 628.4
+                  FF      hold   +6.5 at occupancy[0], 367.2      +6.6 at result_stall_event,
+                                                                  367.0; +7.1 at occupancy[0]
+================  ======  =====  ===============================  ===============================
 
 ``port_valid`` is ``u_query_input_port_valid``, and ``res_data`` and
 ``occupancy`` are the output FIFO's registers in ``u_result_merge``. The
