@@ -67,7 +67,11 @@ from its recording run `record_eco1`; their main figures are in
 - Release 1.1 is not signed off: the ECO's release run `release_eco1` had
   not ended (DRC, clocks, constraints, routing, mutants and the record
   comparison outstanding), and the clean-checkout `make signoff` of release
-  1.1 has not been run.
+  1.1 has not been run. The ECO's whole hand-off set takes its activity, power
+  and IR files from that run, so only its netlist, parasitics and
+  constraints have been built (for the own checks), and its IR maps have not
+  been drawn. The ECO's abstract from the final stage has pins equal to
+  release 1.0's (`tests/handoff/compare_lef_pins.py` on the two abstracts).
 - Setup at SS of the ECO top is +10.4 ps, below release 1.0's +14.0 ps. The
   worst paths are 1.0 paths from `ref_valid`, whose nets the router re-routed
   beside the edit while every 1.0 cell stayed locked (`runs/eco1.rst`).
