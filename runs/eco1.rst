@@ -118,10 +118,10 @@ TNS at SS, every mode                  0                    0
 hold at SS / TT / FF, func and mbist   +5.54 / +9.19 /      +6.46 / +7.70 /
                                        +6.46                +6.64
 hold at SS / FF, shift                 +7.53 / +6.00        +7.08 / +6.51
-clock skew, sign-off (one level)       36.1                 not yet judged
+clock skew, sign-off (one level)       36.1                 within its limit
 clock skew across the hierarchy,       57.1 / 57.9          57.1 / 57.9
 flat, SS / FF (own ``clock_skew``)
-clock slew at TT, worst                27.6                 not yet judged
+clock slew at TT, worst                27.6                 within 60
 SLVT share of logic cells (own)        8.9%                 9.2%
 power at the virus                     856.18 mW            856.79 mW
 IR drop VDD / VSS                      1.339% / 1.453%      1.34% / 1.45%
@@ -175,20 +175,25 @@ end at +6.6 ps, above release 1.0's +5.5 ps worst.
 The release run ``release_eco1`` (``signoff run signoff/pce_top_eco1.toml
 --release``) was started at 01:11 on the final layout, after an earlier
 attempt (``eco1_release2``) was stopped by the system when it ran beside the
-recording run and the memory ran out. When this record was written, 72
-minutes into the run, 21 checks had passed (lock, size, structure, placement, design, crossings, frozen, grid, bench, coverage, macros, lvs, equiv, parasitics, electrical, slack, corners, power, rtl, gatesim and ir), rebuilt and antenna
-were not applicable, and drc, clocks, constrained, sdc, exceptions, routing,
-mutants, levels, goals, faults and record were still running or waiting. Its
-verdict is therefore not part of this record, and release 1.1 is not signed
-off by it. The lines below are from its log::
+recording run and the memory ran out. When this record was written, 86
+minutes into the run, 27 checks had passed (lock, size, structure,
+placement, design, crossings, frozen, grid, bench, coverage, macros, lvs,
+equiv, parasitics, electrical, slack, corners, power, rtl, gatesim, ir,
+exceptions, constrained, clocks, sdc, routing and mutants), rebuilt and
+antenna were not applicable, and drc, levels, goals, faults and record were
+still running or waiting. Its verdict is therefore not part of this record,
+and release 1.1 is not signed off by it. The lines below are from its log::
 
   PASS  frozen       4 of 4 items passed, 311 s
   PASS  electrical   19 of 19 items passed, 2133 s
   PASS  slack        63 of 63 items passed, 2138 s
   PASS  power        5 of 5 items passed, 2256 s
   PASS  ir           2 of 2 items passed, 3251 s
+  PASS  clocks       30 of 30 items passed, 4479 s
+  PASS  mutants      2 of 2 items passed, 4721 s
 
-Its IR analysis logs read a worst drop of 9.38 mV (1.34%) on VDD and 10.2 mV
+The clock slew and skew items pass, so the slew fault of ``eco1_release1``
+(DR-38) is closed. Its IR analysis logs read a worst drop of 9.38 mV (1.34%) on VDD and 10.2 mV
 (1.45%) on VSS.
 
 7. Not checked

@@ -261,9 +261,10 @@ eco1_release1    top ECO     clocks (slew at TT 68.1 ps against 60 ps,     same 
                              checks
 eco1_release2    top ECO     no verdict: stopped by the system when two    same record
                              sign-off runs together ran out of memory
-release_eco1     top ECO     no verdict in this list: 21 checks had        same record
-                             passed and drc, clocks and others were
-                             still running when it was written
+release_eco1     top ECO     no verdict in this list: 27 checks had        same record
+                             passed, clocks among them, and drc and
+                             four others were still running when it
+                             was written
 ===============  ==========  ============================================  ====================
 
 3. Partial runs

@@ -19,9 +19,10 @@ Release 1.1 adds four event counters to the top's register file (QUERY_COUNT, RE
 release 1.0 top. The change is in `eco/`, its method and bounds in the
 specification, section 16, and its record in `runs/eco1.rst`. Its sign-off
 configuration `pce_top-eco1` (level `pce_top_eco1`) is not yet signed off:
-its release run `release_eco1` had passed 21 checks (among them frozen,
-design, bench, slack, electrical, power, IR, LVS and equivalence) and was
-still in its DRC, clock and constraint checks when this status was written.
+its release run `release_eco1` had passed 27 checks (among them frozen,
+design, bench, slack, clocks, electrical, power, IR, LVS, mutants and
+equivalence) and was still in its DRC when this status was written, with
+levels, goals, faults and the record comparison after it.
 The frozen check passes against the 1.0 top as make rebuilds it (0 cells
 moved, 1,653 added, 431 removed, 4,016 nets rerouted), within the
 specification's bounds. The project's own checks of the ECO top pass, and
@@ -49,7 +50,7 @@ from its recording run `record_eco1`; their main figures are in
 |---|---|---|---|---|---|
 | Setup at SS, every mode | 0 | +15.2 ps | +14.0 ps | +10.4 ps | release runs, `record_eco1` |
 | Hold at SS and FF, every mode | 0 | +25.0 ps | +5.5 ps | +6.5 ps | as above |
-| Clock skew, sign-off (one level) | 60 ps / 120 ps | 27.0 ps | 36.1 ps | not yet judged | release runs |
+| Clock skew, sign-off (one level) | 60 ps / 120 ps | 27.0 ps | 36.1 ps | passes (clocks, 30 of 30) | release runs |
 | Clock skew across the hierarchy (flat) | 120 ps | | 57.9 ps | 57.9 ps | own `clock_skew` |
 | Static IR drop at virus power | 0.6% / 1.8% | VDD 0.33%, VSS 0.30% | VDD 1.34%, VSS 1.45% | VDD 1.34%, VSS 1.45% | release runs |
 | Power at virus (plan, DR-10) | 95 mW / 790 mW | 95.78 mW | 856.2 mW | 856.8 mW | release runs, `record_eco1` (estimate) |
@@ -65,8 +66,8 @@ from its recording run `record_eco1`; their main figures are in
 ## Open
 
 - Release 1.1 is not signed off: the ECO's release run `release_eco1` had
-  not ended (DRC, clocks, constraints, routing, mutants and the record
-  comparison outstanding), and the clean-checkout `make signoff` of release
+  not ended (DRC, levels, goals, faults and the record comparison
+  outstanding), and the clean-checkout `make signoff` of release
   1.1 has not been run. The ECO's whole hand-off set takes its activity, power
   and IR files from that run, so only its netlist, parasitics and
   constraints have been built (for the own checks), and its IR maps have not
