@@ -17,7 +17,7 @@ plan, rows DR-11 to DR-14 from cases settled in the plan later, rows DR-15
 to DR-18 from faults that the project's own runs found, and rows DR-19 to
 DR-22 from a review of the power activity and the scan chains of the signed-off
 layouts. Rows DR-24 to DR-30 come from the review of the release 1.1 change
-before it was made, and rows DR-31 to DR-38 from faults found while it was
+before it was made, and rows DR-31 to DR-39 from faults found while it was
 made.
 
 .. list-table::
@@ -455,3 +455,13 @@ made.
        of a counter leaf at SS falls from 68.4 to 48.6 ps.
      - Sign-off ``clocks`` of ``pce_top-eco1``.
 
+   * - DR-39
+     - The ECO's release run in a build folder whose partition run predated
+       the virus activity failed ``levels``: the check reads the partition's
+       whole run beside it, and that run's record comparison had failed.
+     - minor
+     - The release run follows ``make signoff`` in the same build folder,
+       which runs the partition's whole run first, as the build table of
+       the README gives it. No design change.
+     - Sign-off ``levels`` of ``pce_top-eco1`` in ``clean_eco1`` and
+       ``release_1_1``.

@@ -569,3 +569,16 @@ are checked to equal those of the 1.0 top. Its activity, power, IR files and
 maps come from the ECO's own sign-off run, in whose virus run the transfer
 counters count.
 
+
+The release 1.1 top is signed off by its release run ``release_1_1`` (run
+record "Release 1.1"). Its figures at the block's boundary against release
+1.0's are given below; the supplies, bumps and port budgets are unchanged.
+
+=============================  ===================  ===================
+Figure                         Release 1.0          Release 1.1
+=============================  ===================  ===================
+setup slack at SS              +14.0 ps             +10.4 ps
+hold slack, worst corner       +5.5 ps (SS)         +6.5 ps (SS)
+die power at virus (TT)        856.2 mW             856.8 mW
+static IR drop VDD / VSS       1.34% / 1.45%        1.34% / 1.45%
+=============================  ===================  ===================

@@ -69,16 +69,18 @@ at SS, against 658 ps for the read data registers.
 3. Frozen check
 ===============
 
-The release run ``release_eco1`` compares the final layout with the 1.0 top
-as make rebuilds it::
+The whole run ``clean_eco1`` of the clean-checkout ``make signoff`` and the
+release run ``release_1_1`` (record "Release 1.1") compare the final
+layout with the 1.0 top as make rebuilt it in the same build folder::
 
-  PASS  frozen       4 of 4 items passed, 311 s
+  clean_eco1   PASS  frozen       4 of 4 items passed, 276 s
+  release_1_1  PASS  frozen       4 of 4 items passed, 324 s
 
 The check passes its items (``ports``, ``pins``, ``pin_order`` and
-``outline``). Its figures, from the partial run ``frozen_eco1`` of the same
-check on the same layout (``--only frozen,goals``; its goals on the bench and
-the die area need figures that only a whole run measures), are given below
-against the specification's bounds, all of which they meet::
+``outline``), and the ``goals`` check passes its 6 of 6 items, the
+configuration's bounds among them. The figures of both runs equal those of
+the partial run ``frozen_eco1`` (``--only frozen,goals``) and are given
+below against the specification's bounds, all of which they meet::
 
   PASS  frozen       4 of 4 items passed, 183 s
   figures: cells_added=1653 cells_removed=431 cells_resized=0 cells_moved=0 nets_rerouted=4016
@@ -103,9 +105,10 @@ cones' cells). Fill, decap and tap cells are not counted by the check.
 ===================
 
 "Before" is release 1.0's top (``release_top``), "after" the ECO's
-recording run ``record_eco1`` for timing and power and its release run
-``release_eco1`` for the other figures. Skew across the hierarchy and the
-SLVT share come from the project's own checks of each layout.
+release run ``release_1_1`` (record "Release 1.1"), whose figures equal
+those of the recording run ``record_eco1`` and of the whole run
+``clean_eco1``. Skew across the hierarchy and the SLVT share come from the
+project's own checks of each layout.
 
 The figures below are in ps, mW and percent of the supply.
 
@@ -118,16 +121,16 @@ TNS at SS, every mode                  0                    0
 hold at SS / TT / FF, func and mbist   +5.54 / +9.19 /      +6.46 / +7.70 /
                                        +6.46                +6.64
 hold at SS / FF, shift                 +7.53 / +6.00        +7.08 / +6.51
-clock skew, sign-off (one level)       36.1                 within its limit
+clock skew, sign-off (one level)       36.1                 36.3
 clock skew across the hierarchy,       57.1 / 57.9          57.1 / 57.9
 flat, SS / FF (own ``clock_skew``)
-clock slew at TT, worst                27.6                 within 60
+clock slew at the sinks, worst         27.6                 42.2
 SLVT share of logic cells (own)        8.9%                 9.2%
 power at the virus                     856.18 mW            856.79 mW
 IR drop VDD / VSS                      1.339% / 1.453%      1.34% / 1.45%
 placed logic cells                     115,253              116,475
 wire length                            1,259,606 um         1,294,907 um
-router markers, DRC violations         0, 0                 0, not yet judged
+router markers, DRC violations         0, 0                 0, 0
 =====================================  ===================  ===================
 
 Setup at SS fell below release 1.0's worst (+13.95 ps). The ECO's worst setup path is ``ref_valid`` to ``u_query_input_qry_ready`` at +10.38 ps (release 1.0: +23.21 ps), followed by ``ref_valid`` to ``u_op_control_state_1`` at +12.28 ps (+28.35 ps). It moved because the router
@@ -169,39 +172,34 @@ keeps 20.0 ps. The worst hold ends of release 1.0 behind ``res_ready`` gained
 arrival moved by 0.1 ps, and the new RESULT_STALL flop is the new worst FF
 end at +6.6 ps, above release 1.0's +5.5 ps worst.
 
-6. Release run
-==============
+6. Release runs
+===============
 
-The release run ``release_eco1`` (``signoff run signoff/pce_top_eco1.toml
---release``) was started at 01:11 on the final layout, after an earlier
-attempt (``eco1_release2``) was stopped by the system when it ran beside the
-recording run and the memory ran out. When this record was written, 86
-minutes into the run, 27 checks had passed (lock, size, structure,
-placement, design, crossings, frozen, grid, bench, coverage, macros, lvs,
-equiv, parasitics, electrical, slack, corners, power, rtl, gatesim, ir,
-exceptions, constrained, clocks, sdc, routing and mutants), rebuilt and
-antenna were not applicable, and drc, levels, goals, faults and record were
-still running or waiting. Its verdict is therefore not part of this record,
-and release 1.1 is not signed off by it. The lines below are from its log::
+The first release run in the working build, ``release_eco1``, was stopped
+86 minutes in, with 27 checks passed, when the machine's runs were ended.
+Run again on the same layout, it passed 30 checks and failed one::
 
-  PASS  frozen       4 of 4 items passed, 311 s
-  PASS  electrical   19 of 19 items passed, 2133 s
-  PASS  slack        63 of 63 items passed, 2138 s
-  PASS  power        5 of 5 items passed, 2256 s
-  PASS  ir           2 of 2 items passed, 3251 s
-  PASS  clocks       30 of 30 items passed, 4479 s
-  PASS  mutants      2 of 2 items passed, 4721 s
+  SIGNOFF FAIL pce_top-eco1 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail pce_sector: build/signoff/pce_sector/report.json says FAIL
 
-The clock slew and skew items pass, so the slew fault of ``eco1_release1``
-(DR-38) is closed. Its IR analysis logs read a worst drop of 9.38 mV (1.34%) on VDD and 10.2 mV
-(1.45%) on VSS.
+The ``levels`` check reads the partition's whole run in the same build
+folder, and the working build still held a partition run from before the
+virus activity, whose record comparison had failed. The ECO's own checks,
+``drc`` among them (3 of 3 items, 4,936 s), passed. The clean-checkout
+``make signoff`` of release 1.1 then ran every level's whole run in one
+build folder, and the ECO's release run followed it there; both are given in
+the record "Release 1.1".
+
+The clock slew and skew items pass in ``release_eco1``, ``clean_eco1`` and
+``release_1_1``, so the slew fault of ``eco1_release1`` (DR-38) is closed: the worst slew at the sinks is
+42.2 ps against 60 ps, and the one-level skew 36.3 ps. The IR analysis logs
+read a worst drop of 9.38 mV (1.34%) on VDD and 10.2 mV (1.45%) on VSS.
 
 7. Not checked
 ==============
 
-The clean-checkout ``make signoff`` of release 1.1, which rebuilds both 1.0
-levels and the ECO and signs all three off in one run, has not been run.
-A full sign-off run of the 1.0 configurations was not repeated either: their
-sources, scripts and constraints are unchanged, and CI rebuilt and checked
-both 1.0 layouts at commit "Describe the ECO's synthesis, equivalence and
-layout hooks in the tool notes" (26 min 49 s, passing).
+The DRC deck ran on the windows that the sign-off command samples, as for
+release 1.0 (record "Release 1.0", section 5). Everything else that the
+record "Release 1.0" lists as not run or not judged holds for the ECO top
+too.

@@ -188,9 +188,13 @@ the partition's first, into ``build/signoff/pce_sector`` and
 ``build/signoff/pce_top``. ``top_pass2`` is the first whole run of the top made
 after the partition's run of the same configuration, at commit "Record the
 last whole runs and the sign-off state", and its IR figures are the top's
-valid ones of that configuration. The runs from ``clean_sector3`` on judged
-the layouts of release 1.0, in a clean checkout of commit "Remove the top's
-V4 spacing row from the pending list".
+valid ones of that configuration. The runs from ``clean_sector3`` to
+``release_top`` judged the layouts of release 1.0, in a clean checkout of
+commit "Remove the top's V4 spacing row from the pending list". The ECO runs
+judged the ECO's layout of their day, and from ``eco1_release2`` on the
+final layout of commit "Drive the counters' leaves from strong copies a
+third of the way to their groups". The runs from ``clean_sector4`` on were
+made in a clean checkout of the release 1.1 commit.
 
 ===============  ==========  ============================================  ====================
 Run              Level       Failed checks                                 Record
@@ -261,10 +265,18 @@ eco1_release1    top ECO     clocks (slew at TT 68.1 ps against 60 ps,     same 
                              checks
 eco1_release2    top ECO     no verdict: stopped by the system when two    same record
                              sign-off runs together ran out of memory
-release_eco1     top ECO     no verdict in this list: 27 checks had        same record
-                             passed, clocks among them, and drc and
-                             four others were still running when it
-                             was written
+release_eco1     top ECO     levels: the working build's partition run     same record
+                             was from before the virus activity and had
+                             failed; 30 checks passed, DRC and frozen
+                             among them (first attempt stopped 86
+                             minutes in)
+clean_sector4    partition   none: SIGNOFF PASS, 29 checks, from a         Release 1.1
+                             clean checkout of the release 1.1 commit
+clean_top4       top         none: SIGNOFF PASS, 30 checks                 same record
+clean_eco1       top ECO     none: SIGNOFF PASS, 31 checks, frozen and     same record
+                             levels among them
+release_1_1      top ECO     none: SIGNOFF PASS under the release bars,    same record
+                             31 checks
 ===============  ==========  ============================================  ====================
 
 3. Partial runs

@@ -10,72 +10,66 @@ ASAP7 at 1.35 GHz.
 ![Top level, routed: eight partitions, the center block and the spine corridor](runs/pce_top_final.png)
 
 The specification, interface, verification plan, review table and integration
-notes are in `doc/`, and the run records in `runs/`.
+notes are in `doc/`, and the run records in `runs/`. The release 1.1 ECO
+top, its IR drop maps and those of release 1.0 are drawn in
+`runs/pce_top_eco1_final.png`, `runs/pce_top_eco1_ir_VDD.png` and
+`runs/pce_top_ir_VDD.png` (and the VSS maps beside them).
 
 ## Status
 
-Release 1.1 adds four event counters to the top's register file (QUERY_COUNT, RESULT_COUNT, QUERY_STALL and RESULT_STALL at
-0x050 to 0x05C) and moves the block's revision to 2, as an ECO on the routed
-release 1.0 top. The change is in `eco/`, its method and bounds in the
-specification, section 16, and its record in `runs/eco1.rst`. Its sign-off
-configuration `pce_top-eco1` (level `pce_top_eco1`) is not yet signed off:
-its release run `release_eco1` had passed 27 checks (among them frozen,
-design, bench, slack, clocks, electrical, power, IR, LVS, mutants and
-equivalence) and was still in its DRC when this status was written, with
-levels, goals, faults and the record comparison after it.
-The frozen check passes against the 1.0 top as make rebuilds it (0 cells
-moved, 1,653 added, 431 removed, 4,016 nets rerouted), within the
-specification's bounds. The project's own checks of the ECO top pass, and
-its final netlist proves equivalent to the patched RTL. The ECO's figures
-come from the layout of commit "Drive the counters' leaves from strong copies
-a third of the way to their groups", which the later commits leave as it is.
+Release 1.1 adds four event counters to the top's register file
+(QUERY_COUNT, RESULT_COUNT, QUERY_STALL and RESULT_STALL at 0x050 to 0x05C)
+and moves the block's revision to 2, as an ECO on the routed release 1.0
+top. The change is in `eco/`, its method and bounds in the specification,
+section 16, and its record in `runs/eco1.rst`. Release 1.1 is the design of
+commit "Bring the release 1.1 record to the release run's 27 passed
+checks", whose layouts are those of commit "Drive the counters' leaves from
+strong copies a third of the way to their groups".
+
+Release 1.1 is signed off (`runs/release_1_1.rst`): a clean-checkout
+`make signoff` of that commit rebuilt both 1.0 levels and the ECO, byte for
+byte as in the working build, and gave SIGNOFF PASS for `pce_sector` (29
+checks), `pce_top` (30) and `pce_top-eco1` (31, with `frozen`, `levels` and
+`goals`), with the equivalence checks, the three hand-off sets and every
+own check passing. The ECO's release run `release_1_1` then gave
+SIGNOFF PASS under the release bars (31 checks). The frozen check passes against the 1.0 top as make
+rebuilds it: 0 cells moved, 1,653 added, 431 removed and 4,016 nets
+rerouted, within the specification's bounds of 0, 1,900, 720 and 7,600.
 
 Release 1.0 is signed off at both levels (`runs/release.rst`): a clean-checkout
 `make signoff` of commit "Remove the top's V4 spacing row from the pending
 list" gave SIGNOFF PASS for the partition (29 checks) and the top (30
 checks), and its release runs passed the release bars. Its sources, scripts
-and constraints are unchanged since; CI rebuilds both 1.0 layouts and passes
-their function, flow, equivalence and early checks.
-
-Not yet done: the clean-checkout `make signoff` of release 1.1, which rebuilds
-both 1.0 levels and the ECO and signs all three off in one run. The ECO's
-runs were made in the working build, on the release 1.0 layouts.
+and constraints are unchanged since, and the release 1.1 run above signed
+both 1.0 levels off again from the same sources.
 
 The figures below come from the release runs `release_sector` and
-`release_top` (1.0) and `release_eco1` (1.1), and the ECO's slack and power
-from its recording run `record_eco1`; their main figures are in
-`runs/signoff.csv`.
+`release_top` (1.0) and `release_1_1` (1.1); their main figures are
+in `runs/signoff.csv`.
 
 | Target | Limit | Partition | Top 1.0 | Top 1.1 (ECO) | Run |
 |---|---|---|---|---|---|
-| Setup at SS, every mode | 0 | +15.2 ps | +14.0 ps | +10.4 ps | release runs, `record_eco1` |
-| Hold at SS and FF, every mode | 0 | +25.0 ps | +5.5 ps | +6.5 ps | as above |
-| Clock skew, sign-off (one level) | 60 ps / 120 ps | 27.0 ps | 36.1 ps | passes (clocks, 30 of 30) | release runs |
-| Clock skew across the hierarchy (flat) | 120 ps | | 57.9 ps | 57.9 ps | own `clock_skew` |
+| Setup at SS, every mode | 0 | +15.2 ps | +14.0 ps | +10.4 ps | release runs |
+| Hold at SS and FF, every mode | 0 | +25.0 ps | +5.5 ps | +6.5 ps | release runs |
+| Clock skew: across the hierarchy (own flat check, worst of SS and FF); one level (sign-off command) | 120 ps for the hierarchy; 60 ps in the partition | one level 27.0 ps | across 57.9 ps; one level 36.1 ps | across 57.9 ps; one level 36.3 ps | own `clock_skew`, release runs |
+| Clock slew at the sinks | 60 ps | 28.8 ps | 27.6 ps | 42.2 ps | release runs |
 | Static IR drop at virus power | 0.6% / 1.8% | VDD 0.33%, VSS 0.30% | VDD 1.34%, VSS 1.45% | VDD 1.34%, VSS 1.45% | release runs |
-| Power at virus (plan, DR-10) | 95 mW / 790 mW | 95.78 mW | 856.2 mW | 856.8 mW | release runs, `record_eco1` (estimate) |
-| DRC, LVS, router violations | none | none | none | router none; DRC not yet judged; LVS passes | release runs |
-| Frozen ECO: cells moved, added, removed, nets rerouted | 0, 1,900, 720, 7,600 | | | 0, 1,653, 431, 4,016 | `release_eco1` |
+| Power at virus (plan, DR-10) | 95 mW / 790 mW | 95.78 mW | 856.2 mW | 856.8 mW | release runs |
+| DRC, LVS, router violations | none | none | none | none | release runs |
+| Frozen ECO: cells moved, added, removed, nets rerouted | 0, 1,900, 720, 7,600 | | | 0, 1,653, 431, 4,016 | release runs |
 | Throughput | 900 per 1,000 cycles | 949 | 949 | 949 | bench `workload` |
 | Partitions walking at full rate in the virus | every one | 6 of 8 (996 to 997 per mille) | | | bench `virus` (DR-20) |
 | Longest scan chain against the mean | 1.5 times | 1.00 | 1.24 (48 chains) | 1.28 (48 chains) | own `scan_shift` |
 | Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 29, 17 | 28, 19 | 26, 19 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 29, 17 | 28, 19 | 28, 19 | sign-off mutants |
 | Die area | 24,081 / 302,254 um2 | 24,080 | 302,253 | 302,253 | sign-off goals |
 
 ## Open
 
-- Release 1.1 is not signed off: the ECO's release run `release_eco1` had
-  not ended (DRC, levels, goals, faults and the record comparison
-  outstanding), and the clean-checkout `make signoff` of release
-  1.1 has not been run. The ECO's whole hand-off set takes its activity, power
-  and IR files from that run, so only its netlist, parasitics and
-  constraints have been built (for the own checks), and its IR maps have not
-  been drawn. The ECO's abstract from the final stage has pins equal to
-  release 1.0's (`tests/handoff/compare_lef_pins.py` on the two abstracts).
 - Setup at SS of the ECO top is +10.4 ps, below release 1.0's +14.0 ps. The
   worst paths are 1.0 paths from `ref_valid`, whose nets the router re-routed
-  beside the edit while every 1.0 cell stayed locked (`runs/eco1.rst`).
+  beside the edit while every 1.0 cell stayed locked (`runs/eco1.rst`). It
+  stays positive, as the ECO's timing target allows where a record shows why.
 - The requirements' virus puts every partition at its full rate at once,
   which the engine can't do: one merged result a cycle limits it to six. The
   top counts every partition at the full-rate power of its own run (DR-20).
