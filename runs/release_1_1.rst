@@ -142,6 +142,11 @@ and the project's own checks took the last 8. The ECO's release run took 81 minu
 06:42 to 08:03 UTC, beside the end of ``make signoff``; it gave the same
 178 figures as ``clean_eco1``, but for the simulation's own run time.
 
+The test command of the README, ``.ci/run`` (``make ci``), ran in another
+fresh clone of the release commit with an empty build folder and an empty
+home folder, from 07:43 to 08:14 UTC, beside the end of the release run:
+it passed in 30 minutes 33 seconds.
+
 5. Not run or not judged
 ========================
 
