@@ -9,7 +9,6 @@ SHELL := /bin/bash
 B       := build
 THREADS ?= 4
 LEVELS  := pce_sector pce_top
-ECO1    := pce_top_eco1
 
 # The open flow's installation, which holds the kit's platform files
 FLOW_HOME ?= /opt/orfs/flow
@@ -39,10 +38,6 @@ FLOW_COMMON  := flow/setup.tcl flow/platform.tcl
 # The bump map feeds sign-off only, so it is no input of a layout stage.
 flow_level    = $(sort $(filter-out %/bumps.py,$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py)))
 sdc_level     = $(sort $(wildcard constraints/$(or $(constraint_level_$(1)),$(1))/*.sdc))
-
-# The ECO's level keeps the top's settings and constraints.
-constraint_level_$(ECO1) := pce_top
-design_of_$(ECO1)        := pce_top
 
 stage_inputs_floorplan = flow/floorplan.tcl flow/names.tcl flow/scan/swap.tcl
 stage_inputs_pdn       = flow/pdn.tcl
@@ -111,94 +106,31 @@ $(B)/$(1)/6_final_$(corner_tag_$(2)).lib: $(B)/$(1)/6_final.odb flow/view.tcl
 	  || { tail -n 40 $(B)/$(1)/view_$(2).log; exit 1; }
 endef
 
-$(foreach level,$(LEVELS) $(ECO1),$(foreach corner,slow fast typical,$(eval $(call view_rule,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(foreach corner,slow fast typical,$(eval $(call view_rule,$(level),$(corner)))))
 
 # The final stage writes the netlist, DEF and abstract beside its checkpoint.
 # The rules below are static, not implicit, so that make never takes a view
 # for an intermediate file and skips it.
 $(foreach level,$(LEVELS),$(eval $(addprefix $(B)/$(level)/6_final,.v .def .lef): $(B)/$(level)/6_final.odb ;))
 
-$(foreach level,$(LEVELS) $(ECO1),$(B)/$(level)/6_final.gds): $(B)/%/6_final.gds: $(B)/%/6_final.odb flow/merge_gds.py
+$(foreach level,$(LEVELS),$(B)/$(level)/6_final.gds): $(B)/%/6_final.gds: $(B)/%/6_final.odb flow/merge_gds.py
 	klayout -zz -rd inputs=$(B)/$*/6_final_gds.txt -r flow/merge_gds.py > $(B)/$*/gds.log 2>&1 \
 	  || { tail -n 40 $(B)/$*/gds.log; exit 1; }
 
-$(foreach level,$(LEVELS) $(ECO1),$(eval views-$(level): $(addprefix $(B)/$(level)/6_final,_ss.lib _tt.lib _ff.lib .gds)))
+$(foreach level,$(LEVELS),$(eval views-$(level): $(addprefix $(B)/$(level)/6_final,_ss.lib _tt.lib _ff.lib .gds)))
+
+# The scan stitch of the place stage writes each level's chain list.
+$(foreach level,$(LEVELS),$(eval $(B)/$(level)/scan_chains.txt: $(B)/$(level)/3_place.odb ;))
 
 # Hand-off views of the partition under its own name, as the top reads them
 $(SECTOR_VIEWS): $(B)/pce_sector/views/pce_sector%: $(B)/pce_sector/6_final%
 	mkdir -p $(dir $@)
 	cp $< $@
 
-.PHONY: $(addprefix views-,$(LEVELS) $(ECO1))
-
-# ----------------------------------------------------------------------------
-# Release 1.1: event counters as an ECO on the routed 1.0 top
-# ----------------------------------------------------------------------------
-# The 1.0 sources stay as they are. The patches of eco/ are applied to a
-# copy, which the ECO's synthesis, testbench and sign-off read.
-ECO1_SRC     := $(B)/eco1/src
-ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO1_BASE    := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.sv model/*.sv))
-
-$(B)/eco1/sources.stamp: FORCE
-	$(call stamp,$(ECO1_PATCHES) $(ECO1_BASE))
-
-$(ECO1_SRC)/applied: $(B)/eco1/sources.stamp
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch --quiet -d $(ECO1_SRC) < $$patch || exit 1; \
-	done
-	touch $@
-
-eco1-sources: $(ECO1_SRC)/applied
-.PHONY: eco1-sources
-
-# Cones of the new and changed registers
-$(B)/$(ECO1)/eco_patch.tcl: $(B)/pce_top/synth.v $(B)/$(ECO1)/synth.v eco/changed_registers.txt flow/eco/cone_patch.py
-	python3 flow/eco/cone_patch.py $(B)/pce_top/synth.v $(B)/$(ECO1)/synth.v eco/changed_registers.txt $@
-
-# The edit on the routed 1.0 top, then the flow's own timing ECO and final
-# stages. The ECO level keeps the top's settings and constraints.
-level_extra_$(ECO1) = $(SECTOR_VIEWS)
-ECO1_FUNCTION_INPUTS := $(FLOW_COMMON) flow/eco/function.tcl flow/eco/scan_insert.tcl $(call flow_level,pce_top) $(call sdc_level,pce_top) \
-                        $(sort $(filter-out %/eco1_timing.tcl,$(wildcard $(PNR_HOOKS)/eco1_*.tcl)))
-ECO1_TIMING_INPUTS   := $(FLOW_COMMON) flow/eco/timing.tcl $(call flow_level,pce_top) $(call sdc_level,pce_top) \
-                        $(PNR_HOOKS)/eco1_timing.tcl $(PNR_HOOKS)/eco1_check.tcl
-
-$(B)/$(ECO1)/function.stamp: FORCE $(B)/pce_top/6_final.odb $(B)/pce_top/scan_chains.txt $(B)/$(ECO1)/eco_patch.tcl $(SECTOR_VIEWS)
-	$(call stamp,$(ECO1_FUNCTION_INPUTS))
-
-$(B)/$(ECO1)/5_route.odb: $(B)/$(ECO1)/function.stamp
-	DESIGN=pce_top BUILD_DIR=$(B)/$(ECO1) THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
-	  ECO_START=$(B)/pce_top/6_final.odb ECO_START_CHAINS=$(B)/pce_top/scan_chains.txt \
-	  $(PNR_RUN) flow/eco/function.tcl > $(B)/$(ECO1)/function.log 2>&1 \
-	  || { tail -n 40 $(B)/$(ECO1)/function.log; exit 1; }
-
-$(B)/$(ECO1)/timing.stamp: FORCE $(B)/$(ECO1)/5_route.odb $(SECTOR_VIEWS)
-	$(call stamp,$(ECO1_TIMING_INPUTS))
-
-$(B)/$(ECO1)/5_1_eco.odb: $(B)/$(ECO1)/timing.stamp
-	DESIGN=pce_top BUILD_DIR=$(B)/$(ECO1) THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) \
-	  $(PNR_RUN) flow/eco/timing.tcl > $(B)/$(ECO1)/eco.log 2>&1 \
-	  || { tail -n 40 $(B)/$(ECO1)/eco.log; exit 1; }
-
-$(eval $(call layout_stage,$(ECO1),final))
-$(eval $(addprefix $(B)/$(ECO1)/6_final,.v .def .lef): $(B)/$(ECO1)/6_final.odb ;)
-$(B)/pce_top/scan_chains.txt: $(B)/pce_top/3_place.odb ;
-
-$(ECO1)-function: $(B)/$(ECO1)/5_route.odb
-.PHONY: $(ECO1)-function eco-picture
-
-# The ECO's cells over the 1.0 layout
-eco-picture: $(B)/$(ECO1)/6_final.def $(B)/pce_top/6_final.def flow/eco/eco_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -z -rd start=$(B)/pce_top/6_final.def -rd final=$(B)/$(ECO1)/6_final.def \
-	  -rd "title=pce_top-eco1: the ECO's cells over the routed 1.0 top" -rd out=runs/$(ECO1)_edit.png \
-	  -r flow/eco/eco_picture.py
+.PHONY: $(addprefix views-,$(LEVELS))
 
 # Stream port paths of a top layout, from its sign-off run's timing tables,
-# for the record of the ECO
+# for a run record
 port-report-%: FORCE
 	python3 flow/eco/port_report.py $(B)/signoff/$* | tee $(B)/$*/port_report.txt
 
@@ -227,7 +159,7 @@ handoff_files  = $(addprefix $(1),.gds .lef .v _pg.v $(foreach tag,$(VIEW_TAGS),
                    _ir_VDD.png _ir_VSS.png)
 
 # Each corner's extraction is written beside its flow view.
-$(foreach level,$(LEVELS) $(ECO1),$(foreach tag,$(VIEW_TAGS),$(eval $(B)/$(level)/6_final_$(tag).spef: $(B)/$(level)/6_final_$(tag).lib ;)))
+$(foreach level,$(LEVELS),$(foreach tag,$(VIEW_TAGS),$(eval $(B)/$(level)/6_final_$(tag).spef: $(B)/$(level)/6_final_$(tag).lib ;)))
 
 # $(call handoff_copy,TARGET,SOURCE): static, so that make never takes a
 # missing view for an intermediate file and skips it
@@ -314,26 +246,27 @@ $(call handoff_out,$(1))/$(1)_$(2).sdc: $(B)/$(1)/6_final.odb $(B)/$(1)/6_final_
 	cp $(call handoff_work,$(1))/$(1)_$(2).sdc $$@
 endef
 
-$(foreach level,$(LEVELS) $(ECO1),$(eval $(call handoff_level,$(level))))
-$(foreach level,$(LEVELS) $(ECO1),$(foreach mode,$(HANDOFF_LIB_MODES),$(foreach tag,$(VIEW_TAGS),\
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_LIB_MODES),$(foreach tag,$(VIEW_TAGS),\
   $(eval $(call handoff_liberty,$(level),$(mode),$(tag))))))
-$(foreach level,$(LEVELS) $(ECO1),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # Every target of this Makefile is secondary, so make would leave a missing
 # view alone while the MANIFEST is newer than the view's own inputs.
-.NOTINTERMEDIATE: $(foreach level,$(LEVELS) $(ECO1),$(addprefix $(call handoff_out,$(level))/,$(call handoff_files,$(level))))
+.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(addprefix $(call handoff_out,$(level))/,$(call handoff_files,$(level))))
 
-# The ECO's abstract keeps the pins of the 1.0 top.
-$(B)/$(ECO1)/handoff/lef_pins.log: $(HANDOFF)/pce_top/pce_top.lef $(HANDOFF)/$(ECO1)/$(ECO1).lef tests/handoff/compare_lef_pins.py
-	@mkdir -p $(dir $@)
-	python3 tests/handoff/compare_lef_pins.py $(HANDOFF)/pce_top/pce_top.lef $(HANDOFF)/$(ECO1)/$(ECO1).lef > $@.new \
-	  || { cat $@.new; exit 1; }
-	mv $@.new $@
-	@cat $@
+# Each level's abstract keeps the pins of an earlier release: LEF_PINS_REF
+# names a build folder of that release, which holds LEVEL/6_final.lef.
+LEF_PINS_REF ?=
 
-handoff-$(ECO1): $(B)/$(ECO1)/handoff/lef_pins.log
+lef-pins-%: $(HANDOFF)/%/%.lef tests/handoff/compare_lef_pins.py FORCE
+	@test -n "$(LEF_PINS_REF)" || { echo "lef-pins: LEF_PINS_REF names no earlier build"; exit 1; }
+	@mkdir -p $(B)/$*/handoff
+	python3 tests/handoff/compare_lef_pins.py $(LEF_PINS_REF)/$*/6_final.lef $< > $(B)/$*/handoff/lef_pins.log \
+	  || { cat $(B)/$*/handoff/lef_pins.log; exit 1; }
+	@cat $(B)/$*/handoff/lef_pins.log
 
-handoff: $(addprefix handoff-,$(LEVELS) $(ECO1))
+handoff: $(addprefix handoff-,$(LEVELS))
 
 # Each check of the views must fail on a bad input.
 handoff-cases: $(B)/pce_sector/6_final.def $(HANDOFF)/pce_sector/pce_sector_func.sdc $(HANDOFF)/pce_top/pce_top.lef
@@ -383,9 +316,6 @@ SIGNOFF := signoff
 function-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(B)/signoff/function_$*
 
-# The ECO's checks read the patched copy.
-function-$(ECO1) signoff-$(ECO1) release-$(ECO1): $(ECO1_SRC)/applied
-
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FUNCTION_JOBS   ?= 8
 
@@ -394,10 +324,6 @@ FUNCTION_JOBS   ?= 8
 # ----------------------------------------------------------------------------
 early-%: $(B)/%/3_place.odb FORCE
 	$(SIGNOFF) run signoff/$*.toml --early $(B)/$*/3_place.def --out $(B)/signoff/early_$*
-
-# The ECO has no placement stage of its own: its edit's route stands in.
-early-$(ECO1): $(B)/$(ECO1)/5_route.odb $(ECO1_SRC)/applied FORCE
-	$(SIGNOFF) run signoff/$(ECO1).toml --early $(B)/$(ECO1)/5_route.def --out $(B)/signoff/early_$(ECO1)
 
 floorplan-check-pce_top: $(B)/pce_top/3_place.odb FORCE
 	DESIGN=pce_top BUILD_DIR=$(B)/pce_top THREADS=$(THREADS) $(PNR_RUN) tests/check_floorplan_top.tcl
@@ -431,21 +357,15 @@ release-%: FORCE
 release:
 	$(MAKE) release-pce_sector
 	$(MAKE) release-pce_top
-	$(MAKE) release-$(ECO1)
 
-# The ECO starts from the 1.0 top as make rebuilds it.
 signoff:
 	$(MAKE) pce_sector-final views-pce_sector $(SECTOR_VIEWS)
 	$(MAKE) pce_top-final views-pce_top
-	$(MAKE) $(B)/$(ECO1)/6_final.gds views-$(ECO1)
 	$(MAKE) signoff-pce_sector
 	$(MAKE) signoff-pce_top
-	$(MAKE) signoff-$(ECO1)
 	$(MAKE) equiv-synth-pce_sector equiv-synth-pce_top equiv-pce_sector equiv-pce_top equiv-cases
-	$(MAKE) equiv-synth-$(ECO1) equiv-$(ECO1)
 	$(MAKE) handoff
 	$(MAKE) own-signoff
-	$(MAKE) own-signoff-eco1
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -456,7 +376,6 @@ ci:
 
 ci-function:
 	$(MAKE) function-pce_sector function-pce_top
-	$(MAKE) function-$(ECO1) FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) own-bench_fourstate
 	$(MAKE) formal-survivors formal-survivors-cases
 
@@ -464,10 +383,8 @@ ci-layout:
 	$(MAKE) pce_sector-final views-pce_sector $(SECTOR_VIEWS)
 	$(MAKE) pce_top-final
 	$(MAKE) equiv-pce_sector equiv-pce_top
-	$(MAKE) $(B)/$(ECO1)/5_1_eco.odb $(B)/$(ECO1)/6_final.v
-	$(MAKE) equiv-$(ECO1)
-	$(MAKE) flow-check-pce_sector flow-check-pce_top flow-check-$(ECO1)
-	$(MAKE) early-pce_sector early-pce_top early-$(ECO1)
+	$(MAKE) flow-check-pce_sector flow-check-pce_top
+	$(MAKE) early-pce_sector early-pce_top
 	$(MAKE) floorplan-check-pce_sector floorplan-check-pce_top
 
 .PHONY: ci ci-function ci-layout signoff release FORCE

@@ -1,36 +1,46 @@
-=====================================
-Release 1.1 change: event counters
-=====================================
+=================================
+All-layer ECO on a routed top
+=================================
 
-Release 1.1 adds four 32-bit event counters to the top's register file
-(QUERY_COUNT, RESULT_COUNT, QUERY_STALL and RESULT_STALL at 0x050 to 0x05C)
-and moves the block's revision to 2 in INFO and in the IDCODE. The registers
-are given in the interface document, section 5.4 (Event counters), and the
-change and its bounds in the specification, section 16 (Release 1.1 ECO).
+Release 1.1 added the event counters as an ECO on the routed release 1.0
+top. Release 1.2 folds that change into the sources and lays both levels
+out again, so the ECO's patches, build and configuration are retired. Its
+scripts stay as the method for the next all-layer ECO; a metal-only change
+on the spare cells is given in the integration notes, section "Spare cells
+and metal-only changes".
 
-1. Files
-========
+1. Method
+=========
 
-The files of the change are listed below. The release 1.0 sources stay as
-they are, and make applies the patches to a copy under ``build/eco1/src``.
+=============================  ==============================================
+Script                         Step
+=============================  ==============================================
+``flow/eco/cone_patch.py``     fan-in cones of the new and changed registers,
+                               from the synthesized netlists of the released
+                               and the changed RTL, as a list of cells and
+                               connections
+``flow/eco/function.tcl``      the edit on the routed database: the cones'
+                               cells, their clock leaves and scan stitch
+                               (``flow/eco/scan_insert.tcl``), placed and
+                               routed with every released cell locked
+``flow/eco/timing.tcl``        timing repair on the routed edit, with
+                               footprint-only sizing of released cells
+``flow/eco/eco_picture.py``    the edit's cells drawn over the released
+                               layout
+``flow/eco/port_report.py``    stream port paths from a sign-off run's timing
+                               tables
+=============================  ==============================================
 
-=========================  ================================================
-File                       Content
-=========================  ================================================
-``rtl.patch``              counters, event flops, INFO and IDCODE revision
-``tb.patch``               counter checks in the workload and the new
-                           ``counters`` test, release 1.1 INFO and IDCODE
-``model.patch``            IDCODE of the reference model
-``changed_registers.txt``  1.0 registers whose next state the change alters
-``pce_top_eco1.json``      design file of the patched copy
-=========================  ================================================
+The changed RTL was kept as a patch on the released sources and applied to
+a copy in the build folder, which the ECO's synthesis, testbench and
+sign-off read. The sign-off configuration held a ``[frozen]`` table on the
+released layout, with goals on the cells moved, added and removed and the
+nets rerouted, from the bounds that the specification derives for the
+change.
 
-2. Build
-========
+2. Rebuilding release 1.1
+=========================
 
-``make build/pce_top_eco1/6_final.gds`` applies the patches, synthesizes the
-patched top, takes the fan-in cones of the new and changed registers from
-that netlist (``flow/eco/cone_patch.py``), and runs the ECO on the routed
-1.0 top (``flow/eco/function.tcl``), the flow's timing ECO step and its final
-stage. ``signoff/pce_top_eco1.toml`` signs the result off against the same
-limits as the 1.0 top, with a ``[frozen]`` table on the 1.0 layout.
+The make rules, patches and sign-off configuration of the release 1.1 ECO
+are those of its release commit, which the README names with the commands
+that rebuild it in a worktree and build folder of its own.

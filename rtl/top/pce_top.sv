@@ -116,6 +116,13 @@ module pce_top
     .hold_error (apb_hold_error)
   );
 
+  // Event pulses of the counters, registered beside their ports
+  logic query_event;
+  logic result_event;
+  logic query_stall_event;
+  logic result_stall_event;
+  logic result_valid_delay;
+
   pce_regfile u_regfile (
     .clk            (clk),
     .rst_n          (reset_n),
@@ -132,6 +139,10 @@ module pce_top
     .cmd_commit     (cmd_commit),
     .cmd_mbist      (cmd_mbist),
     .force_open     (force_open),
+    .query_event        (query_event),
+    .result_event       (result_event),
+    .query_stall_event  (query_stall_event),
+    .result_stall_event (result_stall_event),
     .rotation       (rotation),
     .translation    (translation),
     .dist_thr       (dist_thr),
@@ -328,6 +339,27 @@ module pce_top
     .res_ready          (res_ready),
     .res_data           (res_data)
   );
+
+  // ==========================================================================
+  // Event pulses
+  // ==========================================================================
+  // Each stall is registered in one flop beside its input port, so that the
+  // port nets gain a single near load. A result transfer is a registered
+  // res_valid without a registered stall, so res_ready feeds one flop only.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      query_stall_event  <= 1'b0;
+      result_stall_event <= 1'b0;
+      result_valid_delay <= 1'b0;
+    end else begin
+      query_stall_event  <= qry_valid && !qry_ready;
+      result_stall_event <= res_valid && !res_ready;
+      result_valid_delay <= res_valid;
+    end
+  end
+
+  assign query_event  = query_accepted;
+  assign result_event = result_valid_delay && !result_stall_event;
 
   // ==========================================================================
   // Drain control, reference load and MBIST control

@@ -10,14 +10,13 @@
 signoff/pce_top_bumps.toml: $(B)/pce_top/6_final.def flow/pce_top/bumps.py flow/pce_top/settings.tcl
 	python3 flow/pce_top/bumps.py $< $@
 
-signoff-pce_top signoff-$(ECO1) release-$(ECO1): signoff/pce_top_bumps.toml
+signoff-pce_top release-pce_top: signoff/pce_top_bumps.toml
 
 # ----------------------------------------------------------------------------
 # IR drop maps
 # ----------------------------------------------------------------------------
 IR_RUN_pce_sector ?= $(B)/signoff/pce_sector
 IR_RUN_pce_top    ?= $(B)/signoff/pce_top
-IR_RUN_$(ECO1)    ?= $(B)/signoff/$(ECO1)
 
 # Text needs Qt's font database, which the batch mode (-zz) leaves out, so
 # the maps are drawn with -z on the offscreen platform.
@@ -26,6 +25,6 @@ ir-map-%: FORCE
 	QT_QPA_PLATFORM=offscreen klayout -z -rd run=$(IR_RUN_$*) -rd design=$* -rd out=runs \
 	  -r tests/signoff/ir_map.py
 
-ir-maps: $(addprefix ir-map-,$(LEVELS) $(ECO1))
+ir-maps: $(addprefix ir-map-,$(LEVELS))
 
 .PHONY: ir-maps

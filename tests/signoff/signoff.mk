@@ -15,7 +15,7 @@ OWN_PNR     = $(PNR) -exit
 OWN_SEED   ?= 1
 OWN_MAKE    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# Design file and sources of the checked top. An ECO reads its patched copy.
+# Design file and sources of the checked top
 OWN_DESIGN_FILE ?= designs/pce_top.json
 OWN_SOURCES     ?=
 own_source       = $(if $(OWN_SOURCES),$(OWN_SOURCES)/)$(1)
@@ -215,19 +215,6 @@ own-clock_slew: FORCE
 	$(call own_result,clock_slew,clock_slew,1)
 
 # ----------------------------------------------------------------------------
-# Release 1.1 ECO
-# ----------------------------------------------------------------------------
-# The same checks on the ECO's top, from its layout, hand-off views, patched
-# sources and design file, into a folder of its own. The partition is the
-# 1.0 one, so it is timed inside the top alone.
-OWN_ECO1 := $(B)/own_signoff_eco1
-
-own-signoff-eco1: $(ECO1_SRC)/applied
-	@$(OWN_MAKE) own-signoff OWN=$(OWN_ECO1) OWN_TOP=$(ECO1) OWN_LEVELS=$(ECO1) \
-	  OWN_DESIGN_FILE=eco/$(ECO1).json OWN_SOURCES=$(ECO1_SRC) OWN_CHECKS="$(OWN_CHECKS) floorplan_top" \
-	  OWN_CHAIN_BALANCE=mean
-
-# ----------------------------------------------------------------------------
 # Failing cases
 # ----------------------------------------------------------------------------
 # Each check runs on a damaged input from tests/cases and must fail. The
@@ -282,7 +269,7 @@ own-signoff-cases: FORCE
 	expect_fail floorplan_top env CHECK_CASE=tests/cases/floorplan_top_bad.tcl DESIGN=pce_top \
 	  BUILD_DIR=$(B)/pce_top THREADS=$(THREADS) $(OWN_PNR) tests/check_floorplan_top.tcl; \
 	expect_fail floorplan_top_balance env CHECK_CASE=tests/cases/floorplan_top_chains_bad.tcl DESIGN=pce_top \
-	  BUILD_DIR=$(B)/$(ECO1) DATABASE=$(B)/$(ECO1)/6_final.odb CHAIN_BALANCE=mean THREADS=$(THREADS) \
+	  BUILD_DIR=$(B)/pce_top DATABASE=$(B)/pce_top/6_final.odb CHAIN_BALANCE=mean THREADS=$(THREADS) \
 	  $(OWN_PNR) tests/check_floorplan_top.tcl; \
 	expect_fail floorplan_top_final env CHECK_CASE=tests/cases/floorplan_top_bad.tcl \
 	  $(OWN_MAKE) own-floorplan_top OWN=$(OWN_CASES)/floorplan_top_final; \
@@ -302,4 +289,4 @@ own-signoff-cases: FORCE
 	  OWN_BENCH_RUNS=$(OWN_CASES)/virus_runs.txt OWN_BENCH_COUNT=1; \
 	exit $$status
 
-.PHONY: own-signoff own-signoff-eco1 own-signoff-cases own-floorplan_top $(addprefix own-,$(OWN_CHECKS))
+.PHONY: own-signoff own-signoff-cases own-floorplan_top $(addprefix own-,$(OWN_CHECKS))

@@ -15,6 +15,22 @@ top, its IR drop maps and those of release 1.0 are drawn in
 `runs/pce_top_eco1_final.png`, `runs/pce_top_eco1_ir_VDD.png` and
 `runs/pce_top_ir_VDD.png` (and the VSS maps beside them).
 
+## Releases
+
+| Release | Content | Release commit | Rebuild |
+|---|---|---|---|
+| 1.0 | both levels | 91a82f0 "Remove the top's V4 spacing row from the pending list: the top's route no longer lands a V4 cut inside a partition" | `git worktree add ../pce-1.0 91a82f0`, then in it, with `build` a link to an empty folder of its own: `make signoff` and `make release` |
+| 1.1 | event counters as an all-layer ECO on the routed 1.0 top (`pce_top-eco1`) | ad2bcdf "Bring the release 1.1 record to the release run's 27 passed checks" | `git worktree add ../pce-1.1 ad2bcdf`, then in it, with `build` a link to an empty folder of its own: `make signoff` and `make release` |
+| 1.2 | full-layer re-spin of both levels with the counters in the sources and spare cells | in progress | `make signoff` and `make release` |
+
+Release 1.2 re-spins both levels from the release 1.1 sources: the
+counters are in the top's RTL, and the 1.1 ECO's patches, build and
+configuration are retired. Its all-layer ECO scripts stay as the method for
+the next ECO (`eco/README.rst`). The revision fields stay at 2, since the
+function is release 1.1's, so the layouts are told apart by release. The
+figures below are those of releases 1.0 and 1.1 until release 1.2 is
+signed off.
+
 ## Status
 
 Release 1.1 adds four event counters to the top's register file
@@ -96,12 +112,12 @@ the tool that runs each step. Build results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: function checks of both levels and the ECO, four-state runs, formal proofs, both flows and the ECO to their final netlists, equivalence, flow, floorplan and early checks |
+| `make ci` | the test command: function checks of both levels, four-state runs, formal proofs, both flows to their final netlists, equivalence, flow, floorplan and early checks |
 | `make pce_sector-final views-pce_sector` | the partition from RTL to GDS with its views |
 | `make pce_top-final views-pce_top` | the top from RTL to GDS with its views, after the partition |
-| `make signoff` | both levels and the ECO to GDS, the whole sign-off run of each, equivalence, the hand-off sets and the project's own checks |
-| `make build/pce_top_eco1/6_final.gds` | the release 1.1 ECO on the routed 1.0 top, after the top |
-| `make handoff` | the hand-off views of both levels and the ECO top in `build/handoff/` |
-| `make release` | the release runs of both levels and the ECO, after `make signoff` |
-| `make own-signoff` `make own-signoff-eco1` | the project's own checks, of the 1.0 levels and of the ECO top |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, equivalence, the hand-off sets and the project's own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make lef-pins-LEVEL LEF_PINS_REF=DIR` | the level's LEF pins against those of an earlier release's build folder |
+| `make release` | the release runs of both levels, after `make signoff` |
+| `make own-signoff` | the project's own checks |
 | `make picture-LEVEL congestion-LEVEL ir-maps` | the layout picture, congestion map and IR maps in `runs/` |
