@@ -38,12 +38,6 @@ equiv_resets_pce_top := rst_n: 0, presetn: 0, trst_n: 0
 equiv_boxes_pce_top  := --blackbox pce_sector
 equiv_rules_pce_top  := control_rule: off
 
-# The ECO's top is proved against the patched RTL, with the top's settings.
-equiv_clocks_pce_top_eco1 := $(equiv_clocks_pce_top)
-equiv_resets_pce_top_eco1 := $(equiv_resets_pce_top)
-equiv_boxes_pce_top_eco1  := $(equiv_boxes_pce_top)
-equiv_rules_pce_top_eco1  := $(equiv_rules_pce_top)
-
 # ----------------------------------------------------------------------------
 # One proof
 # ----------------------------------------------------------------------------
@@ -136,16 +130,6 @@ $(addprefix equiv-synth-,$(LEVELS)): equiv-synth-%: FORCE
 
 equiv: $(addprefix equiv-,$(LEVELS))
 
-# The ECO's layout keeps the 1.0 register names, so the 1.0 netlist lends
-# them their synthesized names.
-equiv-$(ECO1): FORCE
-	$(call equiv_run,$(ECO1),$(B)/$(ECO1)/6_final.v,final,--names-earlier $(B)/pce_top/synth.v)
-	$(call equiv_expect,$(ECO1),final,0,EQUIVALENT)
-
-equiv-synth-$(ECO1): FORCE
-	$(call equiv_run,$(ECO1),$(B)/$(ECO1)/synth.v,synth)
-	$(call equiv_expect,$(ECO1),synth,0,EQUIVALENT)
-
 # ----------------------------------------------------------------------------
 # Damaged netlist
 # ----------------------------------------------------------------------------
@@ -158,6 +142,6 @@ equiv-cases: FORCE
 	$(call equiv_run,pce_sector,$(B)/pce_sector/6_final.v,damaged,--damage $(EQUIV_DAMAGE))
 	$(call equiv_expect,pce_sector,damaged,1,NOT-EQUIVALENT)
 
-.PHONY: equiv equiv-cases $(addprefix equiv-,$(LEVELS) $(ECO1)) $(addprefix equiv-synth-,$(LEVELS) $(ECO1))
+.PHONY: equiv equiv-cases $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-synth-,$(LEVELS))
 
 .DEFAULT_GOAL := $(equiv_default_goal)

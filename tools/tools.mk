@@ -28,17 +28,10 @@ RTL_TOP     ?= $(sort $(wildcard rtl/top/*.sv))
 synth_sources_pce_sector = $(RTL_COMMON) $(RTL_SECTOR)
 synth_sources_pce_top    = $(RTL_COMMON) $(RTL_TOP) $(RTL_SECTOR)
 
-# The ECO's top is synthesized from the patched copy, with the top's script
-# settings and constraints.
-synth_sources_pce_top_eco1 = $(addprefix $(B)/eco1/src/,$(synth_sources_pce_top))
-synth_script_level_pce_top_eco1 := pce_top
-
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 B ?= build
-
-$(B)/pce_top_eco1/synth.stamp: $(B)/eco1/src/applied
 
 # $(call synth_level,LEVEL) writes $(B)/LEVEL/synth.v, synth.log, the
 # reports and the stages folder for the equivalence check.
