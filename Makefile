@@ -41,7 +41,7 @@ sdc_level     = $(sort $(wildcard constraints/$(or $(constraint_level_$(1)),$(1)
 
 stage_inputs_floorplan = flow/floorplan.tcl flow/names.tcl flow/scan/swap.tcl
 stage_inputs_pdn       = flow/pdn.tcl
-stage_inputs_place     = flow/place.tcl flow/scan/stitch.tcl
+stage_inputs_place     = flow/place.tcl flow/spares.tcl flow/scan/stitch.tcl
 stage_inputs_cts       = flow/cts.tcl
 stage_inputs_route     = flow/route.tcl
 stage_inputs_eco       = flow/eco.tcl

@@ -6,6 +6,9 @@ source flow/setup.tcl
 
 read_checkpoint 2_pdn
 
+# Spare cells
+source flow/spares.tcl
+
 # Cells that the level holds during global placement
 if {$place_hold_script ne ""} {
   source $place_hold_script

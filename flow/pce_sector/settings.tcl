@@ -67,6 +67,12 @@ set place_density     0.55
 set place_hold_script ""
 set slvt_share_max  0.32
 
+# Spare cells
+# Grid pitch in um and the planned count of groups
+set spare_pitch_x 18.0
+set spare_pitch_y 22.0
+set spare_groups  24
+
 # Clock tree
 # The tree aims 10 ps under the partition's skew limit of 60 ps, to leave room
 # for routing and the fast corner.

@@ -95,6 +95,12 @@ set case_ports        {}
 set port_buffer_cell  BUFx4_ASAP7_75t_R
 set slvt_share_max    0.32
 
+# Spare cells
+# Grid pitch in um and the planned count of groups
+set spare_pitch_x 34.0
+set spare_pitch_y 27.0
+set spare_groups  96
+
 # Spine registers
 # Stage k of a partition's spine, counted from the center block, is held at
 # (k + 1) / (depth + 1) of the way from the center block to that partition's
