@@ -11,6 +11,7 @@ if {[info exists ::env(CHECK_DEF)]} {
 
 source flow/platform.tcl
 source flow/$design/settings.tcl
+source tests/signoff/spare_cells.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -314,21 +315,30 @@ proc driver_of_inst {inst} {
 
 set mode_net [[$block findBTerm $scan_mode_port] getNet]
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
+
+# Every register but the clock gates and the spare flops is a scan flop.
+# Spare flops stay tied off and off the chains for a later metal-only change.
 set scan_flops {}
-set plain_flops {}
+set unscanned {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm $scan_data_pin] ne "NULL" && [$master isSequential]} {
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spare_flops
+  } elseif {[$master findMTerm $scan_data_pin] ne "NULL"} {
     lappend scan_flops $inst
-  } else {
-    foreach {pattern replacement} $scan_flop_map {
-      if {[regexp $pattern [$master getName]]} {
-        lappend plain_flops $inst
-      }
-    }
+  } elseif {[$master getName] ne $lockup_master && ![drives_clock $inst]} {
+    lappend unscanned $inst
   }
 }
-judge [expr {[llength $plain_flops] == 0}] "scan flops" "[llength $scan_flops] scan flops, [llength $plain_flops] flops left unswapped"
+foreach inst [lrange $unscanned 0 4] {
+  puts "  [$inst getName] ([[$inst getMaster] getName]) has no $scan_data_pin pin"
+}
+judge [expr {[llength $unscanned] == 0}] "scan flops" \
+  "[llength $scan_flops] scan flops, [llength $unscanned] registers without a scan input, $spare_flops spare flops excepted"
 
 # Scan enable through buffers alone
 set enable_faults 0
@@ -442,10 +452,42 @@ for {set j 0} {$j < $scan_chain_count} {incr j} {
   lappend lengths $count
 }
 judge [expr {$scan_chain_count == $plan_chains}] "chain count" "$scan_chain_count chains"
-judge [expr {[dict size $on_chain] == [llength $scan_flops]}] "chain cover" \
-  "[dict size $on_chain] of [llength $scan_flops] scan flops on chains"
+set off_chain [lmap inst $scan_flops {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
+set spares_on_chain [lmap inst [dict keys $on_chain] {expr {[is_spare $inst] ? [$inst getName] : [continue]}}]
+foreach name [lrange [concat $off_chain $spares_on_chain] 0 4] {
+  puts "  $name"
+}
+judge [expr {[llength $off_chain] == 0 && [llength $spares_on_chain] == 0}] "chain cover" \
+  "[expr {[llength $scan_flops] - [llength $off_chain]}] of [llength $scan_flops] scan flops on chains, [llength $spares_on_chain] spare flops on chains"
 judge [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "chain balance" "lengths $lengths"
 judge [expr {[llength $scan_clocks] > 1 || $lockups == 0}] "lockup latches" "$lockups on [llength $scan_clocks] scan clocks"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+set spares [spare_survey $block]
+set planned_groups [expr {[info exists spare_groups] ? $spare_groups : "none"}]
+foreach line [lrange [concat [dict get $spares strays] [dict get $spares incomplete]] 0 4] {
+  puts "  $line"
+}
+judge [expr {[dict get $spares groups] > 0 && [dict get $spares groups] == $planned_groups
+  && [llength [dict get $spares strays]] == 0 && [llength [dict get $spares incomplete]] == 0}] "spare groups" \
+  "[dict get $spares groups] groups of [llength $spare_kinds] kinds, plan $planned_groups, [dict get $spares cells] spare cells, [llength [dict get $spares incomplete]] groups incomplete, [llength [dict get $spares strays]] outside a group"
+foreach line [lrange [dict get $spares loose] 0 4] {
+  puts "  $line"
+}
+judge [expr {[llength [dict get $spares loose]] == 0}] "spare placement" \
+  "[llength [dict get $spares loose]] spare cells not fixed"
+foreach line [lrange [dict get $spares open] 0 4] {
+  puts "  $line"
+}
+judge [expr {[llength [dict get $spares open]] == 0}] "spare inputs" \
+  "[llength [dict get $spares open]] spare inputs not tied to a tie cell of their group"
+judge [expr {[dict get $spares groups] > 0 && [dict get $spares farthest] <= $spare_reach}] "spare distance" \
+  [expr {[dict get $spares groups] == 0 ? "no spare group for [dict get $spares registers] registers" : \
+    [format "%.1f um from %s to the centre of %s, limit %.0f um, %d registers" [dict get $spares farthest] \
+      [dict get $spares farthest_register] [dict get $spares farthest_group] $spare_reach [dict get $spares registers]]}]
 
 # ============================================================================
 # Verdict

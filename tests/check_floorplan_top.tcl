@@ -11,6 +11,7 @@ if {[info exists ::env(DATABASE)]} {
 
 source flow/platform.tcl
 source flow/$design/settings.tcl
+source tests/signoff/spare_cells.tcl
 
 set failures 0
 proc judge {ok item detail} {
@@ -679,14 +680,20 @@ proc port_net {name} {
 # Registers and scan enable
 # ============================================================================
 
+# Spare flops stay tied off and off the chains for a later metal-only change.
 set scan_flops {}
 set clock_gates {}
 set unscanned {}
 set test_registers 0
 set test_scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spare_flops
     continue
   }
   if {[is_clock_gate $inst]} {
@@ -701,13 +708,13 @@ foreach inst [$block getInsts] {
   if {$plan_test_clock in $clocks} {
     incr test_registers
     incr test_scan_flops $scan
-  } elseif {$plan_scan_clock in $clocks && !$scan && [$master getName] ne $lockup_master} {
-    lappend unscanned "[$inst getName] ([$master getName])"
+  } elseif {!$scan && [$master getName] ne $lockup_master} {
+    lappend unscanned "[$inst getName] ([$master getName]) on [expr {[llength $clocks] ? $clocks : {no clock}}]"
   }
 }
 show_some $unscanned
 judge [expr {[llength $unscanned] == 0}] "scan flops" \
-  "[llength $scan_flops] scan flops, [llength $unscanned] $plan_scan_clock registers unscanned"
+  "[llength $scan_flops] scan flops, [llength $unscanned] registers neither scanned nor on $plan_test_clock, $spare_flops spare flops excepted"
 judge [expr {$test_registers > 0 && $test_scan_flops == 0}] "$plan_test_clock registers" \
   "$test_registers registers on $plan_test_clock, $test_scan_flops of them scan flops"
 
@@ -921,8 +928,11 @@ set chain_ports [expr {$partition_count * $plan_partition_chains + $plan_chains}
 judge [expr {$scan_chain_count == $plan_chains && $scan_chain_first == $plan_chain_first
   && $partition_chains == $plan_partition_chains && $ports_in == $chain_ports && $ports_out == $chain_ports}] "chain count" \
   "$scan_chain_count top chains from bit $scan_chain_first, $partition_chains in each partition, $ports_in $scan_in_ports and $ports_out $scan_out_ports ports"
-judge [expr {[dict size $on_chain] == [llength $scan_flops]}] "chain cover" \
-  "[dict size $on_chain] of [llength $scan_flops] scan flops on the top chains"
+set off_chain [lmap inst $scan_flops {expr {[dict exists $on_chain $inst] ? [continue] : [$inst getName]}}]
+set spares_on_chain [lmap inst [dict keys $on_chain] {expr {[is_spare $inst] ? [$inst getName] : [continue]}}]
+show_some [concat $off_chain $spares_on_chain]
+judge [expr {[llength $off_chain] == 0 && [llength $spares_on_chain] == 0}] "chain cover" \
+  "[expr {[llength $scan_flops] - [llength $off_chain]}] of [llength $scan_flops] scan flops on the top chains, [llength $spares_on_chain] spare flops on them"
 # The stitch cuts the chains to within one flop of each other. An ECO that
 # adds flops to the stitched chains is held to the specification's target
 # instead, 1.5 times the mean length.
@@ -978,6 +988,27 @@ foreach inst $partitions {
     [expr {[llength $faults] ? [counted [llength $faults] fault] : \
       "bits [expr {$index * $plan_partition_chains}] to [expr {($index + 1) * $plan_partition_chains - 1}] through the gates to the partition and back"}]
 }
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+set spares [spare_survey $block]
+set planned_groups [expr {[info exists spare_groups] ? $spare_groups : "none"}]
+show_some [concat [dict get $spares strays] [dict get $spares incomplete]]
+judge [expr {[dict get $spares groups] > 0 && [dict get $spares groups] == $planned_groups
+  && [llength [dict get $spares strays]] == 0 && [llength [dict get $spares incomplete]] == 0}] "spare groups" \
+  "[dict get $spares groups] groups of [llength $spare_kinds] kinds, plan $planned_groups, [dict get $spares cells] spare cells, [llength [dict get $spares incomplete]] groups incomplete, [llength [dict get $spares strays]] outside a group"
+show_some [dict get $spares loose]
+judge [expr {[llength [dict get $spares loose]] == 0}] "spare placement" \
+  "[llength [dict get $spares loose]] spare cells not fixed"
+show_some [dict get $spares open]
+judge [expr {[llength [dict get $spares open]] == 0}] "spare inputs" \
+  "[llength [dict get $spares open]] spare inputs not tied to a tie cell of their group"
+judge [expr {[dict get $spares groups] > 0 && [dict get $spares farthest] <= $spare_reach}] "spare distance" \
+  [expr {[dict get $spares groups] == 0 ? "no spare group for [dict get $spares registers] registers" : \
+    [format "%.1f um from %s to the centre of %s, limit %.0f um, %d registers" [dict get $spares farthest] \
+      [dict get $spares farthest_register] [dict get $spares farthest_group] $spare_reach [dict get $spares registers]]}]
 
 # ============================================================================
 # Verdict

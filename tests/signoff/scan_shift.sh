@@ -3,6 +3,7 @@
 # scan_shift.sh : scan shift simulation of a routed level
 # ============================================================================
 # usage: scan_shift.sh LEVEL OUT_DIR [SCAN_CHAINS_FILE]
+# LEVEL_NETLIST, if set, replaces the level's own routed netlist.
 set -euo pipefail
 
 level=$1
@@ -24,9 +25,11 @@ fail() {
 design=${DESIGN:-$level}
 package=${PACKAGE:-rtl/common/pce_pkg.sv}
 sector_chains=${3:-$build/pce_sector/scan_chains.txt}
-netlists=("$build/pce_sector/6_final.v")
+level_netlist=${LEVEL_NETLIST:-$build/$level/6_final.v}
+netlists=()
 case $design in
   pce_sector)
+    netlists+=("$level_netlist")
     chains=4
     dut=pce_sector
     grep '^chain ' "$sector_chains" | awk '{print $2, $3}' > "$out/lengths.txt" \
@@ -40,7 +43,7 @@ case $design in
     dut=pce_top
     top_chains=$build/$level/scan_chains.txt
     [[ -f $top_chains ]] || fail "missing $top_chains"
-    netlists+=("$build/$level/6_final.v")
+    netlists+=("$build/pce_sector/6_final.v" "$level_netlist")
     : > "$out/lengths.txt"
     for sector in 0 1 2 3 4 5 6 7; do
       grep '^chain ' "$sector_chains" | awk -v base=$((sector * 4)) '{print base + $2, $3}' >> "$out/lengths.txt"
@@ -70,6 +73,29 @@ awk -v level=$level '
       exit 1
     }
   }' "$out/lengths.txt" || exit 1
+
+# Chain cover
+# Every scan flop of the level's own netlist (a cell with an SI pin) is on a
+# chain of the layout's record. Spare flops are excepted by their prefix
+# alone, since they stay tied off and off the chains for a metal-only change.
+record=$build/$level/scan_chains.txt
+[[ -f $record ]] || fail "missing $record"
+awk '/^ *[^ .(]+ [^ ]+ \(/ { name = $2; sub(/^\\/, "", name) } /\.SI\(/ { print name }' "$level_netlist" \
+  | LC_ALL=C sort -u > "$out/scan_flops.txt"
+sed -n 's/^[[:space:]]\+\([^[:space:]]\+\)[[:space:]]*$/\1/p' "$record" | LC_ALL=C sort -u > "$out/recorded.txt"
+grep -E '^spare_' "$out/scan_flops.txt" > "$out/spare_flops.txt" || true
+grep -vE '^spare_' "$out/scan_flops.txt" | LC_ALL=C comm -23 - "$out/recorded.txt" > "$out/off_chains.txt" || true
+LC_ALL=C comm -12 "$out/spare_flops.txt" "$out/recorded.txt" > "$out/spares_on_chains.txt"
+flops=$(($(wc -l < "$out/scan_flops.txt") - $(wc -l < "$out/spare_flops.txt")))
+off=$(wc -l < "$out/off_chains.txt")
+spares_on=$(wc -l < "$out/spares_on_chains.txt")
+echo "FIGURE scan_cover $level $((flops - off)) of $flops scan flops on the chains, $(wc -l < "$out/spare_flops.txt") spare flops excepted"
+[[ $flops -gt 0 ]] || fail "no scan flops in $level_netlist"
+if [[ $off -gt 0 || $spares_on -gt 0 ]]; then
+  echo "RESULT scan_cover $level FAIL $off scan flops on no chain ($(head -n 3 "$out/off_chains.txt" | paste -sd' ')), $spares_on spare flops on a chain"
+  exit 1
+fi
+echo "RESULT scan_cover $level PASS"
 
 # Netlists without fill, decap and tap cells
 # These cells have no pins, and at the top they are two thirds of the

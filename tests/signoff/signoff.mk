@@ -106,7 +106,7 @@ own-floorplan: FORCE
 	@$(foreach level,$(OWN_LEVELS),$(foreach stage,$(if $(filter pce_top,$(call own_design,$(level))),final,place final), \
 	  DESIGN=$(call own_design,$(level)) LEVEL=$(level) STAGE=$(stage) BUILD=$(B) \
 	  timeout 900 $(OWN_PNR) tests/signoff/floorplan_figures.tcl >> $(OWN)/floorplan.log 2>&1 || true;))
-	$(call own_result,floorplan,utilization|channels,$(words $(OWN_LEVELS)))
+	$(call own_result,floorplan,utilization|channels|spare_cells,$(words $(OWN_LEVELS) $(OWN_LEVELS)))
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -118,7 +118,7 @@ own-scan_shift: FORCE
 	  DESIGN=$(call own_design,$(level)) PACKAGE=$(call own_source,rtl/common/pce_pkg.sv) \
 	  BUILD=$(B) SCAN_SIM=$(SCAN_SIM) SEED=$(OWN_SEED) \
 	  tests/signoff/scan_shift.sh $(level) $(OWN)/scan_$(level) >> $(OWN)/scan_shift.log 2>&1 || true;)
-	$(call own_result,scan_shift,scan_shift,$(words $(OWN_LEVELS)))
+	$(call own_result,scan_shift,scan_shift|scan_cover,$(words $(OWN_LEVELS) $(OWN_LEVELS)))
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan plan of the top's final layout
@@ -242,6 +242,20 @@ own-signoff-cases: FORCE
 	    echo "$$name: failed without its assertion, see $(OWN_CASES)/$$name.log"; status=1; \
 	  fi; \
 	}; \
+	expect_lines() { \
+	  name=$$1; messages=$$2; shift 2; \
+	  if "$$@" > $(OWN_CASES)/$$name.log 2>&1; then \
+	    echo "$$name: PASSED on a bad input"; status=1; return; \
+	  fi; \
+	  IFS=';' read -ra wanted <<< "$$messages"; \
+	  for message in "$${wanted[@]}"; do \
+	    if grep -qE "$$message" $(OWN_CASES)/$$name.log; then \
+	      echo "$$name: fails as it must: $$(grep -m1 -E "$$message" $(OWN_CASES)/$$name.log)"; \
+	    else \
+	      echo "$$name: failed without '$$message', see $(OWN_CASES)/$$name.log"; status=1; \
+	    fi; \
+	  done; \
+	}; \
 	expect_message() { \
 	  name=$$1; message=$$2; shift 2; \
 	  if "$$@" > $(OWN_CASES)/$$name.log 2>&1; then \
@@ -273,6 +287,26 @@ own-signoff-cases: FORCE
 	  $(OWN_PNR) tests/check_floorplan_top.tcl; \
 	expect_fail floorplan_top_final env CHECK_CASE=tests/cases/floorplan_top_bad.tcl \
 	  $(OWN_MAKE) own-floorplan_top OWN=$(OWN_CASES)/floorplan_top_final; \
+	for level in pce_sector pce_top; do \
+	  check=tests/$$([[ $$level == pce_top ]] && echo check_floorplan_top.tcl || echo check_floorplan.tcl); \
+	  for case in 'scan_chain_off;^FAIL chain cover;^FAIL scan flops' 'spare_far;^FAIL spare distance' \
+	      'spare_renamed;^FAIL chain cover;^FAIL scan enable' 'spare_loose;^FAIL spare placement;^FAIL spare inputs' \
+	      'spare_none;^FAIL spare groups: 0 groups;^FAIL spare distance: no spare group'; do \
+	    expect_lines floorplan_$${case%%;*}_$$level "$${case#*;}" env CHECK_CASE=tests/cases/$${case%%;*}_bad.tcl \
+	      DESIGN=$$level BUILD_DIR=$(B)/$$level THREADS=$(THREADS) $(OWN_PNR) $$check; \
+	  done; \
+	done; \
+	expect_lines spare_cells_far '^RESULT spare_cells pce_sector FAIL .* from the nearest group' \
+	  env CHECK_CASE=tests/cases/spare_far_bad.tcl DESIGN=pce_sector BUILD=$(B) \
+	  $(OWN_PNR) tests/signoff/floorplan_figures.tcl; \
+	expect_lines spare_cells_none '^RESULT spare_cells pce_top FAIL no spare group' \
+	  env CHECK_CASE=tests/cases/spare_none_bad.tcl DESIGN=pce_top BUILD=$(B) \
+	  $(OWN_PNR) tests/signoff/floorplan_figures.tcl; \
+	mkdir -p $(OWN_CASES)/scan_cover; \
+	sed -f tests/cases/scan_spare_renamed_bad.sed $(B)/pce_sector/6_final.v > $(OWN_CASES)/scan_cover/pce_sector.v || true; \
+	expect_lines scan_cover '^RESULT scan_cover pce_sector FAIL 1 scan flops on no chain \(u_spare_' \
+	  env BUILD=$(B) SCAN_SIM=$(SCAN_SIM) LEVEL_NETLIST=$(OWN_CASES)/scan_cover/pce_sector.v \
+	  tests/signoff/scan_shift.sh pce_sector $(OWN_CASES)/scan_cover; \
 	expect_fail reset_xcheck $(OWN_MAKE) own-reset_xcheck OWN=$(OWN_CASES) \
 	  OWN_XCHECK_ARGS="-f tests/cases/reset_xcheck_bad.f"; \
 	expect_fail bench_fourstate $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES) \
