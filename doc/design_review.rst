@@ -14,11 +14,13 @@ architecture are reviewed the same way and are added as new rows.
 
 The findings are listed below. Rows DR-1 to DR-10 come from the review of the
 plan, rows DR-11 to DR-14 from cases settled in the plan later, rows DR-15
-to DR-18 from faults that the project's own runs found, and rows DR-19 to
-DR-22 from a review of the power activity and the scan chains of the signed-off
-layouts. Rows DR-24 to DR-30 come from the review of the release 1.1 change
-before it was made, and rows DR-31 to DR-39 from faults found while it was
-made.
+to DR-18 and DR-23 from faults that the project's own runs found, and rows
+DR-19 to DR-22 from a review of the power activity and the scan chains of the
+signed-off layouts. Rows DR-24 to DR-30 come from the review of the release
+1.1 change before it was made, and rows DR-31 to DR-39 from faults found
+while it was made. Rows DR-40 to DR-43 come from the review of the first
+release 1.2 plan, a power-recovery re-spin, which they turned into the
+re-spin with spare cells of the specification, section 17.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +138,16 @@ made.
      - moderate
      - None to the limit, which is kept as margin. The plan states 95 mW and
        136 mA a rail for a partition, and the straps are sized from them.
+       The die's first plan of 790 mW took the top at 30,000 cells and
+       30 mW. It is corrected from the top's 85,500 synthesized cells at the
+       same 1 mW per 1,000 cells, 8 x 95 + 85 = about 845 mW (DR-41).
      - The power and IR checks at both levels, with the IR maps in the run
        records. On the virus activity a partition draws 95.78 mW and the die
-       856.2 mW, 8% over the plan, mostly in the top's own logic (90 mW
-       against 30 mW), and IR stays within the limits (release runs
-       ``release_sector`` and ``release_top``, record "Release 1.0").
+       856.2 mW in release 1.0 and 856.8 mW in release 1.1, 1.3% and 1.4% over
+       the corrected plan, with 89.9 mW in the top's own logic in release 1.0,
+       and IR stays within the limits (release runs ``release_sector``,
+       ``release_top`` and ``release_1_1``, records "Release 1.0" and
+       "Release 1.1").
    * - DR-11
      - A pose write made right after the commit write lands in the shadow
        registers while the commit still waits for the drain, and the copy
@@ -454,7 +461,6 @@ made.
        template to its group, and groups span at most 40 um. The worst slew
        of a counter leaf at SS falls from 68.4 to 48.6 ps.
      - Sign-off ``clocks`` of ``pce_top-eco1``.
-
    * - DR-39
      - The ECO's release run in a build folder whose partition run predated
        the virus activity failed ``levels``: the check reads the partition's
@@ -465,3 +471,54 @@ made.
        the README gives it. No design change.
      - Sign-off ``levels`` of ``pce_top-eco1`` in ``clean_eco1`` and
        ``release_1_1``.
+   * - DR-40
+     - The first release 1.2 plan put a clock gate in front of each bank.
+       ``pce_clock_gate`` instantiates the kit's ICGx1, which the flow marks
+       don't-use, and a gated net with one sink gets no tree buffer. ICGx1 into
+       the macro's 25 fF clock pin gives about 357 ps of slew and 170 ps of
+       delay at SS, against the 60 ps slew limit and the bank-to-lane read's
+       +15.2 ps.
+     - serious
+     - None needed, since bank clock gating was dropped (DR-41). A later
+       gate in front of a macro drives it through a buffer sized for the
+       slew limit, and the tree balances the gate and buffer together.
+     - Release 1.2 has no bank clock gate. Sign-off ``clocks`` and
+       ``slack`` would judge a later one.
+   * - DR-41
+     - The first release 1.2 plan saved about 16.4 mW a partition by taking
+       the bank clock gates out of CTRL bit 0. The saving exists only
+       because those gates close in the virus, while the requirements'
+       virus holds every clock gate open, so against that virus it is zero.
+       An MBIST run with CTRL bit 0 set would also clock all 64 macros in
+       every cycle, above that plan's virus.
+     - serious
+     - Power recovery against the virus is dropped. With every gate open,
+       790 mW would need a saving of 22% of all logic power, which nothing
+       shown reaches. The 790 mW plan assumed a top of 30,000 cells, and the
+       specification (section 13.2) corrects it from the top's synthesized
+       size and states the measured figure beside it.
+     - The sign-off power and IR checks at both levels, against the
+       corrected plan.
+   * - DR-42
+     - The floorplan checks count every flop with an SI pin as a scan flop
+       and need its SE on ``scan_en`` and a place on a chain. A spare scan
+       flop with its inputs tied fails both, and the specification named the
+       tck registers as the only unscanned logic.
+     - moderate
+     - Every spare cell's name begins with ``spare_``, and the project's
+       floorplan and scan checks except the spare flops by that prefix, with
+       their reason, while still failing on any other flop off a chain. The
+       specification's list of unscanned logic names them (sections 14.1
+       and 18).
+     - Own checks ``floorplan`` and ``floorplan_top``, and the scan shift
+       simulation through every chain (own ``scan_shift``), on the release
+       1.2 layouts.
+   * - DR-43
+     - The plan named mutants of its own, such as a clock gate tied open.
+       The sign-off command draws its mutants from the RTL text, sets aside
+       those that change only a power-saving enable, and runs them without
+       assertions, so such a mutant is never counted.
+     - minor
+     - None needed, since the power plan was dropped. Mutant results are
+       asked for only as the command draws them.
+     - Sign-off ``mutants`` at both levels.

@@ -97,12 +97,30 @@ gating lanes.
 4. Placement
 ============
 
+4.1 Logic
+---------
+
 No region or fence guides the placement. The ports pull the spine receive
 registers, query queue, address generator, sorter and result register up to
 the north edge, and the banks' pin edges pull the crossbar and lanes into the
 centre column, which is where the plan puts them. A fence would only keep
 repair and clock buffers out of the units' groups and cost legalization
 moves. The pictures in runs/ show the placement at each level.
+
+4.2 Spare cells
+---------------
+
+The spare cell groups of the specification, section 18, about 24 in the
+partition, stand on a regular grid over the standard-cell area: the centre
+column and the strips above and below the bank stacks. A grid point over a
+bank or a pin channel is not used. The groups are placed by a query at the
+start of the placement stage, after the banks, taps and power grid and before
+global placement. Each group's cells stand side by side in the free stretch of
+a row nearest its grid point, and are fixed, so that the placer, repair and
+the clock tree work around them. The pitch is chosen so that every register
+lies within about 50 um of a group, which the floorplan check measures. A
+group takes 4.59 um of one row, 1.24 um2, so the groups add about 30 um2, 0.1
+point of utilization.
 
 5. Pins
 =======
@@ -227,12 +245,15 @@ joining them to a leaf after the tree would clock them late, against the
 bank-to-lane path.
 
 After the floorplan every flop of ``clk`` is swapped for the SDFH flop of the
-same drive and threshold voltage, with its scan enable on ``scan_en``. After
-the first global placement the flops are cut into four slices of equal count
-from west to east, one per chain. Each chain runs down the west half of its
-slice and back up the east half in rows of 4.32 um, so both of its ends lie
-near the scan pins. A chain starts at the gate of ``scan_in[j]`` with
-``scan_mode`` and ends at the data input of the gate of ``scan_out[j]``, and no
-chain ends on a synchronizer's first stage. The partition has one clock, so no
-chain needs a lockup latch. The 3,879 flops give chains of 969, 970, 970 and 970
-flops, and chain 0, being odd, ends on an inverter so that it does not invert. Repair buffers the scan enable into a tree.
+same drive and threshold voltage, with its scan enable on ``scan_en``. The
+spare flops are SDFH flops already, with every input tied low, and the swap and
+the stitch leave them out, so they stay off the chains. After the first global
+placement the flops are cut into four slices of equal count from west to east,
+one per chain. Each chain runs down the west half of its slice and back up the
+east half in rows of 4.32 um, so both of its ends lie near the scan pins. A
+chain starts at the gate of ``scan_in[j]`` with ``scan_mode`` and ends at the
+data input of the gate of ``scan_out[j]``, and no chain ends on a
+synchronizer's first stage. The partition has one clock, so no chain needs a
+lockup latch. The 3,879 flops give chains of 969, 970, 970 and 970 flops, and
+chain 0, being odd, ends on an inverter so that it does not invert. Repair
+buffers the scan enable into a tree.

@@ -7,7 +7,7 @@ Ormer-PCE top level floorplan
 
 The top level ``pce_top`` holds the eight hardened partitions ``u_sector0``
 to ``u_sector7`` in one row against the south edge, four on each side of a
-center block that holds the top's own logic (about 30,000 cells). A corridor
+center block that holds the top's own logic (about 85,500 cells). A corridor
 runs along the whole north edge above the partitions. It carries the spine
 (one query bus and one result bus per partition) on M4 and M6, with its
 pipeline registers and repeaters, the clock trunk and the reset, scan and
@@ -185,11 +185,15 @@ length that the pad covers (30 points a bump). The script
 5.3 Sizing
 ----------
 
-The die draws about 790 mW at the power-virus workload, 95 mW in each
-partition and 30 mW in the top's logic. At 0.7 V that is 1.13 A a rail, and
-136 mA a rail in each partition, or 4.96 uA/um2 over its outline. Each rail
-has one bump per 5,000 um2, so a bump over the partitions carries about
-25 mA.
+The specification's plan puts the die at about 845 mW at the power-virus
+workload, 95 mW in each partition and about 85 mW in the top's logic. At
+0.7 V that is 1.21 A a rail, and 136 mA a rail in each partition, or
+4.96 uA/um2 over its outline. Each rail has one bump per 5,000 um2, so a
+bump over the partitions carries about 25 mA. The grid was sized from the
+first plan, which took the top's logic at 30 mW and the die at about
+790 mW. Release 1.0 measured 856.2 mW, 89.9 mW of it in the top's logic,
+and its drop stayed within the top's share (integration notes, section
+10.3).
 
 The drop from the bumps to the partition pins must stay within 1.8% of the
 supply (12.6 mV), the top's share of the 2.4% that the workload's own power
@@ -199,10 +203,10 @@ pitch of M5 and M6 keep the vertical path and the top's rows small against
 the spreading from the bumps.
 
 The static drop was estimated with the grid analysis on the trial
-placements of section 7, with each partition drawing 95 mW at its pins and
-30 mW spread over the top's cells, at the sign-off resistances of the kit.
-The figures are estimates, on views of the partition made before its
-sign-off.
+placements of section 8, with each partition drawing 95 mW at its pins and
+the first plan's 30 mW spread over the top's cells, at the sign-off
+resistances of the kit. The figures are estimates, on views of the
+partition made before its sign-off.
 
 =====================================================  ===========  ===========
 Case                                                   VDD          VSS
@@ -233,7 +237,21 @@ The top routes signals on M2 to M7 and its clock on M4 to M7, estimated on
 M6, along which the clock trunk runs. M8 and M9 carry power only. The
 partitions end at M6, so the top crosses them on M7 alone.
 
-7. Trial placements
+7. Spare cells
+==============
+
+The spare cell groups of the specification, section 18, about 95 at the top,
+stand on a regular grid over the top's standard-cell area, which is the center
+block, full height, and the corridor, full width. The groups are placed by a
+query at the start of the placement stage, after the partitions, taps and
+power grid and before global placement. Each group's cells stand side by side
+in the free stretch of a row nearest its grid point, and are fixed, so that
+the spine register clusters of section 3, the placer, repair and the clock
+tree work around them. The pitch is chosen so that every register lies within
+about 50 um of a group, which the top's floorplan check measures. A group
+takes 1.24 um2, so the groups add about 120 um2.
+
+8. Trial placements
 ===================
 
 The scripts were run on two sets of inputs. The first is a provisional

@@ -12,7 +12,8 @@ Every measured figure below stands in a table with the run that gave it, named
 as in the run list. They come from the release runs of release 1.0,
 ``release_sector`` and ``release_top``, made from a clean checkout of commit
 "Remove the top's V4 spacing row from the pending list", and from the
-hand-off set built in the same clone.
+hand-off set built in the same clone. Section 13 tells the releases apart
+and gives release 1.1's figures beside release 1.0's.
 
 1. Placement and pins
 =====================
@@ -307,8 +308,9 @@ shifts for 1,366 cycles, 13.7 us at 100 MHz. The hookup is as follows.
   paths are both timed at 10 ns.
 * The scan ports have 40% of the 10 ns shift period, 4 ns, on each side.
 * The tck registers (the TAP controller, its instruction register and data
-  registers) are the only unscanned logic, and the pattern generator must
-  treat them as uncontrolled. The SRAM macros are tested by MBIST, not by scan.
+  registers) and, from release 1.2, the spare flops (section 14) are the
+  only unscanned logic, and the pattern generator must treat them as
+  uncontrolled. The SRAM macros are tested by MBIST, not by scan.
 
 9. MBIST
 ========
@@ -422,7 +424,9 @@ virus run, that is every partition at its full query rate, and the top's
 logic at one query and one result a cycle. That is more than the engine can
 draw, since at most six partitions can run at their full rate together
 (specification, section 15.2). The power is computed at the typical corner
-and rests on estimates (section 12).
+and rests on estimates (section 12). The specification's plan for the die is
+about 845 mW, eight partitions at 95 mW and about 85 mW in the top's own
+logic (specification, section 13.2).
 
 10.3 Static IR drop
 -------------------
@@ -540,39 +544,51 @@ figures rest on estimates.
 * Activity. The virus activity comes from a simulation without cell delays,
   so glitch power is left out.
 
-13. Release 1.1
-===============
+13. Releases
+============
 
-Release 1.1 gives the SoC's driver four event counters for the engine's load
-and its stalls, and moves the revision to 2. Nothing else changes at the
-block's boundary: ports, pins, outline, partitions, clocks, port budgets,
-scan ports and supplies are those of release 1.0.
+The block has three releases, 1.0, 1.1 and 1.2. Release 1.1 gives the SoC's
+driver four event counters for the engine's load and its stalls and moves the
+revision to 2, as an ECO on the routed 1.0 top. Release 1.2 lays both levels
+out again from the release 1.1 sources, with the counters in the top's RTL,
+and adds the spare cells of section 14. Nothing else changes at the block's
+boundary in either: ports, pins, outline, partitions, clocks, port budgets,
+scan ports and supplies are those of release 1.0. The releases are compared in
+the following table.
 
-=====================  =============================  ===========================
-Item                   Release 1.0                    Release 1.1
-=====================  =============================  ===========================
-INFO bits [31:16]      1 (INFO 0x00010804)            2 (INFO 0x00020804)
-IDCODE                 0x10CE8001                     0x20CE8001
-0x050 to 0x05C         error (``pslverr``)            QUERY_COUNT, RESULT_COUNT,
-                                                      QUERY_STALL, RESULT_STALL
-Top layout             ``build/pce_top``              ``build/pce_top_eco1``, an
-                                                      ECO on the 1.0 layout
-Hand-off set           ``build/handoff/pce_top``      ``build/handoff/pce_top_eco1``
-=====================  =============================  ===========================
+=================  =========================  ==============================  =========================
+Item               Release 1.0                Release 1.1                     Release 1.2
+=================  =========================  ==============================  =========================
+INFO bits [31:16]  1 (INFO 0x00010804)        2 (INFO 0x00020804)             2 (INFO 0x00020804)
+IDCODE             0x10CE8001                 0x20CE8001                      0x20CE8001
+0x050 to 0x05C     error (``pslverr``)        QUERY_COUNT, RESULT_COUNT,      as release 1.1
+                                              QUERY_STALL, RESULT_STALL
+Partition layout   ``build/pce_sector``       release 1.0's                   ``build/pce_sector``,
+                                                                              laid out again
+Top layout         ``build/pce_top``          ``build/pce_top_eco1``, an      ``build/pce_top``, laid
+                                              ECO on the 1.0 layout           out again
+Top hand-off set   ``build/handoff/pce_top``  ``build/handoff/pce_top_eco1``  ``build/handoff/pce_top``
+Spare cells        none                       none                            in both levels
+=================  =========================  ==============================  =========================
+
+Releases 1.1 and 1.2 read the same revision, and releases 1.0 and 1.2 build
+their layouts and hand-off sets under the same names. The layouts and sets
+are therefore told apart by release: each is built in a checkout of its
+release commit, which the README names, with a build folder of its own, and
+a hand-off set is known by the sizes and SHA-256 sums in its ``MANIFEST``.
 
 The counters are given in the interface document, section 5.4. A driver
 should read INFO first and use the counters only where bits [31:16] read 2
-or more. ``make handoff`` builds the release 1.1 set beside the 1.0 sets,
-with the same files under the level name ``pce_top_eco1`` (for example
-``pce_top_eco1.lef`` and ``pce_top_eco1_func_ss.lib``). The abstract's pins
-are checked to equal those of the 1.0 top. Its activity, power, IR files and
-maps come from the ECO's own sign-off run, in whose virus run the transfer
-counters count.
-
+or more. In the release 1.1 checkout ``make handoff`` builds the release 1.1
+set beside the 1.0 sets, with the same files under the level name
+``pce_top_eco1`` (for example ``pce_top_eco1.lef`` and
+``pce_top_eco1_func_ss.lib``). That abstract's pins are checked to equal
+those of the 1.0 top. Its activity, power, IR files and maps come from the
+ECO's own sign-off run, in whose virus run the transfer counters count.
 
 The release 1.1 top is signed off by its release run ``release_1_1`` (run
 record "Release 1.1"). Its figures at the block's boundary against release
-1.0's are given below; the supplies, bumps and port budgets are unchanged.
+1.0's are given below. The supplies, bumps and port budgets are unchanged.
 
 =============================  ===================  ===================
 Figure                         Release 1.0          Release 1.1
@@ -582,3 +598,57 @@ hold slack, worst corner       +5.5 ps (SS)         +6.5 ps (SS)
 die power at virus (TT)        856.2 mW             856.8 mW
 static IR drop VDD / VSS       1.34% / 1.45%        1.34% / 1.45%
 =============================  ===================  ===================
+
+Release 1.2's new layouts give new timing views, insertion delays, power and
+IR drops at the same boundary. Until its release runs have passed, the
+measured figures of these notes are those of releases 1.0 and 1.1.
+
+14. Spare cells and metal-only changes
+======================================
+
+14.1 Spare cells
+----------------
+
+From release 1.2 both levels hold groups of spare cells, given in the
+specification, section 18. Each group has two inverters, a buffer, a NAND2,
+a NOR2, an AOI22, an OAI22, an AO22 that forms a two-input mux with one of
+the inverters, a scan flop, and a tie-low and a tie-high cell, and the
+groups are spread over each level's standard-cell area. Their inputs are
+tied and their outputs left open, and every spare cell's name begins with
+``spare_``. For the SoC they are ordinary cells of the block's netlists,
+layouts and power figures. The spare flops are off the scan chains
+(section 8).
+
+14.2 Metal-only changes
+-----------------------
+
+A change that the spare cells can carry is made in metal only, on the
+released layout of the level, in the following steps.
+
+#. Find the spare cells by a query on the prefix ``spare_``, and choose the
+   group nearest to the edit that holds the cells it needs.
+#. Disconnect each chosen spare's inputs from its tie net, and connect them
+   and its output to the edit's nets. A mux takes the group's AO22 and its
+   second inverter together (specification, section 18.1).
+#. Keep every cell, fill cell and placement where it is. No cell is added,
+   moved, resized or removed, and the tie cells stay, even where they lose
+   loads.
+#. Route only the changed nets, on the metal and via layers.
+#. Prove the new netlist equal to the changed RTL, and sign the change off
+   with the sign-off command's ``frozen`` check. Its start is the released
+   layout, and it keeps ``base_layers`` (the same cells in the same places,
+   fill too) together with ``ports``, ``pins`` and ``outline``.
+
+As for the all-layer ECO of release 1.1 (specification, section 16), the
+released sources stay as they are, so that make rebuilds the released
+layout, and the RTL change is a patch that make applies to a copy, with a
+sign-off configuration of its own that holds the level's limits and the
+frozen check.
+
+A spare flop used as a functional register takes its clock from a leaf net of
+the tree near it, and its SI and SE stay on the tie-low net. It stays off the
+scan chains unless the change also restitches a chain in metal. A restitch
+changes the scan chain lists (``LEVEL_scan_chains.txt``), and the scan shift
+simulation must then be run again on the changed layout. A change that needs
+more cells than the groups near it hold, or a cell that they lack, is made as
+an all-layer ECO by the method of the specification, section 16.
