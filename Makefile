@@ -44,7 +44,7 @@ stage_inputs_pdn       = flow/pdn.tcl
 stage_inputs_place     = flow/place.tcl flow/spares.tcl flow/scan/stitch.tcl
 stage_inputs_cts       = flow/cts.tcl
 stage_inputs_route     = flow/route.tcl
-stage_inputs_eco       = flow/eco.tcl
+stage_inputs_eco       = flow/eco.tcl flow/hold_trim.tcl
 stage_inputs_final     = flow/final.tcl flow/open_pins.py
 
 STAGES := floorplan pdn place cts route eco final

@@ -37,6 +37,12 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 flow_hook pre_route
 global_route -congestion_report_file $build_dir/5_route_congestion.rpt
 
+# Port budgets from the routed tree's mean arrival
+if {$port_budgets_on_wires} {
+  estimate_parasitics -global_routing
+  read_constraints
+}
+
 # Repair on global routes
 estimate_parasitics -global_routing
 repair_design

@@ -74,6 +74,9 @@ set spare_pitch_y 22.0
 set spare_groups  24
 
 # Clock tree
+# The partition keeps its released order, port budgets from the tree as read
+# before any wire (the run record of release 1.2 gives why).
+set port_budgets_on_wires 0
 # The tree aims 10 ps under the partition's skew limit of 60 ps, to leave room
 # for routing and the fast corner.
 set cts_max_skew    50

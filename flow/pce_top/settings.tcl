@@ -113,10 +113,15 @@ set spine_pins(in)       {sr_*}
 set spine_cluster_width  16.0
 
 # Clock tree
+# Port budgets are taken from the tree's mean arrival with its wires, as
+# sign-off takes them (the run record of release 1.2 gives the gap).
+set port_budgets_on_wires 1
 set cts_max_skew    40
 set cts_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set cts_root_buffer BUFx24_ASAP7_75t_R
-set hold_margin     10
+# Hold aims 10 ps past zero, plus the 1.9 ps by which the flow read the
+# res_ready input paths' hold above sign-off at the fast corner.
+set hold_margin     12
 
 # Routing
 set route_adjustment 0.25
@@ -127,6 +132,14 @@ set route_adjustment 0.25
 set partition_cut_blockages {V4}
 
 # ECO
-# The sign-off timer read the top's routed ports 5 ps worse than the flow's
-# extraction, so the top's last repair aims 10 ps past zero.
-set eco_setup_margin 10
+# The top's last repair aims 16 ps past zero, since the sign-off extraction
+# reads the longest paths, such as the credits to the spine query gates,
+# up to 7 ps slower than the flow's.
+set eco_setup_margin 16
+
+# Hold cells on paths under 30 ps of setup slack go where hold keeps 3 ps
+# over its margin without them. The stream inputs' hold cells were sized for
+# the tree's arrivals before routing, and kept up to 30 ps of hold to spare
+# at the fast corner while setup missed at the slow one.
+set hold_trim_setup 30
+set hold_trim_keep  3
