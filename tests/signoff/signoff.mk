@@ -9,7 +9,7 @@ endif
 OWN        := $(B)/own_signoff
 OWN_TOP    ?= pce_top
 OWN_LEVELS ?= pce_sector $(OWN_TOP)
-OWN_CHECKS := flat_timing clock_skew slvt_share floorplan scan_shift reset_xcheck bench_fourstate clock_slew
+OWN_CHECKS := flat_timing clock_skew slvt_share floorplan floorplan_top scan_shift reset_xcheck bench_fourstate clock_slew
 OWN_MODES  := func mbist shift
 OWN_PNR     = $(PNR) -exit
 OWN_SEED   ?= 1
