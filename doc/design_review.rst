@@ -20,7 +20,8 @@ signed-off layouts. Rows DR-24 to DR-30 come from the review of the release
 1.1 change before it was made, and rows DR-31 to DR-39 from faults found
 while it was made. Rows DR-40 to DR-43 come from the review of the first
 release 1.2 plan, a power-recovery re-spin, which they turned into the
-re-spin with spare cells of the specification, section 17.
+re-spin with spare cells of the specification, section 17, and rows DR-44
+to DR-48 from faults found while the re-spin was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -522,3 +523,56 @@ re-spin with spare cells of the specification, section 17.
      - None needed, since the power plan was dropped. Mutant results are
        asked for only as the command draws them.
      - Sign-off ``mutants`` at both levels.
+   * - DR-44
+     - The flow read the constraints, and so chose the register nearest the
+       clock tree's mean arrival as the port budgets' reference, on a tree
+       without wires, at the clock tree, route and ECO stages. Sign-off
+       chooses it on the extracted tree, so it read the top's stream inputs
+       15 to 18 ps later than the flow did (``qry_data[8]`` at +11.2 ps in
+       the flow and -6.4 ps at sign-off, run ``respin_f``).
+     - serious
+     - At the top the constraints are read again once the tree's wires are
+       estimated or extracted, and the flow's last report reads each
+       corner's own extraction. The flow then read the same path within
+       1 ps of sign-off (run ``respin_i``), and the res_ready hold ends
+       within 1.9 ps at FF (run ``respin_o``).
+     - Sign-off ``slack`` of ``pce_top``, and the gap table of the run
+       record of release 1.2.
+   * - DR-45
+     - Hold cells put on the stream inputs before routing were sized for the
+       tree as estimated then. Routed, the inputs carried 7 to 10 hold cells
+       with 27 to 45 ps of hold to spare at FF while setup at SS was at
+       +2 to +11 ps in the flow (run ``respin_f``).
+     - serious
+     - At the ECO stage, before and after the repair, a hold cell on a path
+       under 30 ps of setup slack is taken off where every hold path through
+       it keeps the margin and 3 ps at every corner without it
+       (``flow/hold_trim.tcl``). The stream inputs left the worst paths.
+     - Sign-off ``slack`` (setup and hold) of ``pce_top``.
+   * - DR-46
+     - The partition laid out with the port budgets read on its wired tree
+       padded the ``sq_type`` inputs for the 25 ps hold margin that its bank
+       pins need, and sign-off read +5.7 ps of setup, against +15.2 ps
+       (run ``respin_l``).
+     - moderate
+     - The partition keeps the released order, which gives +15.2 ps with
+       the spare cells. Its port budgets are checked by sign-off as before.
+     - Sign-off ``slack`` of ``pce_sector``.
+   * - DR-47
+     - The sign-off extraction reads the top's longest paths up to 7 ps
+       slower than the flow's: the credits to the partitions' spine query
+       gates were at +15.6 ps in the flow and +9.0 ps at sign-off (run
+       ``respin_m``).
+     - moderate
+     - The top's last repair aims 16 ps past zero, with the hold cells taken
+       off ahead of it, and sign-off reads +11.8 ps. Release 1.0's +14.0 ps
+       is not reached, and the run record gives the paths and the attempts.
+     - Sign-off ``slack`` of ``pce_top``, and the README's open items.
+   * - DR-48
+     - The same sources and scripts laid out with eight threads gave
+       another top, with -75.9 ps of setup in the flow, against +1.9 ps
+       with the four of make's default.
+     - minor
+     - Layouts run at make's default of four threads, and the records name
+       no other.
+     - The clean-checkout rebuild, byte for byte.

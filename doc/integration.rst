@@ -619,6 +619,26 @@ tied and their outputs left open, and every spare cell's name begins with
 layouts and power figures. The spare flops are off the scan chains
 (section 8).
 
+The groups of release 1.2 are placed as the following table gives. Each
+group's cells stand side by side in one row, 4.59 um wide, and the positions
+are the groups' centres in the level's own coordinates.
+
+==========  ======  ====================================  =====================
+Level       Groups  Region                                Centres (um)
+==========  ======  ====================================  =====================
+pce_sector  24      centre column between the bank        x 45, 63 and 81; y 18
+                    stacks, 3 columns of 8                to 172 every 22
+pce_top     28      center block, 4 columns of 7 below    x 540, 574, 608 and
+                    the corridor                          642; y 19 to 181
+                                                          every 27
+pce_top     68      corridor, 2 rows of 34 over the       x 30 to 1,152 every
+                    partitions                            34; y 208 and 235
+==========  ======  ====================================  =====================
+
+Each level thus holds 216 (partition) and 864 (top) spare logic cells, with
+24 and 96 spare flops, and every register lies within 25 um of a group's
+centre, as the project's own floorplan check measures.
+
 14.2 Metal-only changes
 -----------------------
 

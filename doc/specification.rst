@@ -970,6 +970,31 @@ extraction and sign-off's. Flat timing, the SLVT share, skew, slew, IR drop,
 scan balance, coverage, mutants, throughput, cell counts, die areas, DRC and
 LVS are held as at release 1.1.
 
+The top's flow takes three settings from the re-spin's runs, which the
+following table derives. The partition keeps the margins of release 1.0.
+
+=========================  ========  ==================================================
+Setting                    Value     Derivation
+=========================  ========  ==================================================
+hold margin                12 ps     10 ps kept at sign-off, plus the 1.9 ps by which
+                                     the flow reads a ``res_ready`` hold end above
+                                     sign-off at FF, rounded up
+last repair's setup        16 ps     14 ps, plus the longest paths' 7 ps of slower
+margin                               extraction at sign-off, less what the repair
+                                     reaches (about 15.6 ps)
+hold cells taken off       under     every hold path through the cell keeps the hold
+                           30 ps     margin and 3 ps at each corner without it
+=========================  ========  ==================================================
+
+The port budgets' reference register, the one nearest the clock tree's mean
+arrival, is chosen at the top once the tree's wires are estimated or
+extracted, as sign-off chooses it. Chosen on a tree without wires, it gave
+the top's stream inputs 15 to 18 ps of setup that sign-off did not find. It
+also made most of release 1.0's gap in hold at ``res_ready``: on the 1.0
+top the flow reads those ends at +13.7 ps at SS with the reference chosen
+without wires and at +7.3 ps with it chosen on the extracted tree, against
++5.5 ps at sign-off.
+
 18. Spare cells
 ===============
 
