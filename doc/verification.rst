@@ -730,7 +730,11 @@ this testbench.
 7. Release 1.1 counters
 =======================
 
-The patched testbench counts the four port events itself in every clk cycle
+The counter checks came in release 1.1 as a patch of the testbench. The
+testbench of release 1.2 holds them, so they run in every function check
+of the top.
+
+The testbench counts the four port events itself in every clk cycle
 and keeps a model of each counter: the last written or reset value and the
 events counted since. Every run ends with a read of the four counters against
 that model, and the workload run also checks QUERY_COUNT and RESULT_COUNT
@@ -761,7 +765,7 @@ so the two-edge lag of section 5.4 of the interface is checked only against
 writes, under that assumption. After a reset the bench allows four edges of
 slack, as for the other reset checks, and checks only the range of 1 to 3.
 Hand-made changes of the counters and event flops were run against the
-patched bench besides the sign-off draw, and three of them are not caught:
+bench of release 1.1 besides the sign-off draw, and three of them are not caught:
 the reset of ``query_stall_event`` left out (QUERY_STALL then reads 2
 instead of 1, inside the range), and the resets of ``result_stall_event`` and
 ``result_valid_delay`` left out, which sample a low ``res_valid`` through any
