@@ -148,7 +148,10 @@ to DR-48 from faults found while the re-spin was laid out.
        the corrected plan, with 89.9 mW in the top's own logic in release 1.0,
        and IR stays within the limits (release runs ``release_sector``,
        ``release_top`` and ``release_1_1``, records "Release 1.0" and
-       "Release 1.1").
+       "Release 1.1"). In release 1.2 a partition draws 95.95 mW and the die
+       857.3 mW, 1.5% over the corrected plan, with 89.7 mW in the top's own
+       logic (runs ``record_power2`` and the partition's whole run, record
+       "Release 1.2: re-spin of both levels").
    * - DR-11
      - A pose write made right after the commit write lands in the shadow
        registers while the commit still waits for the drain, and the copy

@@ -396,15 +396,16 @@ straps under the pad (1,740 VDD and 1,710 VSS points).
 --------------------
 
 The supply currents of the die at power-virus power are given below, for
-each rail and each bump, at 0.7 V. Each rail carries the whole current, VDD to
+each rail and each bump, at 0.7 V, from the release 1.2 runs named in the
+last column. Each rail carries the whole current, VDD to
 the cells and VSS back. The bump currents are means over the bumps of each
 rail.
 
 ==========================  ==========  ==========  ========  ========  =========
 Item                        Power       Each rail   VDD bump  VSS bump  Run
 ==========================  ==========  ==========  ========  ========  =========
-die at virus power          856.2 mW    1,223.1 mA  21.1 mA   21.5 mA   release_top
-die at 1.25 times virus     1,070.2 mW  1,528.9 mA  26.4 mA   26.8 mA   release_top
+die at virus power          857.3 mW    1,224.7 mA  21.1 mA   21.5 mA   record_power2
+die at 1.25 times virus     1,071.6 mW  1,530.9 mA  26.4 mA   26.9 mA   record_power2
 power
 ==========================  ==========  ==========  ========  ========  =========
 
@@ -414,9 +415,9 @@ top's grid at their M6 pins, and the top's own logic, as follows.
 ==========================  ==========  ==========  ============
 Item                        Power       Each rail   Run
 ==========================  ==========  ==========  ============
-one partition               95.78 mW    136.8 mA    release_sector
-eight partitions            766.2 mW    1,094.6 mA  release_top
-top's own logic             89.9 mW     128.5 mA    release_top
+one partition               95.95 mW    137.1 mA    partition run
+eight partitions            767.6 mW    1,096.5 mA  record_power2
+top's own logic             89.7 mW     128.2 mA    record_power2
 ==========================  ==========  ==========  ============
 
 The die's figure counts all eight partitions at the power of their own

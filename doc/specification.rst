@@ -691,9 +691,10 @@ and gating the bank clocks would not count either. The plan is therefore
 restated, not recovered by a power saving (review table, rows DR-10 and
 DR-41).
 
-The measured virus power of the die is 856.2 mW in release 1.0 and 856.8 mW
-in release 1.1, 1.3% and 1.4% over the plan, with 95.78 mW in each
-partition and 89.9 mW in the top's own logic in release 1.0. All these
+The measured virus power of the die is 856.2 mW in release 1.0, 856.8 mW
+in release 1.1 and 857.3 mW in release 1.2, 1.3% to 1.5% over the plan,
+with 95.78 mW in each partition and 89.9 mW in the top's own logic in
+release 1.0, and 95.95 mW and 89.7 mW in release 1.2. All these
 figures rest on the typical-only SRAM model and are estimates. The straps of
 both levels were sized from the first plan, and sign-off holds both levels
 within their shares of section 13.1 at the measured power.

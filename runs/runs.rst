@@ -175,6 +175,126 @@ macros. A run that decided something has a record, named in the last column.
      - 0
      - 210,705
      - same record
+   * - top
+     - ``respin_a``, eight threads
+     - final
+     - -75.9
+     - -11,660
+     - +12.0
+     - not read
+     - not read
+     - 210,365
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_b``, spare cells
+     - final
+     - +1.9 (sign-off -7.8)
+     - 0
+     - +10.0
+     - not read
+     - not read
+     - 210,541
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_e``, no hold margin at the clock tree
+     - final
+     - +5.0
+     - 0
+     - +2.9
+     - not read
+     - not read
+     - 211,399
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_f``, hold margin 12
+     - final
+     - +10.6 (sign-off -6.4)
+     - 0
+     - +12.2
+     - not read
+     - not read
+     - 211,200
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_i``, hold cells taken off
+     - final
+     - +10.6 (sign-off -4.7)
+     - 0
+     - +12.2
+     - not read
+     - not read
+     - 211,167
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_l``, wired port budgets at both levels
+     - final
+     - +13.5 (sign-off +14.0)
+     - 0
+     - +14.2
+     - not read
+     - not read
+     - 211,209
+     - Release 1.2: re-spin of both levels
+   * - partition
+     - ``respin_l``, wired port budgets
+     - final
+     - +2.8 (sign-off +5.7)
+     - 0
+     - +25.9
+     - not read
+     - not read
+     - 15,403
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_3``, partition in the released order
+     - final
+     - +12.3 (sign-off +8.2)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 210,703
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_m``, last repair at 16
+     - final
+     - +15.6 (sign-off +9.0)
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - not kept
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_o``, hold cells off before and after the repair
+     - final
+     - +15.6 (sign-off +11.8)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - not kept
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_r``, level and every-gain passes
+     - final
+     - +16.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - not kept
+     - Release 1.2: re-spin of both levels
+   * - top
+     - ``respin_s``, setup margin at the tree and route
+     - final
+     - +13.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - not kept
+     - Release 1.2: re-spin of both levels
 
 2. Sign-off runs
 ================
