@@ -11,8 +11,9 @@ ASAP7 at 1.35 GHz.
 
 The specification, interface, verification plan, review table and integration
 notes are in `doc/`, and the run records in `runs/`. The pictures of both
-levels and their IR drop maps in `runs/` are those of release 1.2; the
-release 1.1 ECO top is drawn in `runs/pce_top_eco1_final.png`.
+levels in `runs/` are those of release 1.2, while the IR drop maps and the
+top's congestion map there are still release 1.0's; the release 1.1 ECO top
+is drawn in `runs/pce_top_eco1_final.png`.
 
 ## Releases
 
