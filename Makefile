@@ -259,12 +259,15 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 # names a build folder of that release, which holds LEVEL/6_final.lef.
 LEF_PINS_REF ?=
 
-lef-pins-%: $(HANDOFF)/%/%.lef tests/handoff/compare_lef_pins.py FORCE
-	@test -n "$(LEF_PINS_REF)" || { echo "lef-pins: LEF_PINS_REF names no earlier build"; exit 1; }
-	@mkdir -p $(B)/$*/handoff
-	python3 tests/handoff/compare_lef_pins.py $(LEF_PINS_REF)/$*/6_final.lef $< > $(B)/$*/handoff/lef_pins.log \
-	  || { cat $(B)/$*/handoff/lef_pins.log; exit 1; }
-	@cat $(B)/$*/handoff/lef_pins.log
+define lef_pins_rule
+lef-pins-$(1): $(HANDOFF)/$(1)/$(1).lef tests/handoff/compare_lef_pins.py FORCE
+	@test -n "$$(LEF_PINS_REF)" || { echo "lef-pins: LEF_PINS_REF names no earlier build"; exit 1; }
+	@mkdir -p $(B)/$(1)/handoff
+	python3 tests/handoff/compare_lef_pins.py $$(LEF_PINS_REF)/$(1)/6_final.lef $$< > $(B)/$(1)/handoff/lef_pins.log \
+	  || { cat $(B)/$(1)/handoff/lef_pins.log; exit 1; }
+	@cat $(B)/$(1)/handoff/lef_pins.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call lef_pins_rule,$(level))))
 
 handoff: $(addprefix handoff-,$(LEVELS))
 

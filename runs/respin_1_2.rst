@@ -250,7 +250,7 @@ clock skew, sign-off (one level)         36.1               36.3               3
 clock skew across the hierarchy,         57.1 / 57.9        57.1 / 57.9        61.6 / 50.1
 flat, SS / FF (own ``clock_skew``)
 clock slew at the sinks, worst           27.6               42.2               31.0
-IR drop VDD / VSS                        1.339% / 1.453%    1.34% / 1.45%      in progress
+IR drop VDD / VSS                        1.339% / 1.453%    1.34% / 1.45%      1.29% / 1.52%
 power at the virus, die                  856.18             856.79             857.29
   eight partitions                       766.2              766.2              767.6
   top: registers                         45.69              45.98              46.22
@@ -294,7 +294,8 @@ Commit "Record the re-spun top's sign-off figures" holds the recorded
 figures and was pulled into the clone, and the remaining steps of ``make
 signoff`` ran there in its order: the top's whole run, the equivalence
 checks (all passing, the damaged copy failing as it must), the hand-off sets
-and the project's own checks. The layouts are those that the clone built
+and the project's own checks. The top's whole run gave SIGNOFF PASS, 30
+checks, with ``levels`` and ``record`` passing (record "Release 1.2"). The layouts are those that the clone built
 first, byte for byte, since no later commit changes a layout input.
 
 9. Not run or not judged

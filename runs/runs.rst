@@ -397,6 +397,10 @@ clean_eco1       top ECO     none: SIGNOFF PASS, 31 checks, frozen and     same 
                              levels among them
 release_1_1      top ECO     none: SIGNOFF PASS under the release bars,    same record
                              31 checks
+record_top       top         levels (no partition run beside it);          Release 1.2: re-spin
+                             figures recorded into ``signoff.csv``         of both levels
+pce_sector       partition   none: SIGNOFF PASS, 29 checks (release 1.2)   Release 1.2
+pce_top          top         none: SIGNOFF PASS, 30 checks (release 1.2)   Release 1.2
 ===============  ==========  ============================================  ====================
 
 3. Partial runs
@@ -432,4 +436,14 @@ record_eco1    top ECO     bench, size, placement, routing, power,       Top lev
                            slack, constrained and exceptions of the      1.1 event counters
                            ECO layout, recorded into ``signoff.csv``:    as ECO
                            setup +10.4 ps, hold +6.5 ps, 856.8 mW
+timing_sector  partition   timing group, first spare layout: PASS,       Release 1.2: re-spin
+                           setup +15.2 ps, ``constrained`` with the      of both levels
+                           spare flops' clocks tied
+respin runs    top         slack of the re-spin's layouts, as the        same record
+                           record's table gives them
+power_10,      top, ECO    power of the 1.0 and 1.1 layouts rebuilt      same record
+power_11,      top, and    from the release 1.1 commit, for the power
+power_s10      partition   by class
+record_power2  top         power beside the partition's whole run,       same record
+                           recorded into ``signoff.csv``: 857.3 mW
 =============  ==========  ============================================  ====================

@@ -11,9 +11,9 @@ ASAP7 at 1.35 GHz.
 
 The specification, interface, verification plan, review table and integration
 notes are in `doc/`, and the run records in `runs/`. The pictures of both
-levels in `runs/` are those of release 1.2, while the IR drop maps and the
-top's congestion map there are still release 1.0's; the release 1.1 ECO top
-is drawn in `runs/pce_top_eco1_final.png`.
+levels, their IR drop maps and the top's congestion map in `runs/` are those
+of release 1.2; the release 1.1 ECO top is drawn in
+`runs/pce_top_eco1_final.png`.
 
 ## Releases
 
@@ -36,21 +36,25 @@ function is release 1.1's, so the layouts are told apart by release.
 
 ## Status
 
-Release 1.2 is laid out and its sign-off is in progress in a clean
-checkout of commit "Record the re-spun top's sign-off figures (runs
-record_top and record_power2 of the sign-off command)", whose build folder
-began empty and whose layouts the later commits leave as they are. There
-the partition's whole run gives SIGNOFF PASS (29 checks), the equivalence
-checks and the partition's hand-off set pass, and the top's recording run
-`record_top` passed every check but `levels`, which needs the partition's
-whole run beside it. The top's whole run and the release runs of both
-levels are running; until they end, release 1.2 is not signed off.
+Release 1.2 passes `make signoff`'s steps in a clean checkout of commit
+"Record the re-spun top's sign-off figures (runs record_top and
+record_power2 of the sign-off command)", whose build folder began empty and
+whose layouts the later commits leave as they are: SIGNOFF PASS for
+`pce_sector` (29 checks) and `pce_top` (30 checks, `levels` and `record`
+among them), with the equivalence checks, both hand-off sets and every own
+check passing (`runs/release_1_2.rst`). The steps ran as separate make calls
+in `make signoff`'s order, since a memory guard stopped the first call and
+the top's figures were recorded in between. Its release runs (`make
+release`) have not both ended: the top's ran at the end of the session, and
+the partition's was stopped twice by the memory guard, so release 1.2 is
+signed off by its whole runs, not yet under the release bars.
 
 Releases 1.0 and 1.1 are signed off (`runs/release.rst`,
 `runs/release_1_1.rst`), and their figures stand beside release 1.2's
-below. The 1.2 figures come from the partition's whole run, the top's
-recording runs and the project's own checks of that checkout (record
-`runs/respin_1_2.rst`); the main ones are in `runs/signoff.csv`.
+below. In the last column, "release runs" are the release runs of 1.0 and
+1.1 and the whole runs of 1.2, of that checkout, with the project's own
+checks there (record `runs/respin_1_2.rst`); the main figures are in
+`runs/signoff.csv`.
 
 | Target | Limit | Partition 1.0 and 1.1 | Partition 1.2 | Top 1.0 | Top 1.1 (ECO) | Top 1.2 | Run |
 |---|---|---|---|---|---|---|---|
@@ -58,7 +62,7 @@ recording runs and the project's own checks of that checkout (record
 | Hold at SS and FF, every mode | +5 ps | +25.0 ps | +24.6 ps | +5.5 ps | +6.5 ps | +11.7 ps | release runs |
 | Clock skew: across the hierarchy (own flat check, worst of SS and FF); one level (sign-off command) | 120 ps for the hierarchy; 60 ps in the partition | one level 27.0 ps | one level 27.4 ps | across 57.9 ps; one level 36.1 ps | across 57.9 ps; one level 36.3 ps | across 61.6 ps; one level 35.6 ps | own `clock_skew`, release runs |
 | Clock slew at the sinks | 60 ps | 28.8 ps | 29.0 ps | 27.6 ps | 42.2 ps | 31.0 ps | release runs |
-| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.33%, VSS 0.30% | VDD 0.24%, VSS 0.26% | VDD 1.34%, VSS 1.45% | VDD 1.34%, VSS 1.45% | sign-off run in progress | release runs |
+| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.33%, VSS 0.30% | VDD 0.24%, VSS 0.26% | VDD 1.34%, VSS 1.45% | VDD 1.34%, VSS 1.45% | VDD 1.29%, VSS 1.52% | release runs |
 | Power at virus (plan of 845 mW, specification section 13.2) | 95 mW / 845 mW | 95.78 mW | 95.95 mW | 856.2 mW | 856.8 mW | 857.3 mW | release runs |
 | DRC, LVS, router violations | none | none | none | none | none | none | release runs |
 | Spare cells: groups, cells, farthest register | about 1%, 50 um | none | 24, 264, 23.3 um | none | none | 96, 1,056, 25.0 um | own floorplan checks |
