@@ -435,25 +435,26 @@ logic (specification, section 13.2).
 The block's limit is 3% per rail at 1.25 times the power-virus power. Static
 drop scales with current, so the block is budgeted at 2.4% at virus power,
 shared between the levels as in the specification, section 13.1. The budget
-and the measured drops at virus power are given below.
+and the measured drops at virus power of release 1.2 are given below, from
+the whole sign-off runs of both levels.
 
 ============================================  ======  ===========  ===========  ==============
 Level                                         Budget  VDD          VSS          Run
 ============================================  ======  ===========  ===========  ==============
-partition, from its M6 pins to the cells      0.6%    0.33%        0.30%        release_sector
-                                                      (2.29 mV)    (2.07 mV)
-top, from the bumps to the partition pins     1.8%    1.34%        1.45%        release_top
-and the top's cells                                   (9.37 mV)    (10.17 mV)
-total at virus power                          2.4%    1.67%        1.75%        the two above
-                                                      (11.66 mV)   (12.24 mV)
-total at 1.25 times virus power               3.0%    2.08%        2.19%        the two above
-                                                      (14.6 mV)    (15.3 mV)
+partition, from its M6 pins to the cells      0.6%    0.24%        0.26%        partition run
+                                                      (1.71 mV)    (1.83 mV)
+top, from the bumps to the partition pins     1.8%    1.29%        1.52%        top run
+and the top's cells                                   (9.02 mV)    (10.65 mV)
+total at virus power                          2.4%    1.53%        1.78%        the two above
+                                                      (10.73 mV)   (12.48 mV)
+total at 1.25 times virus power               3.0%    1.92%        2.23%        the two above
+                                                      (13.4 mV)    (15.6 mV)
 ============================================  ======  ===========  ===========  ==============
 
 The totals add the worst drop of each level, so they bound every path from a
 bump to a cell. The drop was computed with ideal supplies at the bumps. At
-1.25 times virus power the block therefore leaves 0.92% (6.4 mV) of VDD and
-0.81% (5.7 mV) of VSS within 3% for the SoC's grid and package. The budget
+1.25 times virus power the block therefore leaves 1.08% (7.6 mV) of VDD and
+0.77% (5.4 mV) of VSS within 3% for the SoC's grid and package. The budget
 itself gives all of the 3% to the block, so an SoC that counts its 3% from
 its own supply must fit its drop into that margin. The IR maps of both rails
 and the voltage at every cell are among the hand-off views.
