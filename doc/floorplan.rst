@@ -110,9 +110,10 @@ moves. The pictures in runs/ show the placement at each level.
 4.2 Spare cells
 ---------------
 
-The spare cell groups of the specification, section 18, about 24 in the
-partition, stand on a regular grid over the standard-cell area: the centre
-column and the strips above and below the bank stacks. A grid point over a
+The spare cell groups of the specification, section 18, 24 in the
+partition, stand on a regular grid of 18 by 22 um over the standard-cell
+area, which gives three columns of eight in the centre column between the
+bank stacks. A grid point over a
 bank or a pin channel is not used. The groups are placed by a query at the
 start of the placement stage, after the banks, taps and power grid and before
 global placement. Each group's cells stand side by side in the free stretch of

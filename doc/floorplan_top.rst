@@ -240,9 +240,11 @@ partitions end at M6, so the top crosses them on M7 alone.
 7. Spare cells
 ==============
 
-The spare cell groups of the specification, section 18, about 95 at the top,
-stand on a regular grid over the top's standard-cell area, which is the center
-block, full height, and the corridor, full width. The groups are placed by a
+The spare cell groups of the specification, section 18, 96 at the top,
+stand on a regular grid of 34 by 27 um over the top's standard-cell area,
+which is the center block, full height, and the corridor, full width. The
+grid gives 28 groups in the center block, four columns of seven, and 68 in
+the corridor, two rows of 34. The groups are placed by a
 query at the start of the placement stage, after the partitions, taps and
 power grid and before global placement. Each group's cells stand side by side
 in the free stretch of a row nearest its grid point, and are fixed, so that
