@@ -109,6 +109,9 @@ every one at its full rate (review row DR-20).
 run and stopped by the memory guard at 15:13, and started again at 15:17.
 ``make release-pce_sector`` was started at 14:24 and at 15:18 and stopped
 by the guard both times, at 15:11 and 15:25, while two top runs were in
-their heaviest checks. Neither release run had ended when this record was
-written, so release 1.2 is signed off by the whole runs above and not yet
-under the release bars.
+their heaviest checks. A third start of the partition's, at 16:00, ran
+beside the top's. At 16:47 UTC, when this record was written, neither had
+ended: the top's had passed 26 checks and the partition's 21, none had
+failed, and the top's DRC deck and the partition's last checks were still
+running. Release 1.2 is therefore signed off by the whole runs above and
+not yet under the release bars.

@@ -75,11 +75,11 @@ checks there (record `runs/respin_1_2.rst`); the main figures are in
 
 ## Open
 
-- Release 1.2's release runs (`make release`) have not both ended: the
-  memory guard stopped the partition's twice beside the top's runs, and the
-  top's was still running at the end of the session
-  (`runs/release_1_2.rst`, section 4). Release 1.2 is signed off by its
-  whole runs only.
+- Release 1.2's release runs (`make release`) have not ended: the memory
+  guard stopped the partition's twice beside the top's runs, and both were
+  still running at the end of the session with no check failed (26 and 21
+  passed, `runs/release_1_2.rst`, section 4). Release 1.2 is signed off by
+  its whole runs only.
 - Setup at SS of the re-spun top is +11.8 ps, below release 1.0's
   +14.0 ps. Its worst paths run from the dispatch's credits to the
   partitions' spine query gates, which the sign-off extraction reads up to
