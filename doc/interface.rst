@@ -200,7 +200,8 @@ Address  Name          Type  Reset         Bits
                                            0x4000 on the diagonal
 0x034    TX, TY, TZ    RW    0             [15:0] t[0] to t[2]
 0x040    DIST_THR      RW    0x00010000    [31:0]
-0x044    NORM_THR      RW    0x8000        [15:0]
+0x044    NORM_THR      RW    0x8000        [15:0], signed, cosine of the widest
+                                           angle passed, LSB 2^-14
 0x048    ELEV_BASE     RW    0xEE39        [15:0] (-4551, that is -25 degrees)
 0x04C    ELEV_SCALE    RW    288           [15:0] (32 rings over 40 degrees)
 0x050    QUERY_COUNT   RW    0             [31:0] event counter, section 5.4

@@ -98,9 +98,11 @@ vector of three signed 9-bit components as follows.
    else:       n = (sgn(u) * (127 - b), sgn(v) * (127 - a), w)
    sgn(0) = +1
 
-Every decoded vector has an L1 norm of about 127, so the dot product of two
-decoded vectors is a monotonic measure of the angle between them, not its
-cosine.
+Every decoded vector has an L1 norm of about 127, but its length runs from
+73.3 (code 0x2A2A, (42, 42, 43)) to 127 (code 0x7F00, (127, 0, 0)), and the
+rotated query normal of section 2.5 keeps neither. The normal gate of
+section 2.8 therefore compares the cosine of the angle, with both lengths
+divided out.
 
 2.3 Pixels and pixel pairs
 --------------------------
@@ -200,15 +202,36 @@ computes the following.
 
 .. code-block:: text
 
-   d[i]  = p'[i] - v[i]                      (17-bit signed)
-   d2    = d[0]^2 + d[1]^2 + d[2]^2           (35-bit unsigned)
-   dot   = m[0]*a[0] + m[1]*a[1] + m[2]*a[2]  (21-bit signed)
-   pass  = (d2 <= dist_thr) and (dot >= norm_thr)
+   d[i]  = p'[i] - v[i]                         (17-bit signed)
+   d2    = d[0]^2 + d[1]^2 + d[2]^2              (35-bit unsigned)
+   dot   = m[0]*a[0] + m[1]*a[1] + m[2]*a[2]     (18-bit signed)
+   mm    = m[0]^2 + m[1]^2 + m[2]^2              (20-bit unsigned)
+   aa    = a[0]^2 + a[1]^2 + a[2]^2              (15-bit unsigned)
+   c     = min(max(norm_thr, -16384), 16384)    (cosine, LSB 2^-14)
+   cc    = (c * c) >> 12                        (c^2, LSB 2^-16)
+   q     = (cc * mm) >> 16                      (20-bit unsigned)
+   s     = dot * dot - q * aa                   (36-bit signed)
+   angle = (dot >= 0 and s >= 0)   if c >= 0
+           (dot >= 0 or  s <= 0)   if c <  0
+   pass  = (d2 <= dist_thr) and angle
    key   = min(d2 >> 4, 65535)
 
 ``dist_thr`` is unsigned 32-bit and ``norm_thr`` signed 16-bit. Only passing
 pixels are candidates. The 16-bit key is the only distance that the sorter,
 the result packet and the merge use.
+
+The normal gate passes a pixel where the cosine of the angle between m and
+a, dot / (|m| |a|), is at least c / 16,384. Squaring both sides keeps the
+comparison in integers, and the sign of dot decides it where the square
+can't. ``norm_thr`` is therefore a cosine with an LSB of 2^-14 (0x4000 is
+1.0, 0x2D41 is cos 45 degrees), and values outside -1.0 to 1.0 act as the
+nearer end. Its reset value, 0x8000, acts as -1.0 and passes every normal.
+At 1.0 only a parallel normal passes. The two floors make the gate pass a
+little more at a positive threshold and a little less at a negative one, by
+less than 2^-16 + 1 / mm of c^2. At a rotation of unit scale (mm about
+5,400 or more) that is below 0.02 degrees of angle between 20 and 70
+degrees. A query normal rotated to
+zero (mm = 0, possible only with a rotation of zeros) passes every pixel.
 
 The LSB of d2 is 1/65,536 m\ :sup:`2`, so the key has an LSB of 1/4,096
 m\ :sup:`2` and saturates at 16 m\ :sup:`2` (a distance of 4 m). The reset
