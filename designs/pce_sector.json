@@ -6,6 +6,7 @@
     "rtl/common/pce_clock_mux.sv",
     "rtl/common/pce_scan_gate.sv",
     "rtl/common/pce_sync.sv",
+    "rtl/sector/pce_angle_scale.sv",
     "rtl/sector/pce_bank.sv",
     "rtl/sector/pce_bank_arbiter.sv",
     "rtl/sector/pce_crossbar.sv",

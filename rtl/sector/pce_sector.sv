@@ -35,8 +35,9 @@ module pce_sector
   localparam int STAGE_WALK    = 0;
   localparam int STAGE_SELECT  = 2;
   localparam int STAGE_LANE_0  = 3;
-  localparam int STAGE_LANE_4  = 7;
-  localparam int STAGE_PRESORT = 8;
+  localparam int STAGE_LANE_3  = 6;
+  localparam int STAGE_LANE_5  = 8;
+  localparam int STAGE_PRESORT = 9;
 
   // Lane count. At most 4 lanes keep every walk at 6 cycles or more, which
   // the two query slots of the window walk rely on.
@@ -265,14 +266,45 @@ module pce_sector
   // ==========================================================================
   // Gating lanes
   // ==========================================================================
+  logic [1:0][20:0]       slot_scale;
   logic [47:0]            lane_point;
   logic [29:0]            lane_normal;
+  logic [20:0]            lane_scale;
   logic [LANES-1:0]       candidate_valid;
   logic [LANES-1:0][27:0] candidate;
 
-  // Query operands of the groups entering lane stages 0 and 1
+  // Squared threshold times mm of each query slot, ready four cycles after
+  // the walk starts, one before its first group's scale register loads
+  pce_angle_scale u_angle_scale (
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .gates_open     (gates_open),
+    .scan_en        (scan_en),
+    .load           (walk_start),
+    .loaded_slot    (group_slot),
+    .slot_normal    (slot_normal),
+    .norm_threshold (norm_threshold),
+    .slot_scale     (slot_scale)
+  );
+
+  // Query operands of the groups entering lane stages 0, 1 and 4. The scale
+  // is registered a stage ahead, since its slot select fans out to every lane.
+  logic scale_clk;
+
   assign lane_point  = slot_point[stage_slot[STAGE_SELECT]];
   assign lane_normal = slot_normal[stage_slot[STAGE_LANE_0]];
+
+  pce_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (stage_active[STAGE_LANE_3 - 1]),
+    .force_open  (gates_open),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    lane_scale <= slot_scale[stage_slot[STAGE_LANE_3 - 1]];
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     pce_gating_lane u_lane (
@@ -285,8 +317,8 @@ module pce_sector
       .in_index       (lane_index[lane]),
       .point          (lane_point),
       .normal         (lane_normal),
+      .scale          (lane_scale),
       .dist_threshold (dist_threshold),
-      .norm_threshold (norm_threshold),
       .out_valid      (candidate_valid[lane]),
       .out_candidate  (candidate[lane])
     );
@@ -307,7 +339,7 @@ module pce_sector
     .clk             (clk),
     .gates_open      (gates_open),
     .scan_en         (scan_en),
-    .group_active    (stage_active[STAGE_LANE_4]),
+    .group_active    (stage_active[STAGE_LANE_5]),
     .candidate_valid (candidate_valid),
     .candidate       (candidate),
     .sorted          (sorted),
