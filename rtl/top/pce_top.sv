@@ -99,6 +99,7 @@ module pce_top
   pce_apb_bridge u_apb_bridge (
     .pclk       (apb_clk),
     .presetn    (presetn),
+    .clk_rst_n  (rst_n),
     .paddr      (paddr),
     .psel       (psel),
     .penable    (penable),
@@ -167,6 +168,15 @@ module pce_top
   held_stable_in_request: assert property (
     @(posedge clk) disable iff (!rst_n)
     $past(apb_request) || $past(apb_ack) |-> $stable({apb_hold_addr, apb_hold_write, apb_hold_wdata})
+  );
+
+  // The bridge loads prdata at the edge that raises pready. The held read
+  // data must not change in the pclk cycle before that edge or in the one
+  // after it, so that no repeat of the access after a reset of clk lands on
+  // the load.
+  read_data_stable_at_load: assert property (
+    @(posedge apb_clk) disable iff (!presetn)
+    $rose(pready) |-> $stable(apb_hold_rdata) && $past($stable(apb_hold_rdata))
   );
 
   // ==========================================================================
