@@ -76,9 +76,15 @@ reason = "the APB bridge starts an access on psel and raises pready only after t
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_apb_bridge_pready*"]
+reason = "pready, the only register that samples the rst_n port directly, is held low from the moment rst_n falls, so that no APB access completes on an acknowledge raised before a reset of clk. Its other terms release it only two pclk edges after rst_n rises. The request, state and read data follow pready's register a cycle later, so a sample taken as rst_n falls resolves within a pclk cycle and every register sees the same outcome"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-reason = "rst_n enters the clk domain through the two-stage reset synchronizer, and the spine stages carry its synchronized copy to each partition"
+reason = "rst_n enters the clk domain through the two-stage reset synchronizer, and the spine stages carry its synchronized copy to each partition. The APB bridge releases pready through a two-stage synchronizer of rst_n on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,4 +115,4 @@ reason = "the MBIST status is held in clk while its request crosses to tck, and 
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "trst_n clears the TAP registers asynchronously, as IEEE 1149.1 defines it, and its release needs no synchronizer because the TAP stays in Test-Logic-Reset while tms is high, as the integration notes require at release"
+reason = "trst_n clears the TAP registers asynchronously, as IEEE 1149.1 defines it. Its release needs no synchronizer: with tms low, the only tck registers whose next value differs from their reset value are bit 0 of the TAP state (Test-Logic-Reset to Run-Test/Idle) and the first stage of sync_reset_n, itself a reset synchronizer, and the synchronizers behind it stay in reset for two more tck cycles, so a release near a tck edge only moves the first step by one cycle"

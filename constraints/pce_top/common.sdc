@@ -55,11 +55,13 @@ set_output_delay {*}$clk_outside -max $scan_delay $scan_outputs
 set_output_delay {*}$clk_outside -min 0           $scan_outputs
 
 # Reset
-# rst_n is asynchronous and enters the two-stage reset synchronizer. Its
-# wire to the first stage is bounded to one clk period, so that the reset
-# reaches every partition within the cycles that its minimum length allows.
+# rst_n is asynchronous. It enters the clk domain's two-stage reset
+# synchronizer, and the APB bridge, which holds pready low at once and
+# releases it through a synchronizer of its own. Its wires are bounded to
+# one clk period, so that the reset reaches every partition within the
+# cycles that its minimum length allows.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
-# rst_n is asynchronous, so it has no hold relation to clk.
+# rst_n is asynchronous, so it has no hold relation to clk or pclk.
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
@@ -98,7 +100,12 @@ set_output_delay {*}$tck_outside -min 0          [get_ports tdo]
 # registers directly. Its wire is bounded to the TAP ports' budget, so that
 # its release reaches every TAP register well within one tck cycle.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] $tap_delay
-# trst_n is asynchronous, so its release has no hold relation to tck.
+# trst_n is released asynchronously, so it has no hold relation to tck. A
+# release near a tck edge only moves the first step by one cycle. With tms
+# low, the only tck registers whose next value differs from their reset
+# value are bit 0 of the TAP state (Test-Logic-Reset to Run-Test/Idle) and
+# the first stage of sync_reset_n, itself a reset synchronizer, and the
+# synchronizers behind it stay in reset for two more tck cycles.
 set_false_path -hold -from [get_ports trst_n]
 
 # ----------------------------------------------------------------------------

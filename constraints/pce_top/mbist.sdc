@@ -19,7 +19,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # Scan enable is low outside shift, so the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 # Every partition's BIST owns its banks in this mode. The pins are inputs of
-# the hardened partitions, so the value holds the partitions' own mode.
+# the hardened partitions, which register them first, so the constant holds
+# no path inside them, and their views time both sides of the bank arbiter.
 set_case_analysis 1 [get_pins u_sector*/mbist_en]
 
 # ----------------------------------------------------------------------------
