@@ -159,7 +159,8 @@ in two cases.
 
 * While clk is in reset, an access waits until the clk domain is out of reset,
   then completes on the reset register values. A write then takes effect on
-  top of them.
+  top of them. ``pready`` stays low from the moment ``rst_n`` falls until two
+  pclk edges after it rises.
 * While a commit is pending, a write to a shadow register or to CMD waits
   until the commit has ended.
 
@@ -408,11 +409,16 @@ says so, and the testbench must accept either outcome.
      - The access waits with ``pready`` low until the clk domain is out of
        reset, then completes on the reset register values. A write takes
        effect after the reset.
-   * - APB access performed by the clk domain just before ``rst_n`` takes
-       effect, before ``pready`` has risen
+   * - APB access performed by the clk domain before ``rst_n`` falls, whose
+       ``pready`` has not risen when it falls
      - The access is performed again after the reset, on the reset register
-       values, and then completes. A CMD write then requests its operation
-       again.
+       values, and completes on that repeat. A read returns the reset value,
+       and a CMD write requests its operation again.
+   * - ``rst_n`` falling at the pclk edge at which ``pready`` would rise
+     - Either outcome: ``pready`` rises and the access took effect before the
+       reset, or ``pready`` stays low and the access is performed again after
+       it. The bridge's request, state and read data follow ``pready``, so
+       they agree on which.
    * - ``rst_n`` while an APB write waits for a commit
      - The commit is cleared with the rest of the clk domain. The write
        completes after the reset, on the reset register values.

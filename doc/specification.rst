@@ -536,8 +536,13 @@ trst_n     2 tck cycles         the TAP returns to Test-Logic-Reset with
 No port accepts a transfer while the logic behind it is in reset. While clk is
 in reset, ``qry_ready``, ``ref_ready`` and ``res_valid`` are low, and an APB
 access waits with ``pready`` low until the clk domain is out of reset and can
-answer. The access then completes on the reset register values. An access cut
-short by ``presetn`` may or may not have taken effect in the clk registers.
+answer. The APB bridge holds ``pready`` low from the moment ``rst_n`` falls
+until two pclk edges after it rises, and completes an access only on an
+acknowledge raised after that. An access that has not completed when
+``rst_n`` falls is therefore performed again after the reset, on the reset
+register values, and completes on that repeat, so a write whose ``pready``
+rises has taken effect. An access cut short by ``presetn`` may or may not
+have taken effect in the clk registers.
 ``tdo`` is low outside the Shift-IR and Shift-DR states.
 
 After ``rst_n`` the engine is not loaded, so ``qry_ready`` stays low until a
