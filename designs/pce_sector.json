@@ -6,7 +6,6 @@
     "rtl/common/pce_clock_mux.sv",
     "rtl/common/pce_scan_gate.sv",
     "rtl/common/pce_sync.sv",
-    "rtl/sector/pce_angle_scale.sv",
     "rtl/sector/pce_bank.sv",
     "rtl/sector/pce_bank_arbiter.sv",
     "rtl/sector/pce_crossbar.sv",
@@ -37,6 +36,7 @@
     "top": "pce_tb",
     "instance": "dut.u_sector0",
     "files": [
+      "rtl/top/pce_angle_scale.sv",
       "rtl/top/pce_apb_bridge.sv",
       "rtl/top/pce_dispatch.sv",
       "rtl/top/pce_id_table.sv",

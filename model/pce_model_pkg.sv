@@ -308,6 +308,80 @@ package pce_model_pkg;
   // Gating
   // ==========================================================================
 
+  function automatic longint isqrt(longint value);
+    longint root;
+    longint bit_value;
+    longint rest;
+    root = 0;
+    rest = value;
+    bit_value = longint'(1) << 40;
+    while (bit_value > rest) begin
+      bit_value = bit_value >> 2;
+    end
+    while (bit_value != 0) begin
+      if (rest >= root + bit_value) begin
+        rest -= root + bit_value;
+        root = (root >> 1) + bit_value;
+      end else begin
+        root = root >> 1;
+      end
+      bit_value = bit_value >> 2;
+    end
+    return root;
+  endfunction
+
+  // 16 sqrt(y) for 4,096 <= y < 16,384, from T[k] = floor(256 sqrt(k)) and
+  // the chord to T[k + 1]
+  function automatic longint root_mantissa(longint y);
+    longint k;
+    longint low;
+    longint high;
+    k = y >> 8;
+    if (k < 16 || k > 63) begin
+      return 0;
+    end
+    low = isqrt(65536 * k);
+    high = isqrt(65536 * (k + 1));
+    return low + (((high - low) * (y & 255)) >> 8);
+  endfunction
+
+
+  // 16 sqrt(x): x times 4^s brought to 4,096 to 16,383, then scaled back
+  function automatic longint root_length(longint x);
+    longint y;
+    int s;
+    if (x <= 0) begin
+      return 0;
+    end
+    y = x;
+    s = 0;
+    while (y >= 16384) begin
+      y = y >> 2;
+      s++;
+    end
+    while (y < 4096) begin
+      y = y << 2;
+      s--;
+    end
+    return (s >= 0) ? (root_mantissa(y) << s) : (root_mantissa(y) >> (-s));
+  endfunction
+
+  // Normal gate threshold of a query: {all, k}, k = 16 c |m|
+  function automatic logic [15:0] angle_scale(logic [2:0][9:0] normal, logic [15:0] norm_thr);
+    longint c;
+    longint mm;
+    longint k;
+    c = field16(norm_thr);
+    if (c > 16384) c = 16384;
+    if (c < -16384) c = -16384;
+    mm = 0;
+    for (int i = 0; i < 3; i++) begin
+      mm += longint'($signed(normal[i])) * longint'($signed(normal[i]));
+    end
+    k = (c * root_length(mm)) >>> 14;
+    return {c == -16384, 15'(k)};
+  endfunction
+
   function automatic void gate(logic [2:0][15:0] point, logic [2:0][9:0] normal, logic [63:0] pixel,
                                logic [31:0] dist_thr, logic [15:0] norm_thr,
                                output logic pass, output logic [15:0] key);
@@ -316,6 +390,10 @@ package pce_model_pkg;
     longint d;
     longint d2;
     longint dot;
+    longint aa;
+    longint k;
+    logic [15:0] scale;
+    logic angle;
     logic [15:0] vertex [3];
     vertex[0] = pixel[63:48];
     vertex[1] = pixel[47:32];
@@ -323,12 +401,17 @@ package pce_model_pkg;
     decode_normal(pixel[15:0], a);
     d2 = 0;
     dot = 0;
+    aa = 0;
     for (int i = 0; i < 3; i++) begin
       d = field16(point[i]) - field16(vertex[i]);
       d2 += d * d;
       dot += longint'($signed(normal[i])) * a[i];
+      aa += a[i] * a[i];
     end
-    pass = (d2 <= longint'(dist_thr)) && (dot >= field16(norm_thr));
+    scale = angle_scale(normal, norm_thr);
+    k = longint'($signed(scale[14:0]));
+    angle = scale[15] || (dot * 256 >= k * root_length(aa));
+    pass = (d2 <= longint'(dist_thr)) && angle;
     key = ((d2 >> 4) > 65535) ? 16'hFFFF : 16'((d2 >> 4));
   endfunction
 
@@ -481,9 +564,10 @@ package pce_model_pkg;
   // ==========================================================================
 
   function automatic logic [127:0] query_packet(logic [5:0] tag, projection_t proj,
-                                                logic signed [7:0] first);
+                                                logic signed [7:0] first, logic [15:0] norm_thr);
     logic [127:0] packet;
     packet = '0;
+    packet[112:97] = angle_scale(proj.normal, norm_thr);
     packet[96:91] = tag;
     packet[90:86] = proj.ring;
     packet[85:78] = first;
@@ -500,7 +584,6 @@ package pce_model_pkg;
     logic [127:0] packet;
     packet = '0;
     packet[31:0] = pose.dist_thr;
-    packet[47:32] = pose.norm_thr;
     packet[48] = gates_open;
     packet[49] = load_start;
     return packet;

@@ -12,10 +12,10 @@ module pce_gating_lane (
   input  logic [63:0] in_pixel,
   input  logic [11:0] in_index,
 
-  // Query operands, taken into stages 0, 1 and 4
+  // Query operands, taken into stages 0 and 1, and read in stage 4
   input  logic [47:0] point,
   input  logic [29:0] normal,
-  input  logic [20:0] scale,
+  input  logic [15:0] scale,
 
   input  logic [31:0] dist_threshold,
 
@@ -24,9 +24,9 @@ module pce_gating_lane (
   output logic [27:0] out_candidate
 );
 
-  logic [4:0] valid;
-  logic [4:0] stage_clk;
-  logic [4:0] stage_load;
+  logic [3:0] valid;
+  logic [3:0] stage_clk;
+  logic [3:0] stage_load;
 
   // Stage 0: lane input register
   logic [63:0]        pixel_0;
@@ -39,30 +39,19 @@ module pce_gating_lane (
   logic [29:0]        normal_1;
   logic [11:0]        index_1;
 
-  // Stage 2: partial squares and normal products
+  // Stage 2: partial squares, normal products and aa
   logic [15:0]        high_square_2 [3];
   logic [15:0]        cross_2 [3];
   logic [15:0]        low_square_2 [3];
   logic signed [18:0] product_2 [3];
-  logic [14:0]        normal_square_2 [3];
+  logic [14:0]        aa_2;
   logic [11:0]        index_2;
 
-  // Stage 3: squared distance, dot product and aa
+  // Stage 3: squared distance, dot product and 16 |a|
   logic [33:0]        distance_3;
   logic signed [17:0] dot_3;
-  logic [14:0]        aa_3;
+  logic [11:0]        length_3;
   logic [11:0]        index_3;
-
-  // Stage 4: distance compare, partial squares of dot and products of q and aa
-  logic               distance_pass_4;
-  logic [15:0]        key_4;
-  logic [18:0]        dot_high_square_4;
-  logic signed [18:0] dot_cross_4;
-  logic [15:0]        dot_low_square_4;
-  logic               dot_negative_4;
-  logic [14:0]        scale_product_4 [3][2];
-  logic               threshold_negative_4;
-  logic [11:0]        index_4;
 
   // ==========================================================================
   // Valid pipeline and clock gates
@@ -71,13 +60,13 @@ module pce_gating_lane (
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[3:0], in_valid};
+      valid <= {valid[2:0], in_valid};
     end
   end
 
-  assign stage_load = {valid[3:0], in_valid};
+  assign stage_load = {valid[2:0], in_valid};
 
-  for (genvar stage = 0; stage < 5; stage++) begin : g_stage_gate
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage_gate
     pce_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_load[stage]),
@@ -159,14 +148,23 @@ module pce_gating_lane (
   assign rotated_normal[1] = normal_1[19:10];
   assign rotated_normal[2] = normal_1[9:0];
 
+  // aa = |a|^2 of the decoded normal
+  logic [14:0] normal_square [3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      normal_square[i] = 15'(decoded_1[i] * decoded_1[i]);
+    end
+  end
+
   always_ff @(posedge stage_clk[2]) begin
     for (int i = 0; i < 3; i++) begin
-      high_square_2[i]   <= magnitude_1[i][15:8] * magnitude_1[i][15:8];
-      cross_2[i]         <= magnitude_1[i][15:8] * magnitude_1[i][7:0];
-      low_square_2[i]    <= magnitude_1[i][7:0] * magnitude_1[i][7:0];
-      product_2[i]       <= rotated_normal[i] * decoded_1[i];
-      normal_square_2[i] <= 15'(decoded_1[i] * decoded_1[i]);
+      high_square_2[i] <= magnitude_1[i][15:8] * magnitude_1[i][15:8];
+      cross_2[i]       <= magnitude_1[i][15:8] * magnitude_1[i][7:0];
+      low_square_2[i]  <= magnitude_1[i][7:0] * magnitude_1[i][7:0];
+      product_2[i]     <= rotated_normal[i] * decoded_1[i];
     end
+    aa_2    <= normal_square[0] + normal_square[1] + normal_square[2];
     index_2 <= index_1;
   end
 
@@ -185,77 +183,37 @@ module pce_gating_lane (
     end
   end
 
+  // 16 |a| from aa, which lies between 5,377 and 17,161 for every code
+  logic [11:0] length;
+
+  assign length = aa_2[14] ? {pce_pkg::root_mantissa({1'b0, aa_2[14:2]}), 1'b0}
+                           : {1'b0, pce_pkg::root_mantissa(aa_2[13:0])};
+
   always_ff @(posedge stage_clk[3]) begin
     distance_3 <= distance;
     dot_3      <= 18'(product_2[0] + product_2[1] + product_2[2]);
-    aa_3       <= normal_square_2[0] + normal_square_2[1] + normal_square_2[2];
+    length_3   <= length;
     index_3    <= index_2;
   end
 
   // ==========================================================================
-  // Stage 4
+  // Stage 4: compares, key and candidate
   // ==========================================================================
-  // dot^2 from a signed high half and an unsigned low half:
-  // (256 h + l)^2 = 65536 h^2 + 512 h l + l^2. q in chunks of 7, 7 and 6
-  // bits and aa in chunks of 7 and 8 bits.
-  logic signed [9:0] dot_high;
-  logic [7:0]        dot_low;
-  logic [6:0]        q_chunk [3];
-  logic [7:0]        aa_chunk [2];
-
-  assign dot_high    = dot_3[17:8];
-  assign dot_low     = dot_3[7:0];
-  assign q_chunk[0]  = scale[6:0];
-  assign q_chunk[1]  = scale[13:7];
-  assign q_chunk[2]  = {1'b0, scale[19:14]};
-  assign aa_chunk[0] = {1'b0, aa_3[6:0]};
-  assign aa_chunk[1] = aa_3[14:7];
-
-  always_ff @(posedge stage_clk[4]) begin
-    distance_pass_4      <= distance_3 <= {2'b00, dist_threshold};
-    key_4                <= (|distance_3[33:20]) ? 16'hFFFF : distance_3[19:4];
-    dot_high_square_4    <= 19'(dot_high * dot_high);
-    dot_cross_4          <= dot_high * signed'({1'b0, dot_low});
-    dot_low_square_4     <= dot_low * dot_low;
-    dot_negative_4       <= dot_3[17];
-    for (int j = 0; j < 3; j++) begin
-      for (int k = 0; k < 2; k++) begin
-        scale_product_4[j][k] <= q_chunk[j] * aa_chunk[k];
-      end
-    end
-    threshold_negative_4 <= scale[20];
-    index_4              <= index_3;
-  end
-
-  // ==========================================================================
-  // Stage 5: angle compare and candidate
-  // ==========================================================================
-  // s = dot^2 - q aa. The output register runs on clk, so an idle lane
-  // holds all ones.
-  logic signed [35:0] difference;
+  // The angle test is 256 dot >= k * 16 |a|, with k = 16 c |m| from the
+  // query. The key saturates from 2^20 up. The output register runs on clk,
+  // so an idle lane holds all ones.
+  logic signed [26:0] threshold_product;
   logic               angle_pass;
   logic               pass;
+  logic [15:0]        key;
 
-  always_comb begin
-    difference = (36'(dot_high_square_4) << 16)
-               + (36'(dot_cross_4) <<< 9)
-               + 36'(dot_low_square_4);
-    for (int j = 0; j < 3; j++) begin
-      for (int k = 0; k < 2; k++) begin
-        difference = difference - (36'(scale_product_4[j][k]) << (7 * j + 7 * k));
-      end
-    end
-  end
+  assign threshold_product = signed'(scale[14:0]) * signed'({1'b0, length_3});
+  assign angle_pass        = scale[15] || (27'(signed'({dot_3, 8'h00})) >= threshold_product);
 
-  always_comb begin
-    if (threshold_negative_4) begin
-      angle_pass = !dot_negative_4 || difference[35] || (difference == '0);
-    end else begin
-      angle_pass = !dot_negative_4 && !difference[35];
-    end
-  end
-
-  assign pass = valid[4] && distance_pass_4 && angle_pass;
+  assign pass = valid[3]
+             && (distance_3 <= {2'b00, dist_threshold})
+             && angle_pass;
+  assign key  = (|distance_3[33:20]) ? 16'hFFFF : distance_3[19:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,7 +224,7 @@ module pce_gating_lane (
   end
 
   always_ff @(posedge clk) begin
-    out_candidate <= pass ? {key_4, index_4} : '1;
+    out_candidate <= pass ? {key, index_3} : '1;
   end
 
 endmodule

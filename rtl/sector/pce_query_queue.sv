@@ -11,18 +11,18 @@ module pce_query_queue
   input  logic        scan_en,
 
   input  logic        push,
-  input  logic [96:0] push_packet,
+  input  logic [112:0] push_packet,
 
   input  logic        pop,
   output logic        head_valid,
-  output logic [96:0] head_packet,
+  output logic [112:0] head_packet,
 
   output logic        sq_credit
 );
 
   localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
 
-  logic [96:0]           entry [QUEUE_DEPTH];
+  logic [112:0]          entry [QUEUE_DEPTH];
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0]   fill;
@@ -30,7 +30,7 @@ module pce_query_queue
   // Entries, each behind its own clock gate
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic        entry_clk;
-    logic [96:0] packet;
+    logic [112:0] packet;
 
     pce_clock_gate u_gate (
       .clk         (clk),

@@ -35,9 +35,9 @@ module pce_sector
   localparam int STAGE_WALK    = 0;
   localparam int STAGE_SELECT  = 2;
   localparam int STAGE_LANE_0  = 3;
-  localparam int STAGE_LANE_3  = 6;
-  localparam int STAGE_LANE_5  = 8;
-  localparam int STAGE_PRESORT = 9;
+  localparam int STAGE_LANE_2  = 5;
+  localparam int STAGE_LANE_4  = 7;
+  localparam int STAGE_PRESORT = 8;
 
   // Lane count. At most 4 lanes keep every walk at 6 cycles or more, which
   // the two query slots of the window walk rely on.
@@ -76,13 +76,12 @@ module pce_sector
   // Spine receive
   // ==========================================================================
   logic         query_push;
-  logic [96:0]  query_packet;
+  logic [112:0] query_packet;
   logic         write_valid;
   logic [2:0]   write_bank;
   logic [7:0]   write_word;
   logic [127:0] write_data;
   logic [31:0]  dist_threshold;
-  logic [15:0]  norm_threshold;
   logic         gates_open;
 
   pce_spine_receive u_spine_receive (
@@ -99,7 +98,6 @@ module pce_sector
     .write_word     (write_word),
     .write_data     (write_data),
     .dist_threshold (dist_threshold),
-    .norm_threshold (norm_threshold),
     .gates_open     (gates_open)
   );
 
@@ -107,7 +105,7 @@ module pce_sector
   // Query queue
   // ==========================================================================
   logic        head_valid;
-  logic [96:0] head_packet;
+  logic [112:0] head_packet;
   logic        walk_start;
 
   pce_query_queue u_query_queue (
@@ -140,6 +138,7 @@ module pce_sector
   logic [LANES-1:0][11:0] walk_index;
   logic [1:0][47:0]       slot_point;
   logic [1:0][29:0]       slot_normal;
+  logic [1:0][15:0]       slot_scale;
   logic [1:0][5:0]        slot_tag;
 
   // The walk waits while a reference write or MBIST owns the banks
@@ -166,6 +165,7 @@ module pce_sector
     .lane_index    (walk_index),
     .slot_point    (slot_point),
     .slot_normal   (slot_normal),
+    .slot_scale    (slot_scale),
     .slot_tag      (slot_tag)
   );
 
@@ -266,26 +266,13 @@ module pce_sector
   // ==========================================================================
   // Gating lanes
   // ==========================================================================
-  logic [1:0][20:0]       slot_scale;
   logic [47:0]            lane_point;
   logic [29:0]            lane_normal;
-  logic [20:0]            lane_scale;
+  logic [15:0]            lane_scale;
   logic [LANES-1:0]       candidate_valid;
   logic [LANES-1:0][27:0] candidate;
 
-  // Squared threshold times mm of each query slot, ready four cycles after
-  // the walk starts, one before its first group's scale register loads
-  pce_angle_scale u_angle_scale (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .gates_open     (gates_open),
-    .scan_en        (scan_en),
-    .load           (walk_start),
-    .loaded_slot    (group_slot),
-    .slot_normal    (slot_normal),
-    .norm_threshold (norm_threshold),
-    .slot_scale     (slot_scale)
-  );
+
 
   // Query operands of the groups entering lane stages 0, 1 and 4. The scale
   // is registered a stage ahead, since its slot select fans out to every lane.
@@ -296,14 +283,14 @@ module pce_sector
 
   pce_clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      (stage_active[STAGE_LANE_3 - 1]),
+    .enable      (stage_active[STAGE_LANE_2]),
     .force_open  (gates_open),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );
 
   always_ff @(posedge scale_clk) begin
-    lane_scale <= slot_scale[stage_slot[STAGE_LANE_3 - 1]];
+    lane_scale <= slot_scale[stage_slot[STAGE_LANE_2]];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -339,7 +326,7 @@ module pce_sector
     .clk             (clk),
     .gates_open      (gates_open),
     .scan_en         (scan_en),
-    .group_active    (stage_active[STAGE_LANE_5]),
+    .group_active    (stage_active[STAGE_LANE_4]),
     .candidate_valid (candidate_valid),
     .candidate       (candidate),
     .sorted          (sorted),

@@ -15,7 +15,7 @@ module pce_spine_receive
 
   // Query packet to the queue
   output logic         query_push,
-  output logic [96:0]  query_packet,
+  output logic [112:0] query_packet,
 
   // Reference write to the bank arbiter
   output logic         write_valid,
@@ -25,7 +25,6 @@ module pce_spine_receive
 
   // Configuration
   output logic [31:0]  dist_threshold,
-  output logic [15:0]  norm_threshold,
   output logic         gates_open
 );
 
@@ -54,7 +53,7 @@ module pce_spine_receive
   end
 
   assign load_start   = packet_data[49];
-  assign query_packet = packet_data[96:0];
+  assign query_packet = packet_data[112:0];
   assign write_data   = packet_data;
 
   // Write pointer, ring in [10:6] and pair in [5:0]
@@ -75,11 +74,9 @@ module pce_spine_receive
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dist_threshold <= 32'h0001_0000;
-      norm_threshold <= 16'h8000;
       gates_open     <= 1'b0;
     end else if (config_valid) begin
       dist_threshold <= packet_data[31:0];
-      norm_threshold <= packet_data[47:32];
       gates_open     <= packet_data[48];
     end
   end

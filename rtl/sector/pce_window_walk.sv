@@ -11,7 +11,7 @@ module pce_window_walk
 
   // Queue head
   input  logic                   head_valid,
-  input  logic [96:0]            head_packet,
+  input  logic [112:0]           head_packet,
   output logic                   start,
 
   // Walk control
@@ -32,6 +32,7 @@ module pce_window_walk
   // Query slots
   output logic [1:0][47:0]       slot_point,
   output logic [1:0][29:0]       slot_normal,
+  output logic [1:0][15:0]       slot_scale,
   output logic [1:0][5:0]        slot_tag
 );
 
@@ -129,7 +130,7 @@ module pce_window_walk
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic        slot_clk;
     logic        slot_load;
-    logic [83:0] query;
+    logic [99:0] query;
 
     assign slot_load = start && (next_slot == 1'(slot));
 
@@ -143,10 +144,11 @@ module pce_window_walk
 
     always_ff @(posedge slot_clk) begin
       if (slot_load) begin
-        query <= {head_packet[96:91], head_packet[77:0]};
+        query <= {head_packet[112:91], head_packet[77:0]};
       end
     end
 
+    assign slot_scale[slot]  = query[99:84];
     assign slot_tag[slot]    = query[83:78];
     assign slot_point[slot]  = query[77:30];
     assign slot_normal[slot] = query[29:0];

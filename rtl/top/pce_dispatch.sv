@@ -8,6 +8,7 @@ module pce_dispatch (
   // Projected queries
   input  logic             push,
   input  logic [109:0]     push_payload,
+  input  logic [15:0]      push_scale,
   input  logic [4:0]       push_ring,
   input  logic [9:0]       push_first_col,
   input  logic             push_outside,
@@ -23,7 +24,7 @@ module pce_dispatch (
 
   // Query buses
   output logic [7:0]       query_send,
-  output logic [7:0][96:0] query_packet,
+  output logic [7:0][112:0] query_packet,
   input  logic [7:0]       credit_return,
 
   // Empty results
@@ -47,6 +48,7 @@ module pce_dispatch (
 
   typedef struct packed {
     logic [109:0] payload;
+    logic [15:0]  scale;
     logic [4:0]   ring;
     logic [6:0]   offset;
     logic [7:0]   sector;
@@ -69,6 +71,7 @@ module pce_dispatch (
   // Window sector and straddle
   always_comb begin
     push_entry.payload  = push_payload;
+    push_entry.scale    = push_scale;
     push_entry.ring     = push_ring;
     push_entry.offset   = push_first_col[6:0];
     push_entry.sector   = 8'd1 << push_first_col[9:7];
@@ -148,7 +151,7 @@ module pce_dispatch (
     logic [7:0] relative_col;
 
     assign relative_col    = {head.neighbor[s], head.offset};
-    assign query_packet[s] = {tag, head.ring, relative_col, head.payload[77:0]};
+    assign query_packet[s] = {head.scale, tag, head.ring, relative_col, head.payload[77:0]};
   end
 
   // --------------------------------------------------------------------------

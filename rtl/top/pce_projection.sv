@@ -15,9 +15,11 @@ module pce_projection (
 
   input  logic [15:0]      elev_base,
   input  logic [15:0]      elev_scale,
+  input  logic [15:0]      norm_thr,
 
   output logic             out_valid,
   output logic [109:0]     out_payload,
+  output logic [15:0]      out_scale,
   output logic [4:0]       out_ring,
   output logic [9:0]       out_first_col,
   output logic             out_outside
@@ -353,6 +355,17 @@ module pce_projection (
       product_first_col_q <= offset_column_q - 10'd4;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Normal gate threshold, in the last four stages
+  // --------------------------------------------------------------------------
+  pce_angle_scale u_angle_scale (
+    .stage_clk    (stage_clk[STAGES-4 +: 4]),
+    .stage_enable (stage_enable[STAGES-4 +: 4]),
+    .normal       (payload[STAGES-4][29:0]),
+    .norm_thr     (norm_thr),
+    .scale        (out_scale)
+  );
 
   // --------------------------------------------------------------------------
   // Stage 27: ring and range test

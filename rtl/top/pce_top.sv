@@ -194,6 +194,7 @@ module pce_top
   logic [2:0][9:0]  transform_normal;
   logic             projection_valid;
   logic [109:0]     projection_payload;
+  logic [15:0]      projection_scale;
   logic [4:0]       projection_ring;
   logic [9:0]       projection_first_col;
   logic             projection_outside;
@@ -242,8 +243,10 @@ module pce_top
     .in_normal     (transform_normal),
     .elev_base     (elev_base),
     .elev_scale    (elev_scale),
+    .norm_thr      (norm_thr),
     .out_valid     (projection_valid),
     .out_payload   (projection_payload),
+    .out_scale     (projection_scale),
     .out_ring      (projection_ring),
     .out_first_col (projection_first_col),
     .out_outside   (projection_outside)
@@ -259,7 +262,7 @@ module pce_top
   logic             alloc_straddle;
   logic [31:0]      alloc_id;
   logic [7:0]       query_send;
-  logic [7:0][96:0] query_packet;
+  logic [7:0][112:0] query_packet;
   logic [7:0]       credit_return;
   logic             empty_valid;
   logic [31:0]      empty_id;
@@ -279,6 +282,7 @@ module pce_top
     .rst_n          (reset_n),
     .push           (advance[3] && projection_valid),
     .push_payload   (projection_payload),
+    .push_scale     (projection_scale),
     .push_ring      (projection_ring),
     .push_first_col (projection_first_col),
     .push_outside   (projection_outside),
@@ -492,7 +496,7 @@ module pce_top
 
   logic [127:0] config_packet;
 
-  assign config_packet = {78'd0, config_load_start, force_open, norm_thr, dist_thr};
+  assign config_packet = {78'd0, config_load_start, force_open, 16'd0, dist_thr};
 
   logic [7:0]         part_rst_n;
   logic [7:0]         sq_valid;
@@ -526,7 +530,7 @@ module pce_top
         packet_data = ref_write_data;
       end else begin
         packet_type = pce_pkg::SQ_QUERY;
-        packet_data = {31'd0, query_packet[s]};
+        packet_data = {15'd0, query_packet[s]};
       end
     end
 

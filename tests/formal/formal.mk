@@ -59,7 +59,7 @@ $(FORMAL_MUTANTS)/pce_crossbar_damaged.sv: rtl/sector/pce_crossbar.sv
 	$(call formal_mutant,$<,pce_crossbar,s/^  assign select_load = |address_valid;$$/  assign select_load = address_valid[0];/)
 
 $(FORMAL_MUTANTS)/pce_gating_lane_damaged.sv: rtl/sector/pce_gating_lane.sv
-	$(call formal_mutant,$<,pce_gating_lane,s/^  assign stage_load = {valid\[3:0\]$(formal_comma) in_valid};$$/  assign stage_load = {valid[4:1]$(formal_comma) in_valid};/)
+	$(call formal_mutant,$<,pce_gating_lane,s/^  assign stage_load = {valid\[2:0\]$(formal_comma) in_valid};$$/  assign stage_load = {valid[3:1]$(formal_comma) in_valid};/)
 
 $(FORMAL_MUTANTS)/pce_presort_damaged.sv: rtl/sector/pce_presort.sv
 	$(call formal_mutant,$<,pce_presort,s/^    .enable      (group_active)$(formal_comma)$$/    .enable      (group_active \&\& candidate_valid[0])$(formal_comma)/)

@@ -11,7 +11,7 @@ module gates_lane (
   input  logic [11:0] in_index,
   input  logic [47:0] point,
   input  logic [29:0] normal,
-  input  logic [20:0] scale,
+  input  logic [15:0] scale,
   input  logic [31:0] dist_threshold
 );
 
@@ -38,7 +38,7 @@ module gates_lane (
   // gate then clocks in a value that a closed gate would not. It is fresh
   // again after an edge with its load. This marks more than a forced gate
   // changes, which only makes the check stricter.
-  logic [4:0] stale;
+  logic [3:0] stale;
 
   always_ff @(posedge clk) begin
     stale <= ~u_lane.stage_load;
@@ -46,14 +46,14 @@ module gates_lane (
 
   always_comb begin
     if (first) begin
-      assume (stale == 5'd0);
+      assume (stale == 4'd0);
     end
   end
 
-  // Stage k is read by stage k + 1, and stage 4 by the angle test, only
+  // Stage k is read by stage k + 1, and stage 3 by the gate test, only
   // while valid[k] is high.
   always_comb begin
-    for (int stage = 0; stage < 5; stage++) begin
+    for (int stage = 0; stage < 4; stage++) begin
       if (u_lane.valid[stage]) begin
         assert (!stale[stage]);
       end
