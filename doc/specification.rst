@@ -102,7 +102,8 @@ Every decoded vector has an L1 norm of about 127, but its length runs from
 73.3 (code 0x2A2A, (42, 42, 43)) to 127 (code 0x7F00, (127, 0, 0)), and the
 rotated query normal of section 2.5 keeps neither. The normal gate of
 section 2.8 therefore compares the cosine of the angle, with both lengths
-divided out.
+taken into the threshold. aa = |a|^2 lies between 5,377 and 17,161 for every
+code.
 
 2.3 Pixels and pixel pairs
 --------------------------
@@ -205,33 +206,50 @@ computes the following.
    d[i]  = p'[i] - v[i]                         (17-bit signed)
    d2    = d[0]^2 + d[1]^2 + d[2]^2              (35-bit unsigned)
    dot   = m[0]*a[0] + m[1]*a[1] + m[2]*a[2]     (18-bit signed)
-   mm    = m[0]^2 + m[1]^2 + m[2]^2              (20-bit unsigned)
    aa    = a[0]^2 + a[1]^2 + a[2]^2              (15-bit unsigned)
-   c     = min(max(norm_thr, -16384), 16384)    (cosine, LSB 2^-14)
-   cc    = (c * c) >> 12                        (c^2, LSB 2^-16)
-   q     = (cc * mm) >> 16                      (20-bit unsigned)
-   s     = dot * dot - q * aa                   (36-bit signed)
-   angle = (dot >= 0 and s >= 0)   if c >= 0
-           (dot >= 0 or  s <= 0)   if c <  0
+   angle = all or (256 * dot >= k * len(aa))
    pass  = (d2 <= dist_thr) and angle
    key   = min(d2 >> 4, 65535)
 
-``dist_thr`` is unsigned 32-bit and ``norm_thr`` signed 16-bit. Only passing
-pixels are candidates. The 16-bit key is the only distance that the sorter,
-the result packet and the merge use.
+``dist_thr`` is unsigned 32-bit. Only passing pixels are candidates. The
+16-bit key is the only distance that the sorter, the result packet and the
+merge use.
+
+k and all are the normal gate's threshold of the query, computed once at the
+top from m and ``norm_thr`` (signed 16-bit) and sent with the query:
+
+.. code-block:: text
+
+   c     = min(max(norm_thr, -16384), 16384)    (cosine, LSB 2^-14)
+   mm    = m[0]^2 + m[1]^2 + m[2]^2              (20-bit unsigned)
+   k     = (c * len(mm)) >>> 14                 (15-bit signed, 16 c |m|)
+   all   = (c = -16384)
+
+len(x) is 16 sqrt(x) from a table. For x = 0 it is 0. Otherwise y = x * 4^s
+is taken for the one integer s that gives 4,096 <= y < 16,384 (a right shift
+by -2s where s < 0), and
+
+.. code-block:: text
+
+   T[j]   = floor(sqrt(65536 * j))               (j = 16 to 64)
+   L(y)   = T[y >> 8] + (((T[(y >> 8) + 1] - T[y >> 8]) * (y & 255)) >> 8)
+   len(x) = L(y) >> s  if s >= 0,  L(y) << -s  if s < 0
 
 The normal gate passes a pixel where the cosine of the angle between m and
-a, dot / (|m| |a|), is at least c / 16,384. Squaring both sides keeps the
-comparison in integers, and the sign of dot decides it where the square
-can't. ``norm_thr`` is therefore a cosine with an LSB of 2^-14 (0x4000 is
-1.0, 0x2D41 is cos 45 degrees), and values outside -1.0 to 1.0 act as the
-nearer end. Its reset value, 0x8000, acts as -1.0 and passes every normal.
-At 1.0 only a parallel normal passes. The two floors make the gate pass a
-little more at a positive threshold and a little less at a negative one, by
-less than 2^-16 + 1 / mm of c^2. At a rotation of unit scale (mm about
-5,400 or more) that is below 0.02 degrees of angle between 20 and 70
-degrees. A query normal rotated to
-zero (mm = 0, possible only with a rotation of zeros) passes every pixel.
+a, dot / (|m| |a|), is at least c / 16,384. ``norm_thr`` is therefore a
+cosine with an LSB of 2^-14 (0x4000 is 1.0, 0x2D41 is cos 45 degrees), and
+values outside -1.0 to 1.0 act as the nearer end. At -1.0 the gate passes
+every normal, so the reset value, 0x8000, passes every normal. len(x) lies
+less than 2.1 LSBs below 16 sqrt(x), and k is a floor, so the test is exact
+but for three floors. With m of unit scale (|m| of 73 to 131, as for every
+rotation), they move the threshold's cosine by at most 3.6 x 10^-3 of itself
+plus 1 / (16 |m|). Where c is positive the move is down, so the gate rejects
+no normal inside the threshold and may pass one up to about 0.3 degrees
+beyond a threshold of 45 degrees, or 1.5 degrees beyond one of 10 degrees.
+Where c is negative the bound is the same in either direction. That is of
+the order of the resolution of the 8-bit octahedral code and of m's integer
+components. A parallel normal passes at every c, and a query normal rotated
+to zero (mm = 0) gives k = 0, so the gate then passes where dot >= 0.
 
 The LSB of d2 is 1/65,536 m\ :sup:`2`, so the key has an LSB of 1/4,096
 m\ :sup:`2` and saturates at 16 m\ :sup:`2` (a distance of 4 m). The reset
@@ -316,15 +334,14 @@ signal crosses the spine. The query bus packet types are listed below.
 =========  ================  =================================================
 sq_type    Packet            Contents of sq_data
 =========  ================  =================================================
-0          query             [96:91] tag, [90:86] ring, [85:78] relative
-                             first column (signed), [77:62] x', [61:46] y',
-                             [45:30] z', [29:20] m[0], [19:10] m[1],
-                             [9:0] m[2]
+0          query             [112] all, [111:97] k (signed), [96:91] tag,
+                             [90:86] ring, [85:78] relative first column
+                             (signed), [77:62] x', [61:46] y', [45:30] z',
+                             [29:20] m[0], [19:10] m[1], [9:0] m[2]
 1          reference write   pixel pair, written at the partition's write
                              pointer, which then advances (modulo 2,048)
-2          configuration     [31:0] dist_thr, [47:32] norm_thr, [48] clock
-                             gates forced open, [49] load start (clears the
-                             write pointer)
+2          configuration     [31:0] dist_thr, [48] clock gates forced open,
+                             [49] load start (clears the write pointer)
 3          reserved          ignored
 =========  ================  =================================================
 
