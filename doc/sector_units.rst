@@ -15,7 +15,6 @@ Module                     Unit
                            registers, write pointer
 ``pce_query_queue``        4-entry query queue and ``sq_credit``
 ``pce_window_walk``        window address generator and the two query slots
-``pce_angle_scale``        q of section 2.8 for each query slot
 ``pce_bank_arbiter``       bank access select and macro input registers
 ``pce_bank``               wrapper of the macro ``fakeram_256x128``
 ``pce_crossbar``           one-hot selects and the bank-to-lane select
@@ -45,21 +44,19 @@ Cycle  Stage             Work
                          banks, one-hot crossbar selects are formed
 2      read              macro data through the crossbar into lane stage 0
 3      lane stage 0      \|p' - v\| of each axis, octahedral decode
-4      lane stage 1      partial squares, normal products, squares of a
-5      lane stage 2      d2, dot and aa
-6      lane stage 3      distance compare, key, partial squares of dot,
-                         partial products of q and aa
-7      lane stage 4      angle compare, candidate
-8      candidate         pre-sort of the ``LANES`` candidates
-9      pre-sorted        sorter loop
-10     sorter            finished result handed to the result register
-11     result            ``sr_valid`` and ``sr_data`` at the ports
+4      lane stage 1      partial squares, normal products, aa
+5      lane stage 2      d2, dot and 16 \|a\|
+6      lane stage 3      threshold compares, key, candidate
+7      candidate         pre-sort of the ``LANES`` candidates
+8      pre-sorted        sorter loop
+9      sorter            finished result handed to the result register
+10     result            ``sr_valid`` and ``sr_data`` at the ports
 =====  ================  ====================================================
 
-Cycles 10 and 11 apply to the last group of a query. A query packet seen on
+Cycles 9 and 10 apply to the last group of a query. A query packet seen on
 ``sq_valid`` in cycle p of an idle partition gives ``sq_credit`` in cycle
 p + 3, its first group leaves the walk in cycle p + 3, and its result is on
-``sr_valid`` in cycle p + ceil(24 / ``LANES``) + 13 (p + 21 at ``LANES`` = 3)
+``sr_valid`` in cycle p + ceil(24 / ``LANES``) + 12 (p + 20 at ``LANES`` = 3)
 when a result credit is held. The next query's first group follows the last
 group of the one before in the next cycle, so at ``LANES`` = 3 a query is
 taken every 8 cycles while queries are queued and the admission rule of
@@ -74,18 +71,16 @@ The query bus is registered at the ports. The packet type is decoded from
 rises is taken. Type 3 packets are ignored, and the unused bits of every
 packet are ignored.
 
-A configuration packet writes all three configuration registers, and with bit
-49 set it also clears the write pointer. ``dist_threshold`` is used from the
-cycle after the packet register, by every group that reaches the distance
-compare later. ``norm_threshold`` is taken into q once for each query, as it stands in the
-cycle in which the query's walk starts (section 4.6), so it applies to every
-query whose walk starts after the packet register. The registers are listed below.
+A configuration packet writes both configuration registers, and with bit 49
+set it also clears the write pointer. Its fields are used from the cycle
+after the packet register, by every group that reaches the threshold compare
+later. The normal gate's threshold comes with each query instead (section
+2.8). The registers are listed below.
 
 ==================  ============  ===========  ===============================
 Register            Packet bits   Reset        Use
 ==================  ============  ===========  ===============================
 ``dist_threshold``  [31:0]        0x00010000   d2 compare
-``norm_threshold``  [47:32]       0x8000       c of the normal gate (signed)
 ``gates_open``      [48]          0            force_open of every clock gate
 write pointer       [49] clears   0            reference write position
 ==================  ============  ===========  ===============================
@@ -114,9 +109,11 @@ returned at the end of a reset.
 The walk takes the queue head when it is idle, or in the cycle of the last
 group of the query before, if the admission rule of section 4.8 allows. It
 copies the ring and first column into its walk registers, and the tag, point
-and rotated normal into one of two query slots, used in turn. Each lane takes
-the point, normal and q of its group's slot into its own registers, and the
-sorter takes the tag with the first group of a query. With
+and rotated normal into one of two query slots, used in turn, with the
+normal gate's threshold k and all. Each lane takes the point and normal of
+its group's slot into its own registers, the threshold reaches the lanes
+through one register that they share, and the sorter takes the tag with the
+first group of a query. With
 ``LANES`` at most 4 a walk takes at least 6 cycles, so a slot is only
 rewritten after the last use of its query.
 
@@ -164,28 +161,16 @@ Stage    Function
          the normal decode of section 2.2 to three 9-bit components
 1        each square as three 8 by 8 products of its halves h and l,
          (256h + l)^2 = 65536 h^2 + 512 hl + l^2, the three products
-         m[i] * a[i] (10 by 9 bits) and the squares a[i]^2
+         m[i] * a[i] (10 by 9 bits) and aa (15 bits)
 2        d2 as one sum of the nine partial squares (34 bits, since d2 is
          below 3 * 2^32, so the 35-bit d2 of section 2.8 has a zero top bit),
-         dot as the sum of the three products (18 bits) and aa (15 bits)
-3        d2 <= ``dist_thr``, key = min(d2 >> 4, 65535), dot^2 as three
-         products of a signed high half (10 bits) and an unsigned low half
-         (8 bits), and q * aa as six products of q in chunks of 7, 7 and 6
-         bits and aa in chunks of 7 and 8 bits
-4        s = dot^2 - q * aa as one sum of the nine products (36 bits), the
-         angle rule of section 2.8 from the signs of s, dot and c, and
-         candidate {key, local index} if both gates pass
+         dot as the sum of the three products (18 bits), and len(aa) (12
+         bits) from the table of section 2.8, with y = aa, or y = aa >> 2
+         and the result doubled where aa >= 16,384
+3        pass = d2 <= ``dist_thr`` and (all or 256 dot >= k len(aa)), with
+         one product of 15 by 12 bits, key = min(d2 >> 4, 65535),
+         candidate {key, local index}
 =======  ================================================================
-
-The unit ``pce_angle_scale`` computes q once for each query slot, so the
-lanes need no multiplier for it. In the four cycles after a walk starts it
-squares the slot's three m[i] (10 bits each), sums them to mm, multiplies
-mm by cc in six chunk products and writes q and the sign of c into the
-slot. c and cc follow ``norm_threshold`` through three registers of their
-own. q is ready in the cycle before the first group of the query loads it
-into a register ahead of lane stage 3, which all lanes share, and a slot is
-written again only after the last group of its query has read it, since a
-walk takes at least 6 cycles.
 
 The candidate register holds all ones unless its pixel passed, so an idle or
 failing lane sorts last. The local index is {ring, column}.
@@ -194,7 +179,7 @@ failing lane sorts last. The local index is {ring, column}.
 --------------------
 
 Candidates are ordered by the 28-bit value {key, local index}, lower first.
-In cycle 8 the ``LANES`` candidates of a group are sorted among themselves by
+In cycle 7 the ``LANES`` candidates of a group are sorted among themselves by
 pairwise compares, with a stable order among equal values, and registered
 with their count of passing pixels.
 

@@ -51,10 +51,12 @@ Edge   Stage              Work
 5      transform 4        shift by 14, saturation: p' and m
 6      projection 0       half-plane fold, z prescale, origin test
 7-18   projection 1-12    azimuth iterations 0 to 11, one a stage
-19-30  projection 13-24   elevation iterations 0 to 11, one a stage
-31     projection 25      e = E - elev_base
-32     projection 26      e * elev_scale as two 8 x 16 products, first column
-33     projection 27      ring q, range test
+19-30  projection 13-24   elevation iterations 0 to 11, one a stage, and in
+                          the last m[i]^2 of the normal gate
+31     projection 25      e = E - elev_base, mm brought to 4,096 to 16,383
+32     projection 26      e * elev_scale as two 8 x 16 products, first
+                          column, len(mm)
+33     projection 27      ring q, range test, k = (c * len(mm)) >>> 14
 34     dispatch           entry written into the dispatch window
 =====  =================  ====================================================
 
@@ -75,6 +77,12 @@ adder and turns by the sign of Y, which is also registered as three separate
 copies to keep its fan-out off the adders. ``elev_base`` is taken as signed and
 ``elev_scale`` as unsigned, both 16 bits wide. The prescaled z is formed in
 projection stage 0 and carried with the azimuth iterations.
+
+The unit ``pce_angle_scale`` computes the normal gate's threshold k and all
+of section 2.8 from m and the active NORM_THR in the projection's last four
+stages, on their clocks and enables, so k reaches the dispatch with the
+query. Its length table is the package function ``root_mantissa``, which
+the partitions' lanes share.
 
 Every stage has a valid flag on ``clk`` and a data register on a gated clock
 that is enabled when the stage loads a query. The pipeline advances unless the
