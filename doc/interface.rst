@@ -144,8 +144,8 @@ The slave follows the AMBA APB protocol with ``pready`` and ``pslverr``. An
 access has a setup phase (``psel`` high, ``penable`` low) and an access phase
 (``penable`` high) that lasts until ``pready`` is high. ``prdata`` and
 ``pslverr`` are valid in the cycle in which ``pready`` is high, and
-``pslverr`` is low at any other time. Addresses are byte addresses, and only
-word-aligned addresses are decoded.
+``pslverr`` is low at any other time. Addresses are byte addresses, and
+every register lies at a word-aligned address.
 
 4.2 Wait states
 ---------------
@@ -169,8 +169,9 @@ the commit itself waits for a load (up to about 16,400 clk cycles, or 12 us).
 4.3 Errors
 ----------
 
-An access to an address not listed, a write to a read-only register, or a CMD
-write with both bits set completes with ``pslverr`` high and changes nothing.
+An access to an address not listed or not word-aligned, a write to a
+read-only register, or a CMD write with both bits set completes with
+``pslverr`` high and changes nothing.
 Reads of CMD return 0. A CMD write with neither bit set completes normally and
 changes nothing. Unused register bits read as 0 and ignore writes.
 
