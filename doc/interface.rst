@@ -154,8 +154,8 @@ The registers are held in the clk domain, so every access waits with
 ``pready`` low while the request crosses to clk and the answer crosses back.
 The number of wait states depends on the phase of the two clocks, and the
 master must accept any number. An access that waits for neither a reset nor a
-commit completes within 8 pclk cycles of its setup phase. An access also waits
-in two cases.
+commit completes within 8 pclk cycles, the setup phase's cycle counted as the
+first. An access also waits in two cases.
 
 * While clk is in reset, an access waits until the clk domain is out of reset,
   then completes on the reset register values. A write then takes effect on

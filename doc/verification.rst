@@ -66,9 +66,10 @@ Port                                  Check
 ``qry_ready``, ``ref_ready``,         low from the fourth clk edge of
 ``res_valid``                         ``rst_n`` low until ``rst_n`` rises, and
                                       never unknown out of reset
-``pready``                            within 8 pclk cycles of the setup phase
-                                      for reads and for writes that cannot be
-                                      held, unless clk was in reset
+``pready``                            within 8 pclk cycles, the setup phase's
+                                      cycle counted as the first, for reads and
+                                      for writes that cannot be held, unless
+                                      clk was in reset
 ``prdata``, ``pslverr``               as the register map gives, with unused
                                       bits 0, on every read
 ``tdo``                               low outside Shift-IR and Shift-DR, from a
