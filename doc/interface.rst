@@ -202,8 +202,10 @@ Address  Name          Type  Reset         Bits
 0x034    TX, TY, TZ    RW    0             [15:0] t[0] to t[2]
 0x040    DIST_THR      RW    0x00010000    [31:0]
 0x044    NORM_THR      RW    0x8000        [15:0]
-0x048    ELEV_BASE     RW    0xEE39        [15:0] (-4551, that is -25 degrees)
-0x04C    ELEV_SCALE    RW    288           [15:0] (32 rings over 40 degrees)
+0x048    ELEV_BASE     RW    0xEE39        [15:0], signed (-4551, that is
+                                           -25 degrees)
+0x04C    ELEV_SCALE    RW    288           [15:0], unsigned (32 rings over
+                                           40 degrees)
 0x050    QUERY_COUNT   RW    0             [31:0] event counter, section 5.4
 0x054    RESULT_COUNT  RW    0             [31:0] event counter, section 5.4
 0x058    QUERY_STALL   RW    0             [31:0] event counter, section 5.4
