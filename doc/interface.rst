@@ -473,7 +473,8 @@ says so, and the testbench must accept either outcome.
      - The requests join one run.
    * - MBIST requested while a run is in progress
      - A new run follows the current one. A TAP update made before the
-       previous TAP request has been acknowledged is covered by that
+       previous TAP request has been acknowledged (the TAP sees the
+       acknowledge two tck cycles after its Update-DR) is covered by that
        request's run.
    * - MBIST_CTRL update while clk is in reset
      - The request is acknowledged after the reset but not performed, since
