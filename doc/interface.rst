@@ -470,7 +470,8 @@ says so, and the testbench must accept either outcome.
      - The CMD write waits, as above, and then requests a new commit.
    * - MBIST requested while an MBIST run is pending, or from the TAP and APB
        together
-     - The requests join one run.
+     - The requests join one run if the clk domain takes both before the run
+       begins (specification, section 9.1).
    * - MBIST requested while a run is in progress
      - A new run follows the current one. A TAP update made before the
        previous TAP request has been acknowledged (the TAP sees the

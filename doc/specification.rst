@@ -372,9 +372,14 @@ A reference load, an MBIST run and a commit change what queries see. Each one
 first drains the engine: ``qry_ready`` falls in the first cycle in which the
 request is seen, and the operation begins once every accepted query has left
 the transform pipeline, the spine and the partitions, that is once each
-partition has sent the result of its last query. ``qry_ready`` rises again when
-the operation ends, if the engine is then loaded. A query therefore sees the
-image, pose and thresholds in force when it was accepted, and never a mix.
+partition has sent the result of its last query. With nothing to drain, an
+operation begins at the second clk edge after the one that takes its request,
+so requests taken at that edge or the next wait together (section 9.5). An
+engine that is not loaded has ``qry_ready`` low already, and it begins the
+operation at the first edge after, so that only requests taken at the same
+edge wait together. ``qry_ready`` rises again when the operation ends, if the
+engine is then loaded. A query therefore sees the image, pose and thresholds
+in force when it was accepted, and never a mix.
 
 ``qry_ready`` is high only while the engine is loaded and no operation is
 requested or running.
