@@ -116,7 +116,8 @@ tck      50 MHz                                 TAP
 The block's constraints reserve 22 ps of setup and 8 ps of hold uncertainty on
 every clock, and the SoC's clock sources must fit their jitter into it.
 In scan mode the pclk registers run on clk, so pclk may stop. tck may stop
-whenever the TAP is not used.
+whenever the TAP is not used. The clock crossings limit the ratios of the
+clocks, as the specification gives in section 10.1.
 
 2.2 Insertion delay
 -------------------

@@ -468,6 +468,8 @@ Setup uncertainty is 22 ps and hold uncertainty 8 ps on every clock. OCV is 5%
 early and late. The register file crosses from pclk to clk with a request and
 acknowledge handshake whose data is held until it is acknowledged. The TAP's
 MBIST request and status cross between tck and clk through synchronizers.
+The crossings need clk faster than half the pclk frequency, and tck faster
+than 1/36 of the clk frequency (37.5 MHz at 1.35 GHz).
 
 10.2 Modes
 ----------
