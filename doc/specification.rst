@@ -503,7 +503,7 @@ the top leaves reset reaches a partition that has left reset too.
 
 The minimum length of each reset, which clears every pipeline and handshake
 behind it, is given below. Each reset must be held for its minimum length with
-its clock running.
+its clock running. ``trst_n`` acts without ``tck``, as IEEE 1149.1 defines it.
 
 =========  ===================  ==============================================
 Reset      Minimum length       Effect alone
