@@ -257,11 +257,11 @@ to DR-48 from faults found while the re-spin was laid out.
        flop, and a bridge that loads the held data one pclk cycle late.
    * - DR-19
      - The workload that gave the power activity sends evenly spread queries,
-       so a partition gets about 119 halves per 1,000 cycles against its full
-       rate of 167 and works in about 71% of its cycles, and the smooth image
-       changes only the lanes' low bits. The power (82.6 mW a partition,
-       723.0 mW in all) and the IR drop at both levels rested on less than the
-       power virus.
+       so a partition gets about 125 halves (119 queries and their second
+       halves) per 1,000 cycles against its full rate of 167 and works in
+       about 75% of its cycles, and the smooth image changes only the lanes'
+       low bits. The power (82.6 mW a partition, 723.0 mW in all) and the IR
+       drop at both levels rested on less than the power virus.
      - serious
      - A virus run of its own (specification, section 15.2) keeps its
        partitions at their full rate for 20,000 cycles with every clock gate

@@ -803,10 +803,11 @@ queries per 1,000 cycles with the same straddling, and the ceiling becomes the
 top's one query a cycle. The 4-entry landing buffers keep the result credits
 off that figure.
 
-Evenly spread queries give each partition about 1 in 8 of the input, 119
-halves per 1,000 cycles at the measured 949, against its full rate of 167. The
-workload therefore keeps a partition busy in only about 71% of its cycles, and
-its activity is not the power virus.
+Evenly spread queries give each partition about 1 in 8 of the input, about
+125 halves (119 queries and their second halves) per 1,000 cycles at the
+measured 949, against its full rate of 167. The workload therefore keeps a
+partition busy in only about 75% of its cycles, and its activity is not the
+power virus.
 
 15.2 Power virus
 ----------------

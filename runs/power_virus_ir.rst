@@ -6,7 +6,7 @@ Power virus and IR closure of both levels
 ===========
 
 The power and IR figures of the signed-off layouts came from the workload
-run, whose evenly spread queries keep a partition busy in about 71% of its
+run, whose evenly spread queries keep a partition busy in about 75% of its
 cycles over a smooth image (review row DR-19). The virus run of the
 specification, section 15.2, replaced it as the activity of both levels, over
 its measured window of 20,000 cycles::
