@@ -824,8 +824,8 @@ buffer a cycle, so the engine walks at most one half a cycle. At most six
 partitions can therefore run at their full rate at the same time, and no
 input stream brings all eight there. A straddling query makes this worse,
 since it holds one of the eight merge slots until its second half arrives,
-and its two halves read the banks in only 7 of their 12 walk cycles, because
-a clipped slot reads no bank. The virus therefore sends one query a cycle
+and its two halves read the banks in at most 7 of their 12 walk cycles,
+because a clipped slot reads no bank. The virus therefore sends one query a cycle
 with no straddling window, to sectors 0 to 5 in turn, and leaves sectors 6
 and 7 idle. Sector 0 is among the busy ones because the partition's own
 analysis takes the activity of ``u_sector0``. The top's analysis counts every

@@ -301,8 +301,8 @@ among the busy ones because the partition's own analysis takes the activity
 of ``u_sector0``. Spread over all eight sectors, the same stream gives each
 partition 747 permille. A straddling query also holds one of the 8 merge
 slots until its second half is merged, and its two halves read the banks in
-only 7 of their 12 walk cycles, so the run sends no straddling queries. A mix
-with one straddle after each window inside a sector was measured at 516
+at most 7 of their 12 walk cycles, so the run sends no straddling queries. A
+mix with one straddle after each window inside a sector was measured at 516
 queries per 1,000 cycles, with 577 permille of walk cycles and 417 of
 bank-read cycles in each partition.
 

@@ -91,8 +91,8 @@ checks there (record `runs/respin_1_2.rst`); the main figures are in
 - The requirements' virus puts every partition at its full rate at once,
   which the engine can't do: one merged result a cycle limits it to six. The
   top counts every partition at the full-rate power of its own run (DR-20).
-- A straddling query reads the banks in only 7 of its 12 walk cycles, so the
-  virus sends none (DR-21).
+- A straddling query reads the banks in at most 7 of its 12 walk cycles, so
+  the virus sends none (DR-21).
 - The die's virus power is above the corrected plan of about 845 mW (eight
   partitions at 95 mW and the top's own logic at about 85 mW, from its
   85,500 synthesized cells): 857.3 mW in release 1.2, 1.5% over, with 89.7 mW in the top's own logic. Every clock gate is open in the
