@@ -135,8 +135,13 @@ both    shift        case analysis ``scan_mode`` = 1            scan mode opens 
 top     all          max delay from ``rst_n``, one clk          ``rst_n`` is asynchronous and enters the two-stage
                      period; no hold                            reset synchronizer
 top     all          max delay from ``trst_n``, 8,000 ps;       ``trst_n`` is asynchronous (IEEE 1149.1) and
-                     no hold                                    clears the TAP registers directly; its release
-                                                                reaches them well within one tck cycle
+                     no hold                                    clears the TAP registers directly, and its
+                                                                release reaches them well within one tck cycle.
+                                                                A late release only moves the TAP's first step
+                                                                by one cycle, since only ``sync_reset_n[0]``
+                                                                and, with ``tms`` low, bit 0 of ``state`` leave
+                                                                their reset values, and the synchronizers stay
+                                                                in reset two cycles more
 top     all          max delay tck to clk and clk to tck,       MBIST request and status cross through two-stage
                      one clk period; no hold                    synchronizers with held data, which must stay
                                                                 ahead of the synchronized control

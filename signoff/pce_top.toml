@@ -109,4 +109,4 @@ reason = "the MBIST status is held in clk while its request crosses to tck, and 
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "trst_n clears the TAP registers asynchronously, as IEEE 1149.1 defines it, and its release needs no synchronizer because the TAP stays in Test-Logic-Reset while tms is high, as the integration notes require at release"
+reason = "trst_n clears the TAP registers asynchronously, as IEEE 1149.1 defines it, and its release needs no synchronizer because the only tck flops whose next value differs from their reset value are sync_reset_n[0], the first stage of a reset synchronizer, and, with tms low, bit 0 of state (Test-Logic-Reset to Run-Test/Idle), while the synchronizers stay in reset for two more tck cycles, so a late release only moves the first step by one cycle"

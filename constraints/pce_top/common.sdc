@@ -98,7 +98,10 @@ set_output_delay {*}$tck_outside -min 0          [get_ports tdo]
 # registers directly. Its wire is bounded to the TAP ports' budget, so that
 # its release reaches every TAP register well within one tck cycle.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] $tap_delay
-# trst_n is asynchronous, so its release has no hold relation to tck.
+# A late release only moves the TAP's first step by one tck cycle, because
+# only sync_reset_n[0] and, with tms low, bit 0 of state leave their reset
+# values at the first edge, and the synchronizers stay in reset two cycles
+# more. The release therefore needs neither a synchronizer nor a hold check.
 set_false_path -hold -from [get_ports trst_n]
 
 # ----------------------------------------------------------------------------
