@@ -126,9 +126,12 @@ Level   Modes        Exception                                  Reason
 both    func, mbist  case analysis ``scan_mode`` = 0            scan is off: chains, scan port gates and the scan
                                                                 clock mux (which then passes pclk) are inactive
 both    func, mbist  case analysis ``scan_en`` = 0              the clock gates follow their enables
-sector  mbist        case analysis ``mbist_en`` = 1             the BIST owns the banks, so the bank address,
-                                                                write data and compare are timed on its side
-top     mbist        case analysis ``u_sector*/mbist_en`` = 1   the same, held at the hardened partitions' pins
+sector  mbist        case analysis ``mbist_en`` = 1             the BIST owns the banks. The partition registers
+                                                                the pin first, so the constant stops at that flop
+                                                                and both sides of the bank arbiter are timed, as
+                                                                in ``func``
+top     mbist        case analysis ``u_sector*/mbist_en`` = 1   the same, set at the hardened partitions' pins,
+                                                                where the constant stops
 both    shift        case analysis ``scan_mode`` = 1            scan mode opens the scan port gates and selects
                                                                 clk at the scan clock mux; ``scan_en`` stays free,
                                                                 so shift and capture paths are both timed

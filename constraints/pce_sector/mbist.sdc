@@ -16,8 +16,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_case_analysis 0 [get_ports scan_mode]
 # Scan enable is low outside shift, so the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
-# The BIST owns the banks in this mode, so the bank address, write data and
-# read compare are timed on the BIST side of the bank arbiter only.
+# The BIST owns the banks in this mode. The pin is registered before the
+# bank arbiter, so the constant stops at that flop and both sides of the
+# arbiter are timed, as in func.
 set_case_analysis 1 [get_ports mbist_en]
 
 # ----------------------------------------------------------------------------

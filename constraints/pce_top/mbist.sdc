@@ -18,8 +18,9 @@ create_clock -name tck  -period 20000       [get_ports tck]
 set_case_analysis 0 [get_ports scan_mode]
 # Scan enable is low outside shift, so the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
-# Every partition's BIST owns its banks in this mode. The pins are inputs of
-# the hardened partitions, so the value holds the partitions' own mode.
+# Every partition's BIST owns its banks in this mode. Each hardened partition
+# registers the pin before its bank arbiter, so the constant stops at the pin
+# and both sides of every arbiter are timed, as in func.
 set_case_analysis 1 [get_pins u_sector*/mbist_en]
 
 # ----------------------------------------------------------------------------
