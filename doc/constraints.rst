@@ -126,17 +126,27 @@ Level   Modes        Exception                                  Reason
 both    func, mbist  case analysis ``scan_mode`` = 0            scan is off: chains, scan port gates and the scan
                                                                 clock mux (which then passes pclk) are inactive
 both    func, mbist  case analysis ``scan_en`` = 0              the clock gates follow their enables
-sector  mbist        case analysis ``mbist_en`` = 1             the BIST owns the banks, so the bank address,
-                                                                write data and compare are timed on its side
-top     mbist        case analysis ``u_sector*/mbist_en`` = 1   the same, held at the hardened partitions' pins
+sector  mbist        case analysis ``mbist_en`` = 1             the BIST owns the banks. The partition registers
+                                                                the pin first, so the constant stops at that flop
+                                                                and both sides of the bank arbiter are timed, as
+                                                                in ``func``
+top     mbist        case analysis ``u_sector*/mbist_en`` = 1   the same, set at the hardened partitions' pins,
+                                                                where the constant stops
 both    shift        case analysis ``scan_mode`` = 1            scan mode opens the scan port gates and selects
                                                                 clk at the scan clock mux; ``scan_en`` stays free,
                                                                 so shift and capture paths are both timed
 top     all          max delay from ``rst_n``, one clk          ``rst_n`` is asynchronous and enters the two-stage
-                     period; no hold                            reset synchronizer
+                     period; no hold                            reset synchronizer, and the APB bridge, which
+                                                                holds ``pready`` low at once and releases it
+                                                                through a pclk synchronizer of its own
 top     all          max delay from ``trst_n``, 8,000 ps;       ``trst_n`` is asynchronous (IEEE 1149.1) and
-                     no hold                                    clears the TAP registers directly; its release
-                                                                reaches them well within one tck cycle
+                     no hold                                    clears the TAP registers directly, and its
+                                                                release reaches them well within one tck cycle.
+                                                                A late release only moves the TAP's first step
+                                                                by one cycle, since only ``sync_reset_n[0]``
+                                                                and, with ``tms`` low, bit 0 of ``state`` leave
+                                                                their reset values, and the synchronizers stay
+                                                                in reset two cycles more
 top     all          max delay tck to clk and clk to tck,       MBIST request and status cross through two-stage
                      one clk period; no hold                    synchronizers with held data, which must stay
                                                                 ahead of the synchronized control

@@ -144,8 +144,8 @@ The slave follows the AMBA APB protocol with ``pready`` and ``pslverr``. An
 access has a setup phase (``psel`` high, ``penable`` low) and an access phase
 (``penable`` high) that lasts until ``pready`` is high. ``prdata`` and
 ``pslverr`` are valid in the cycle in which ``pready`` is high, and
-``pslverr`` is low at any other time. Addresses are byte addresses, and only
-word-aligned addresses are decoded.
+``pslverr`` is low at any other time. Addresses are byte addresses, and
+every register lies at a word-aligned address.
 
 4.2 Wait states
 ---------------
@@ -154,8 +154,8 @@ The registers are held in the clk domain, so every access waits with
 ``pready`` low while the request crosses to clk and the answer crosses back.
 The number of wait states depends on the phase of the two clocks, and the
 master must accept any number. An access that waits for neither a reset nor a
-commit completes within 8 pclk cycles of its setup phase. An access also waits
-in two cases.
+commit completes within 8 pclk cycles, the setup phase's cycle counted as the
+first. An access also waits in two cases.
 
 * While clk is in reset, an access waits until the clk domain is out of reset,
   then completes on the reset register values. A write then takes effect on
@@ -170,8 +170,9 @@ the commit itself waits for a load (up to about 16,400 clk cycles, or 12 us).
 4.3 Errors
 ----------
 
-An access to an address not listed, a write to a read-only register, or a CMD
-write with both bits set completes with ``pslverr`` high and changes nothing.
+An access to an address not listed or not word-aligned, a write to a
+read-only register, or a CMD write with both bits set completes with
+``pslverr`` high and changes nothing.
 Reads of CMD return 0. A CMD write with neither bit set completes normally and
 changes nothing. Unused register bits read as 0 and ignore writes.
 
@@ -203,8 +204,10 @@ Address  Name          Type  Reset         Bits
 0x040    DIST_THR      RW    0x00010000    [31:0]
 0x044    NORM_THR      RW    0x8000        [15:0], signed, cosine of the widest
                                            angle passed, LSB 2^-14
-0x048    ELEV_BASE     RW    0xEE39        [15:0] (-4551, that is -25 degrees)
-0x04C    ELEV_SCALE    RW    288           [15:0] (32 rings over 40 degrees)
+0x048    ELEV_BASE     RW    0xEE39        [15:0], signed (-4551, that is
+                                           -25 degrees)
+0x04C    ELEV_SCALE    RW    288           [15:0], unsigned (32 rings over
+                                           40 degrees)
 0x050    QUERY_COUNT   RW    0             [31:0] event counter, section 5.4
 0x054    RESULT_COUNT  RW    0             [31:0] event counter, section 5.4
 0x058    QUERY_STALL   RW    0             [31:0] event counter, section 5.4
@@ -474,10 +477,12 @@ says so, and the testbench must accept either outcome.
      - The CMD write waits, as above, and then requests a new commit.
    * - MBIST requested while an MBIST run is pending, or from the TAP and APB
        together
-     - The requests join one run.
+     - The requests join one run if the clk domain takes both before the run
+       begins (specification, section 9.1).
    * - MBIST requested while a run is in progress
      - A new run follows the current one. A TAP update made before the
-       previous TAP request has been acknowledged is covered by that
+       previous TAP request has been acknowledged (the TAP sees the
+       acknowledge two tck cycles after its Update-DR) is covered by that
        request's run.
    * - MBIST_CTRL update while clk is in reset
      - The request is acknowledged after the reset but not performed, since

@@ -412,9 +412,14 @@ A reference load, an MBIST run and a commit change what queries see. Each one
 first drains the engine: ``qry_ready`` falls in the first cycle in which the
 request is seen, and the operation begins once every accepted query has left
 the transform pipeline, the spine and the partitions, that is once each
-partition has sent the result of its last query. ``qry_ready`` rises again when
-the operation ends, if the engine is then loaded. A query therefore sees the
-image, pose and thresholds in force when it was accepted, and never a mix.
+partition has sent the result of its last query. With nothing to drain, an
+operation begins at the second clk edge after the one that takes its request,
+so requests taken at that edge or the next wait together (section 9.5). An
+engine that is not loaded has ``qry_ready`` low already, and it begins the
+operation at the first edge after, so that only requests taken at the same
+edge wait together. ``qry_ready`` rises again when the operation ends, if the
+engine is then loaded. A query therefore sees the image, pose and thresholds
+in force when it was accepted, and never a mix.
 
 ``qry_ready`` is high only while the engine is loaded and no operation is
 requested or running.
@@ -503,6 +508,8 @@ Setup uncertainty is 22 ps and hold uncertainty 8 ps on every clock. OCV is 5%
 early and late. The register file crosses from pclk to clk with a request and
 acknowledge handshake whose data is held until it is acknowledged. The TAP's
 MBIST request and status cross between tck and clk through synchronizers.
+The crossings need clk faster than half the pclk frequency, and tck faster
+than 1/36 of the clk frequency (37.5 MHz at 1.35 GHz).
 
 10.2 Modes
 ----------
@@ -536,7 +543,7 @@ the top leaves reset reaches a partition that has left reset too.
 
 The minimum length of each reset, which clears every pipeline and handshake
 behind it, is given below. Each reset must be held for its minimum length with
-its clock running.
+its clock running. ``trst_n`` acts without ``tck``, as IEEE 1149.1 defines it.
 
 =========  ===================  ==============================================
 Reset      Minimum length       Effect alone
@@ -841,10 +848,11 @@ queries per 1,000 cycles with the same straddling, and the ceiling becomes the
 top's one query a cycle. The 4-entry landing buffers keep the result credits
 off that figure.
 
-Evenly spread queries give each partition about 1 in 8 of the input, 119
-halves per 1,000 cycles at the measured 949, against its full rate of 167. The
-workload therefore keeps a partition busy in only about 71% of its cycles, and
-its activity is not the power virus.
+Evenly spread queries give each partition about 1 in 8 of the input, about
+125 halves (119 queries and their second halves) per 1,000 cycles at the
+measured 949, against its full rate of 167. The workload therefore keeps a
+partition busy in only about 75% of its cycles, and its activity is not the
+power virus.
 
 15.2 Power virus
 ----------------
@@ -861,8 +869,8 @@ buffer a cycle, so the engine walks at most one half a cycle. At most six
 partitions can therefore run at their full rate at the same time, and no
 input stream brings all eight there. A straddling query makes this worse,
 since it holds one of the eight merge slots until its second half arrives,
-and its two halves read the banks in only 7 of their 12 walk cycles, because
-a clipped slot reads no bank. The virus therefore sends one query a cycle
+and its two halves read the banks in at most 7 of their 12 walk cycles,
+because a clipped slot reads no bank. The virus therefore sends one query a cycle
 with no straddling window, to sectors 0 to 5 in turn, and leaves sectors 6
 and 7 idle. Sector 0 is among the busy ones because the partition's own
 analysis takes the activity of ``u_sector0``. The top's analysis counts every

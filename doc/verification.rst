@@ -66,9 +66,10 @@ Port                                  Check
 ``qry_ready``, ``ref_ready``,         low from the fourth clk edge of
 ``res_valid``                         ``rst_n`` low until ``rst_n`` rises, and
                                       never unknown out of reset
-``pready``                            within 8 pclk cycles of the setup phase
-                                      for reads and for writes that cannot be
-                                      held, unless clk was in reset
+``pready``                            within 8 pclk cycles, the setup phase's
+                                      cycle counted as the first, for reads and
+                                      for writes that cannot be held, unless
+                                      clk was in reset
 ``prdata``, ``pslverr``               as the register map gives, with unused
                                       bits 0, on every read
 ``tdo``                               low outside Shift-IR and Shift-DR, from a
@@ -300,8 +301,8 @@ among the busy ones because the partition's own analysis takes the activity
 of ``u_sector0``. Spread over all eight sectors, the same stream gives each
 partition 747 permille. A straddling query also holds one of the 8 merge
 slots until its second half is merged, and its two halves read the banks in
-only 7 of their 12 walk cycles, so the run sends no straddling queries. A mix
-with one straddle after each window inside a sector was measured at 516
+at most 7 of their 12 walk cycles, so the run sends no straddling queries. A
+mix with one straddle after each window inside a sector was measured at 516
 queries per 1,000 cycles, with 577 permille of walk cycles and 417 of
 bank-read cycles in each partition.
 
