@@ -20,7 +20,7 @@ module pce_tap (
   localparam logic [3:0]  IR_IDCODE         = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL     = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS   = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE      = 32'h20ce8001;
+  localparam logic [31:0] IDCODE_VALUE      = 32'h30ce8001;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
