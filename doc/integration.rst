@@ -264,8 +264,8 @@ address and 32-bit data, and every access has wait states.
 ======
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its reset
-instruction is IDCODE (0x20CE8001 from release 1.1, 0x10CE8001 in release
-1.0), and it holds BYPASS and the MBIST control
+instruction is IDCODE (0x30CE8001 from release 1.3, 0x20CE8001 in releases
+1.1 and 1.2, 0x10CE8001 in release 1.0), and it holds BYPASS and the MBIST control
 and status registers. The block has no pads and no boundary-scan register,
 which belongs to the SoC. ``tdo`` is never tristated. It is low outside the
 Shift-IR and Shift-DR states and changes on the falling edge of ``tck``, so the
@@ -550,35 +550,42 @@ figures rest on estimates.
 13. Releases
 ============
 
-The block has three releases, 1.0, 1.1 and 1.2. Release 1.1 gives the SoC's
-driver four event counters for the engine's load and its stalls and moves the
-revision to 2, as an ECO on the routed 1.0 top. Release 1.2 lays both levels
-out again from the release 1.1 sources, with the counters in the top's RTL,
-and adds the spare cells of section 14. Nothing else changes at the block's
-boundary in either: ports, pins, outline, partitions, clocks, port budgets,
-scan ports and supplies are those of release 1.0. The releases are compared in
-the following table.
+The block has four releases, 1.0, 1.1, 1.2 and 1.3. Release 1.1 gives the
+SoC's driver four event counters for the engine's load and its stalls and
+moves the revision to 2, as an ECO on the routed 1.0 top. Release 1.2 lays
+both levels out again from the release 1.1 sources, with the counters in
+the top's RTL, and adds the spare cells of section 14. Release 1.3 makes the
+normal gate an angle test, with NORM_THR a cosine, holds ``pready`` low
+across a reset of clk alone, moves the revision to 3 and lays both levels
+out again. Nothing else changes at the block's boundary in any of them:
+ports, pins, outline, partitions, clocks, port budgets, scan ports and
+supplies are those of release 1.0. The releases are compared in the
+following table.
 
-=================  =========================  ==============================  =========================
-Item               Release 1.0                Release 1.1                     Release 1.2
-=================  =========================  ==============================  =========================
-INFO bits [31:16]  1 (INFO 0x00010804)        2 (INFO 0x00020804)             2 (INFO 0x00020804)
-IDCODE             0x10CE8001                 0x20CE8001                      0x20CE8001
-0x050 to 0x05C     error (``pslverr``)        QUERY_COUNT, RESULT_COUNT,      as release 1.1
-                                              QUERY_STALL, RESULT_STALL
-Partition layout   ``build/pce_sector``       release 1.0's                   ``build/pce_sector``,
-                                                                              laid out again
-Top layout         ``build/pce_top``          ``build/pce_top_eco1``, an      ``build/pce_top``, laid
-                                              ECO on the 1.0 layout           out again
-Top hand-off set   ``build/handoff/pce_top``  ``build/handoff/pce_top_eco1``  ``build/handoff/pce_top``
-Spare cells        none                       none                            in both levels
-=================  =========================  ==============================  =========================
+=================  ====================  =========================  =====================  =======================
+Item               Release 1.0           Release 1.1                Release 1.2            Release 1.3
+=================  ====================  =========================  =====================  =======================
+INFO bits [31:16]  1 (INFO 0x00010804)   2 (INFO 0x00020804)        2 (INFO 0x00020804)    3 (INFO 0x00030804)
+IDCODE             0x10CE8001            0x20CE8001                 0x20CE8001             0x30CE8001
+NORM_THR           dot threshold         dot threshold              dot threshold          cosine, LSB 2^-14
+0x050 to 0x05C     error (``pslverr``)   QUERY_COUNT, RESULT_COUNT, as release 1.1         as release 1.1
+                                         QUERY_STALL, RESULT_STALL
+Partition layout   ``build/pce_sector``  release 1.0's              ``build/pce_sector``,  ``build/pce_sector``,
+                                                                    laid out again         laid out again
+Top layout         ``build/pce_top``     ``build/pce_top_eco1``, an ``build/pce_top``,     ``build/pce_top``,
+                                         ECO on the 1.0 layout      laid out again         laid out again
+Top hand-off set   ``build/handoff/      ``build/handoff/           ``build/handoff/       ``build/handoff/
+                   pce_top``             pce_top_eco1``             pce_top``              pce_top``
+Spare cells        none                  none                       in both levels         in both levels
+=================  ====================  =========================  =====================  =======================
 
-Releases 1.1 and 1.2 read the same revision, and releases 1.0 and 1.2 build
-their layouts and hand-off sets under the same names. The layouts and sets
-are therefore told apart by release: each is built in a checkout of its
+Releases 1.1 and 1.2 read the same revision, and releases 1.0, 1.2 and 1.3
+build their layouts and hand-off sets under the same names. The layouts and
+sets are therefore told apart by release: each is built in a checkout of its
 release commit, which the README names, with a build folder of its own, and
-a hand-off set is known by the sizes and SHA-256 sums in its ``MANIFEST``.
+a hand-off set is known by the sizes and SHA-256 sums in its ``MANIFEST``. A
+driver that programs NORM_THR must read INFO first, since a cosine written
+to a release that reads 2 or 1 is taken as a dot threshold.
 
 The counters are given in the interface document, section 5.4. A driver
 should read INFO first and use the counters only where bits [31:16] read 2

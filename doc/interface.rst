@@ -214,9 +214,11 @@ Address  Name          Type  Reset         Bits
 0x05C    RESULT_STALL  RW    0             [31:0] event counter, section 5.4
 =======  ============  ====  ============  ====================================
 
-With ``LANES`` = 4, INFO reads 0x00020804. Bits [31:16] of INFO give the
-block's revision, which is 2 from release 1.1 on (release 1.0 reads 1 and
-has no counters, so 0x050 to 0x05C are errors there). TX, TY and TZ lie at 0x034, 0x038
+With ``LANES`` = 4, INFO reads 0x00030804. Bits [31:16] of INFO give the
+block's revision, which is 3 from release 1.3 on, where NORM_THR holds a
+cosine. Releases 1.1 and 1.2 read 2 and compare NORM_THR with the raw dot
+product, and release 1.0 reads 1 and has no counters, so 0x050 to 0x05C are
+errors there. TX, TY and TZ lie at 0x034, 0x038
 and 0x03C. STATUS bit 8 + s is the MBIST fail bit of ``u_sector<s>``.
 
 5.2 Active set
@@ -300,7 +302,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 =======  ============  =====================================================
 Code     Instruction   Data register
 =======  ============  =====================================================
-0001     IDCODE        32 bits, 0x20CE8001 (version 2, part 0x0CE8); the
+0001     IDCODE        32 bits, 0x30CE8001 (version 3, part 0x0CE8); the
                        reset instruction
 1000     MBIST_CTRL    1 bit; Update-DR with 1 requests an MBIST run, as the
                        CMD bit does

@@ -1123,3 +1123,23 @@ metal.
 
 Sign-off treats the spare cells as ordinary cells in equivalence, LVS, DRC,
 power and IR drop.
+
+19. Release 1.3
+===============
+
+Release 1.3 repairs two functions and lays both levels out again, each as a
+whole, with the release 1.2 flow, floorplans, pins, outlines, power grids,
+spare cells and constraints.
+
+* The normal gate tests the angle (section 2.8). ``norm_thr`` is a cosine,
+  the top computes each query's threshold k and sends it in bits [112:97] of
+  the query packet (section 7.1), and the configuration packet no longer
+  carries ``norm_thr``.
+* The APB bridge holds ``pready`` low from the fall of ``rst_n`` and
+  completes an access only on an acknowledge raised after the clk domain
+  left reset (section 10.3).
+
+NORM_THR's format changes for software, so the revision in INFO bits
+[31:16] and in the IDCODE version field becomes 3 (IDCODE 0x30CE8001). The
+timing, power and layout targets are those of section 17.2.
+

@@ -387,7 +387,7 @@ data registers follow IEEE 1149.1. The instruction shift register captures
 0101, and the instruction is updated on the falling edge of ``tck`` in
 Update-IR, or set to IDCODE in Test-Logic-Reset. One 32-bit shift register
 serves every data register, with its length taken from the instruction. It
-captures 0x20CE8001 for IDCODE, the synchronized MBIST status for
+captures 0x30CE8001 for IDCODE, the synchronized MBIST status for
 MBIST_STATUS, and 0 otherwise. ``tdo`` is a register on the falling edge of
 ``tck``: the shift register's bit 0 in Shift-IR and Shift-DR, and 0 in every
 other state.

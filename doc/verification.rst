@@ -743,7 +743,7 @@ against the scoreboard's totals (19,010 each way at seed 1, with 991 query
 stalls). The ``apb`` run, after its own checks and a new power-on reset, runs
 the counter test, which is listed below.
 
-* INFO and IDCODE read the release 1.1 values (0x00020804, 0x20CE8001).
+* INFO and IDCODE read the release 1.3 values (0x00030804, 0x30CE8001).
 * ``res_ready`` is held low for 20 to 59 cycles while one result waits, and
   ``qry_valid`` is held against a full input. The stall counters must match
   the bench's counts exactly.
