@@ -579,3 +579,51 @@ to DR-48 from faults found while the re-spin was laid out.
      - Layouts run at make's default of four threads, and the records name
        no other.
      - The clean-checkout rebuild, byte for byte.
+   * - DR-49
+     - The normal gate compared the dot of m and the decoded pixel normal
+       with NORM_THR, but a decoded normal's length runs from 73.3 to 127
+       with its orientation. At the reset pose and NORM_THR = 5,400 a
+       parallel pair at 0x2A2A (dot 5,377) failed, while 0x2A2A against
+       0x0000 at 54.1 degrees (dot 5,461) and 0x7F00 against 0x403F at
+       44.5 degrees (dot 8,128) passed.
+     - serious
+     - The gate tests the cosine: 256 dot >= k 16 |a|, with k = 16 c |m|
+       computed once per query at the top and 16 |a| from a table, and
+       NORM_THR is a cosine (specification, section 2.8).
+     - Bench ``normal_angle``, with the three cases at thresholds of 40, 50
+       and 60 degrees, 1.0 and the reset value.
+   * - DR-50
+     - An APB write whose acknowledge rose just before a reset of clk alone
+       completed 1.9 ns after ``rst_n`` rose, on that acknowledge, and the
+       reset had cleared R00 (read 0x4000). A read completed then returned
+       the value from before the reset, and the repeat of a read after a
+       short reset could reload the held read data at the bridge's capture
+       edge.
+     - serious
+     - The bridge holds ``pready`` low from the fall of ``rst_n`` until two
+       pclk edges after its rise, and completes only on an acknowledge
+       raised after that, so the access is performed again on the reset
+       values and completes on its repeat (specification, section 10.3).
+     - Bench ``apb_reset``, which sweeps a minimum ``rst_n`` through a
+       write and a read, and the assertion ``read_data_stable_at_load``.
+   * - DR-51
+     - The trst_n crossing's written reason relied on a release with tms
+       high, which no document asks for, and the mbist mode's case
+       analysis was said to time the banks' BIST side only, while the
+       partition registers ``mbist_en`` first.
+     - minor
+     - The reasons are restated: a late release only moves the TAP's first
+       step, and the mbist mode times both sides of the bank arbiter.
+     - Sign-off ``crossings`` prints the reason, and ``slack`` times the
+       mbist mode.
+   * - DR-52
+     - The exact form of the angle test, dot^2 against c^2 mm aa in every
+       lane, added 1,190 um2 of cells to the partition and put it at 67.5
+       to 68.5% after placement, against the 62% plan of its frozen
+       outline with the floorplan check's 3 points.
+     - serious
+     - The top computes k once per query and the lanes keep one product of
+       15 by 12 bits and a 48-entry length table, which places the
+       partition at 64.5%. The table's floors move the threshold by at most
+       3.6 x 10^-3 of its cosine plus 1 / (16 |m|).
+     - Own floorplan check ``utilization`` of ``pce_sector``.
