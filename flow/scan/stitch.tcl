@@ -42,9 +42,27 @@ proc output_net {inst pin} {
   return $net
 }
 
+# The port's net and those behind its buffers, which synthesis may add
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        set next [[net_driver_pin [$iterm getInst]] getNet]
+        if {$next ne "NULL" && $next ni $nets} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Scan flops and their clocks
 set enable_net [port_net $scan_enable_port]
 set mode_net [port_net $scan_mode_port]
+set mode_nets [buffered_nets $mode_net]
 set flop_clock [dict create]
 foreach clock $scan_clocks {
   foreach inst [all_registers -clock [get_clocks $clock] -edge_triggered] {
@@ -72,7 +90,7 @@ for {set j 0} {$j < $scan_chain_count} {incr j} {
   set out_gate [[net_driver $out_net] getInst]
   set tail NULL
   foreach iterm [$out_gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne $mode_net} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ni $mode_nets} {
       set tail $iterm
     }
   }
@@ -97,7 +115,13 @@ for {set j 0} {$j < $scan_chain_count} {incr j} {
     set inputs [lmap iterm [$in_gate getITerms] {
       expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}
     }]
-    if {$in_net ni $inputs || $mode_net ni $inputs} {
+    set gated 0
+    foreach net $mode_nets {
+      if {$net in $inputs} {
+        set gated 1
+      }
+    }
+    if {$in_net ni $inputs || !$gated} {
       error "scan: ${scan_out_ports}\[$bit\] is not gated from ${scan_in_ports}\[$bit\] and $scan_mode_port"
     }
   }
