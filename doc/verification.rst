@@ -541,6 +541,18 @@ queries keep flowing in every stream phase. The reset checks take the
 interface's rule of two synchronizer stages, and allow ports four clk edges
 after ``rst_n`` falls before they must be idle.
 
+The lanes' normal gate is checked bit for bit against the model, and
+against angles in the ``normal_angle`` run, whose cases lie 4 degrees or
+more from each threshold. The bound by which the length table's floors move
+the threshold (specification, section 2.8) is derived, not swept. The APB
+bridge's ``pready`` samples ``rst_n`` directly. A zero-delay simulation
+shows which side of an edge the fall lands on, never a sample taken as it
+falls, so the agreement of ``pready``, the request and the read data in that
+case rests on the crossing's written reason. A ``trst_n`` asserted and
+released while ``tck`` is stopped is not simulated: the TAP's status
+synchronizers have a synchronous reset, so a status request seen before the
+reset can be taken at the first ``tck`` edge after it.
+
 MBIST is tested against the seven faults of section 4 only, in bits 0, 77 and
 127 and in one whole word. Each bank index from 0 to 7 is faulty in one of the
 two levels' runs, so a read compare that ignored one bank is seen, in the top's
