@@ -17,14 +17,25 @@ foreach corner $corners {
 }
 read_constraints
 
+# The margin kept, and whether only cells on paths from input ports go
+if {![info exists hold_trim_margin]} {
+  set hold_trim_margin $hold_margin
+}
+if {![info exists hold_trim_ports]} {
+  set hold_trim_ports 0
+}
+
 # Hold slack left at the worst corner once CELL is gone, less the margin
 proc hold_room {cell} {
-  global corners hold_margin hold_trim_keep
+  global corners hold_trim_margin hold_trim_keep hold_trim_ports
   set output [get_pins -of_objects $cell -filter "direction == output"]
   set room 1e9
   foreach corner $corners {
     set path [lindex [find_timing_paths -through $output -path_delay min -corner $corner] 0]
     if {$path eq ""} {
+      return -1
+    }
+    if {$hold_trim_ports && ![get_property [get_property $path startpoint] is_port]} {
       return -1
     }
     set delay ""
@@ -39,7 +50,7 @@ proc hold_room {cell} {
     if {$delay eq ""} {
       return -1
     }
-    set room [expr {min($room, [get_property $path slack] - $delay - $hold_margin - $hold_trim_keep)}]
+    set room [expr {min($room, [get_property $path slack] - $delay - $hold_trim_margin - $hold_trim_keep)}]
   }
   return $room
 }

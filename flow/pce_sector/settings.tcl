@@ -94,3 +94,10 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # ECO
 set eco_setup_margin 0
+# Hold cells that the 25 ps margin put on the spine inputs are taken off late
+# paths down to 10 ps, sign-off's 5 ps and the 4 to 6 ps that flat timing
+# loses at the top, plus 3 ps kept. The bank pins keep the full margin.
+set hold_trim_setup  30
+set hold_trim_keep   3
+set hold_trim_margin 10
+set hold_trim_ports  1
