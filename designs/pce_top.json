@@ -5,6 +5,7 @@
     "rtl/common/pce_clock_gate.sv",
     "rtl/common/pce_clock_mux.sv",
     "rtl/common/pce_scan_gate.sv",
+    "rtl/common/pce_reset_sync.sv",
     "rtl/common/pce_sync.sv",
     "rtl/sector/pce_bank.sv",
     "rtl/sector/pce_bank_arbiter.sv",

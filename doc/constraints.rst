@@ -136,9 +136,8 @@ both    shift        case analysis ``scan_mode`` = 1            scan mode opens 
                                                                 clk at the scan clock mux; ``scan_en`` stays free,
                                                                 so shift and capture paths are both timed
 top     all          max delay from ``rst_n``, one clk          ``rst_n`` is asynchronous and enters the two-stage
-                     period; no hold                            reset synchronizer, and the APB bridge, which
-                                                                holds ``pready`` low at once and releases it
-                                                                through a pclk synchronizer of its own
+                     period; no hold                            reset synchronizer, and clears the APB bridge's
+                                                                reset synchronizer on pclk at once
 top     all          max delay from ``trst_n``, 8,000 ps;       ``trst_n`` is asynchronous (IEEE 1149.1) and
                      no hold                                    clears the TAP registers directly, and its
                                                                 release reaches them well within one tck cycle.

@@ -561,8 +561,9 @@ No port accepts a transfer while the logic behind it is in reset. While clk is
 in reset, ``qry_ready``, ``ref_ready`` and ``res_valid`` are low, and an APB
 access waits with ``pready`` low until the clk domain is out of reset and can
 answer. The APB bridge holds ``pready`` low from the moment ``rst_n`` falls
-until two pclk edges after it rises, and completes an access only on an
-acknowledge raised after that. An access that has not completed when
+until two pclk edges after it rises, through a reset synchronizer that
+``rst_n`` clears at once, and completes an access only on an acknowledge
+raised after that. An access that has not completed when
 ``rst_n`` falls is therefore performed again after the reset, on the reset
 register values, and completes on that repeat, so a write whose ``pready``
 rises has taken effect. An access cut short by ``presetn`` may or may not
@@ -803,8 +804,11 @@ Every tck register (the TAP controller, its instruction register, BYPASS,
 IDCODE and the MBIST data registers) stays off the chains, because the chains
 shift on clk and IEEE 1149.1 needs the TAP working in every mode. The spare
 flops of section 18 stay off the chains too, since they serve no function
-until a later change wires them in. These tck registers and spare flops are
-the only unscanned logic. Clock gates are the kit's ICG behind
+until a later change wires them in. So do the two flops of the APB
+bridge's reset synchronizer (section 10.3), which ``rst_n`` clears at once,
+since no scan flop of the kit has an asynchronous clear. These tck
+registers, the two synchronizer flops and the spare flops are the only
+unscanned logic. Clock gates are the kit's ICG behind
 the wrapper ``pce_clock_gate``, with the test enable on ``scan_en``, so the
 gates are open while the chains shift.
 

@@ -76,15 +76,9 @@ reason = "the APB bridge starts an access on psel and raises pready only after t
 
 # Clock-domain crossings
 [[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_apb_bridge_pready*"]
-reason = "pready, the only register that samples the rst_n port directly, is held low from the moment rst_n falls, so that no APB access completes on an acknowledge raised before a reset of clk. Its other terms release it only two pclk edges after rst_n rises. The request, state and read data follow pready's register a cycle later, so a sample taken as rst_n falls resolves within a pclk cycle and every register sees the same outcome"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-reason = "rst_n enters the clk domain through the two-stage reset synchronizer, and the spine stages carry its synchronized copy to each partition. The APB bridge releases pready through a two-stage synchronizer of rst_n on pclk"
+reason = "rst_n enters the clk domain through the two-stage reset synchronizer, and the spine stages carry its synchronized copy to each partition. In the APB bridge it clears a two-stage reset synchronizer on pclk at once, which pready alone samples, so that no access completes on an acknowledge raised before a reset of clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -101,6 +101,9 @@ set plan_chain_first      32
 set plan_partition_chains 4
 set plan_scan_clock       clk
 set plan_test_clock       tck
+# The APB bridge's reset synchronizer is cleared by rst_n at once, and no
+# scan flop of the kit has an asynchronous clear
+set plan_unscanned        {u_apb_bridge_u_clk_reset_sync_stage*}
 
 # ============================================================================
 # Derived floorplan
@@ -687,6 +690,7 @@ set unscanned {}
 set test_registers 0
 set test_scan_flops 0
 set spare_flops 0
+set listed_unscanned 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} {
@@ -708,13 +712,15 @@ foreach inst [$block getInsts] {
   if {$plan_test_clock in $clocks} {
     incr test_registers
     incr test_scan_flops $scan
+  } elseif {!$scan && [llength [lmap pattern $plan_unscanned {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} {
+    incr listed_unscanned
   } elseif {!$scan && [$master getName] ne $lockup_master} {
     lappend unscanned "[$inst getName] ([$master getName]) on [expr {[llength $clocks] ? $clocks : {no clock}}]"
   }
 }
 show_some $unscanned
 judge [expr {[llength $unscanned] == 0}] "scan flops" \
-  "[llength $scan_flops] scan flops, [llength $unscanned] registers neither scanned nor on $plan_test_clock, $spare_flops spare flops excepted"
+  "[llength $scan_flops] scan flops, [llength $unscanned] registers neither scanned nor on $plan_test_clock, $spare_flops spare flops and $listed_unscanned listed reset synchronizer flops excepted"
 judge [expr {$test_registers > 0 && $test_scan_flops == 0}] "$plan_test_clock registers" \
   "$test_registers registers on $plan_test_clock, $test_scan_flops of them scan flops"
 

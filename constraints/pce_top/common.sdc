@@ -56,10 +56,9 @@ set_output_delay {*}$clk_outside -min 0           $scan_outputs
 
 # Reset
 # rst_n is asynchronous. It enters the clk domain's two-stage reset
-# synchronizer, and the APB bridge, which holds pready low at once and
-# releases it through a synchronizer of its own. Its wires are bounded to
-# one clk period, so that the reset reaches every partition within the
-# cycles that its minimum length allows.
+# synchronizer, and clears the APB bridge's reset synchronizer on pclk at
+# once. Its wires are bounded to one clk period, so that the reset reaches
+# every partition within the cycles that its minimum length allows.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # rst_n is asynchronous, so it has no hold relation to clk or pclk.
 set_false_path -hold -from [get_ports rst_n]

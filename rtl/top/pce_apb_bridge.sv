@@ -60,16 +60,16 @@ module pce_apb_bridge (
   // from its port at once and released two pclk edges after the port rises.
   // An acknowledge from before the reset has fallen by then, so the access
   // completes on the acknowledge of its repeat after the reset.
-  pce_sync u_clk_reset_sync (
-    .clk      (pclk),
-    .rst_n    (presetn),
-    .async_in (clk_rst_n),
-    .sync_out (clk_running)
+  pce_reset_sync u_clk_reset_sync (
+    .clk        (pclk),
+    .rst_n      (clk_rst_n),
+    .sync_rst_n (clk_running)
   );
 
-  // pready is the only register that samples the reset port. The request
-  // and state follow pready a cycle later, and prdata loads on every
-  // acknowledge, so all of them agree on whether the access completed.
+  // pready is the only register that samples clk_running, which falls
+  // asynchronously. The request and state follow pready a cycle later, and
+  // prdata loads on every acknowledge, so all of them agree on whether the
+  // access completed.
   assign answer = state == APB_WAIT && ack_sync && !pready;
   assign start  = state == APB_IDLE && psel && !ack_sync;
 
@@ -79,7 +79,7 @@ module pce_apb_bridge (
       request <= 1'b0;
       pready  <= 1'b0;
     end else begin
-      pready <= answer && clk_rst_n && clk_running;
+      pready <= answer && clk_running;
       case (state)
         APB_IDLE: begin
           if (start) begin
