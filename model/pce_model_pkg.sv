@@ -313,9 +313,17 @@ package pce_model_pkg;
                                output logic pass, output logic [15:0] key);
     /*verilator no_inline_task*/
     longint a[3];
+    longint m;
     longint d;
     longint d2;
     longint dot;
+    longint mm;
+    longint aa;
+    longint c;
+    longint cc;
+    longint q;
+    longint s;
+    logic angle;
     logic [15:0] vertex [3];
     vertex[0] = pixel[63:48];
     vertex[1] = pixel[47:32];
@@ -323,12 +331,35 @@ package pce_model_pkg;
     decode_normal(pixel[15:0], a);
     d2 = 0;
     dot = 0;
+    mm = 0;
+    aa = 0;
     for (int i = 0; i < 3; i++) begin
       d = field16(point[i]) - field16(vertex[i]);
+      m = longint'($signed(normal[i]));
       d2 += d * d;
-      dot += longint'($signed(normal[i])) * a[i];
+      dot += m * a[i];
+      mm += m * m;
+      aa += a[i] * a[i];
     end
-    pass = (d2 <= longint'(dist_thr)) && (dot >= field16(norm_thr));
+
+    // Cosine test, squared
+    c = field16(norm_thr);
+    if (c > 16384) begin
+      c = 16384;
+    end
+    if (c < -16384) begin
+      c = -16384;
+    end
+    cc = (c * c) >> 12;
+    q = (cc * mm) >> 16;
+    s = dot * dot - q * aa;
+    if (c >= 0) begin
+      angle = (dot >= 0) && (s >= 0);
+    end else begin
+      angle = (dot >= 0) || (s <= 0);
+    end
+
+    pass = (d2 <= longint'(dist_thr)) && angle;
     key = ((d2 >> 4) > 65535) ? 16'hFFFF : 16'((d2 >> 4));
   endfunction
 
