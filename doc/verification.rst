@@ -144,11 +144,12 @@ power-on reset. Every other run starts with the power-on reset.
      - Loads an image whose vertices lie 400 to 560 LSB off a surface 1.5 m
        out, on a side that changes from one slot group to the next, with
        normals facing out or in with the side. Sets CTRL bit 0, a distance
-       threshold of 0x000FFFFF and a normal threshold of -5,700 and commits
-       them, then streams windows inside sectors 0 to 5 in turn at one query
-       a cycle, with ``res_ready`` high. Prints the bounds of a 20,000-cycle
-       window and each partition's walk and bank-read shares in it, and
-       fails when a busy partition falls short (section 3.3).
+       threshold of 0x000FFFFF and a normal threshold of 0xF000 (a cosine of
+       -0.25) and commits them, then streams windows inside sectors 0 to 5
+       in turn at one query a cycle, with ``res_ready`` high. Prints the
+       bounds of a 20,000-cycle window and each partition's walk and
+       bank-read shares in it, and fails when a busy partition falls short
+       (section 3.3).
      - Power virus
    * - ``directed``
      - Loads an image with far and back-facing pixels, sparse bands and
@@ -175,11 +176,13 @@ power-on reset. Every other run starts with the power-on reset.
        the surface, 1 to 4 m off it or 11 to 27 m beyond it, and a third of
        them aim at sector edges. Five threshold sets are committed in the
        stream: a distance gate that keeps every key below saturation with a
-       normal threshold near the median dot product, both gates open, a
-       distance gate of 2\ :sup:`22` to 2\ :sup:`27` with a random normal
-       threshold, the first set again, and a distance gate of
-       2\ :sup:`17` to 2\ :sup:`20` with a normal threshold near 0. CTRL bit 0 changes with
-       every commit, and each set runs with ``res_ready`` stalls.
+       normal threshold within 0.25 of the median cosine, which is 0, both
+       gates open with a normal threshold from -2.0 to -1.0, a distance gate
+       of 2\ :sup:`22` to 2\ :sup:`27` with a normal threshold drawn from
+       the whole code space, the first set again, and a distance gate of
+       2\ :sup:`17` to 2\ :sup:`20` with a normal threshold within 0.1 of 0.
+       CTRL bit 0 changes with every commit, and each set runs with
+       ``res_ready`` stalls.
      - Normal decode and fold, normal gate at its threshold, high bytes of
        the squared distance, key order, column clipping at sector edges
        (far straddling queries order by index), CTRL bit 0 both ways
@@ -314,9 +317,13 @@ slots a group, then sees p' - v change sign in every group and from the end
 of one query's window to the start of the next. The offset exceeds every
 coordinate of the surface, so the vertex coordinates change sign as well, and
 so does the decoded normal. The sign of each query's z and normal changes
-from one query of a partition to the next. In the run every coordinate
-difference lies on its pixel's side, 950 permille of the pixels pass both
-gates with keys below saturation, and every result has four entries.
+from one query of a partition to the next. A pixel's normal lies within 55
+degrees of the query's normal on the query's side and of its opposite on the
+other side, so the normal threshold of -0.25 passes exactly the pixels on the
+query's side, and the pass bit of each lane changes from one group to the
+next. In the run every coordinate difference lies on its pixel's side, 500
+permille of the pixels pass both gates with keys below saturation, and every
+result has four entries.
 
 The window of 20,000 cycles starts 600 cycles after the first query is taken
 and ends before the stream stops. The run prints its bounds in ns as

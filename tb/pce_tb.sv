@@ -84,10 +84,12 @@ module pce_tb;
   localparam int          VIRUS_CYCLES        = 20000;
   localparam int          VIRUS_WALK_PERMILLE = 980;
 
-  // Every key below saturation; the normal gate fails about one pixel in
-  // twenty, since dot products lie between 4,300 and 7,400 in magnitude
+  // Every key below saturation. The normals of a window's pixels lie within
+  // 55 degrees of the query's normal or of its opposite, in equal numbers,
+  // so a cosine of -0.25 passes exactly half of them and the pass bit of a
+  // lane changes from one group to the next.
   localparam logic [31:0] VIRUS_DIST_THR      = 32'h000F_FFFF;
-  localparam logic [31:0] VIRUS_NORM_THR      = 32'h0000_E9BC;
+  localparam logic [31:0] VIRUS_NORM_THR      = 32'h0000_F000;
 
   // Scan shift: bits compared once a chain's delay is found, and the longest
   // chain searched for in a stitched netlist
@@ -2456,9 +2458,9 @@ module pce_tb;
     stream_with_stalls(GEN_DIRECTED, 4);
     stream(GEN_DIRECTED, 2000, 0, 100);
 
-    // Tighter gates
+    // Tighter gates, with normals beyond 70 degrees failing
     reg_write(A_DIST_THR, 32'd700);
-    reg_write(A_NORM_THR, 32'd3000);
+    reg_write(A_NORM_THR, 32'h15E4);
     commit_pose();
     stream_with_stalls(GEN_DIRECTED, 2);
     stream(GEN_DIRECTED, 1500, 10, 90);
@@ -2476,7 +2478,9 @@ module pce_tb;
     end
     commit_pose();
 
-    // Distance gate closed but for exact hits, then wide open
+    // Distance gate closed but for exact hits, then wide open with the
+    // normal gate at its top code, which acts as 1.0 and passes only
+    // parallel normals
     reg_write(A_DIST_THR, 32'd0);
     reg_write(A_NORM_THR, 32'h8000);
     commit_pose();
@@ -2529,8 +2533,11 @@ module pce_tb;
 
   // Gating lanes: the normal gate decides between candidates, keys order
   // distances of metres, and far straddling queries fall back on the index
-  // order, which shows a pixel from outside the sector. CTRL bit 0 changes
-  // with every commit, with res_ready stalls in each phase.
+  // order, which shows a pixel from outside the sector. The normals are
+  // spread over the sphere, so the median cosine is 0. The open set takes
+  // a code from -2.0 to -1.0, which acts as -1.0, and the third set draws
+  // from the whole code space, where codes beyond 0x4000 act as 1.0. CTRL
+  // bit 0 changes with every commit, with res_ready stalls in each phase.
   task automatic test_lanes();
     logic [31:0] dist_threshold;
     logic [31:0] norm_threshold;
@@ -2540,21 +2547,22 @@ module pce_tb;
       case (phase)
         0, 3: begin
           dist_threshold = 32'h000F_FFFF;
-          norm_threshold = 32'(16'(test_random(5001) - 2500));
+          norm_threshold = 32'(16'(test_random(8193) - 4096));
         end
         1: begin
           dist_threshold = 32'hFFFF_FFFF;
-          norm_threshold = 32'h8000;
+          norm_threshold = 32'(16'h8000 + 16'(test_random(32'h4001)));
         end
         2: begin
           dist_threshold = 32'h0040_0000 << test_random(6);
-          norm_threshold = 32'(16'(test_random(12001) - 6000));
+          norm_threshold = 32'(16'(test_random(65536)));
         end
         default: begin
           dist_threshold = 32'h0002_0000 + 32'(test_random(32'h000E_0000));
-          norm_threshold = 32'(16'(test_random(2001) - 1000));
+          norm_threshold = 32'(16'(test_random(3277) - 1638));
         end
       endcase
+      $display("lanes: set %0d: DIST_THR %h, NORM_THR %h", phase, dist_threshold, norm_threshold[15:0]);
       reg_write(A_CTRL, 32'(phase % 2 == 0));
       reg_write(A_DIST_THR, dist_threshold);
       reg_write(A_NORM_THR, norm_threshold);
@@ -2697,7 +2705,7 @@ module pce_tb;
     reg_write(A_TY, 32'hFFCE);
     reg_write(12'h03C, 32'd30);
     reg_write(A_DIST_THR, 32'd3000);
-    reg_write(A_NORM_THR, 32'd2000);
+    reg_write(A_NORM_THR, 32'h1090);  // cos 75 degrees
     stream(GEN_RANDOM, 500, 0, 100);
 
     // Commit with results held back, then a shadow write that must wait
@@ -2753,7 +2761,7 @@ module pce_tb;
     res_hold_low = 1'b1;
     stream_on = 1'b1;
     wait_clk(300);
-    reg_write(A_NORM_THR, 32'd1000);
+    reg_write(A_NORM_THR, 32'h0594);  // cos 85 degrees
     commit_pose();
     build_image(0, 0, 6);
     start_load(0);
@@ -2886,7 +2894,7 @@ module pce_tb;
       end
     join_none
     wait (join_count[3] == 2);
-    reg_write(A_NORM_THR, 32'd2500);
+    reg_write(A_NORM_THR, 32'h15E4);  // cos 70 degrees
     commit_pose();
     reg_read(A_STATUS, data);
     if (data[2:1] !== 2'b11) begin
@@ -3077,7 +3085,7 @@ module pce_tb;
     build_image(0, 0, 11);
     load_and_wait(0, 64, "load_cycles");
     reg_write(A_TX, 32'd77);
-    reg_write(A_NORM_THR, 32'hFC00);
+    reg_write(A_NORM_THR, 32'hF4E3);  // cos 100 degrees
     commit_pose();
     reg_write(A_CTRL, 32'd1);
     stream(GEN_RANDOM, 1500, 10, 70);
