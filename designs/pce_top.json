@@ -85,7 +85,7 @@
       "+test=workload",
       "+test=virus",
       "+test=directed",
-      "+test=lanes",
+      "+test=lanes,normal_angle",
       "+test=load_traffic",
       "+test=commit",
       "+test=mbist",

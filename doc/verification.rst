@@ -186,6 +186,17 @@ power-on reset. Every other run starts with the power-on reset.
      - Normal decode and fold, normal gate at its threshold, high bytes of
        the squared distance, key order, column clipping at sector edges
        (far straddling queries order by index), CTRL bit 0 both ways
+   * - ``normal_angle``
+     - Loads an image in which each query's window holds one pixel 0.02 m
+       from the query point and every other pixel lies 12 m or more away,
+       with the reset pose and distance threshold. Sends twelve queries of
+       each case below, one inside each sector and four straddling edges
+       0-1, 2-3, 5-6 and 7-0, at the reset threshold and at the cosines of
+       50, 40, 60 and 70 degrees and 1.0, each committed on the idle engine.
+       Every result is checked against the model and against the table
+       below, and a case at a wider angle must never pass where one at a
+       narrower angle fails.
+     - Normal gate as a cosine, both signs of dot, threshold clamp at 1.0
    * - ``load_traffic``
      - Starts a load during full-rate traffic and checks that no query is
        taken after the first cycle of the request, that earlier queries are
@@ -270,6 +281,35 @@ power-on reset. Every other run starts with the power-on reset.
        MBIST with no image.
      - Register map, scan ports
 
+The design files list at most twelve runs, so the ``normal_angle`` test
+follows the ``lanes`` test in one entry, ``+test=lanes,normal_angle``. Each
+test of a chain starts from its own power-on reset.
+
+The ``normal_angle`` cases are given in the following table. The normals are
+decoded as in the specification, section 2.2, and the pose is the identity.
+
+====  ===================  ===================  ========  ===========
+Case  Query normal         Near pixel normal    Angle     Dot product
+====  ===================  ===================  ========  ===========
+a     0x2A2A (42, 42, 43)  0x2A2A (42, 42, 43)  0.0 deg   5,377
+b     0x2A2A (42, 42, 43)  0x0000 (0, 0, 127)   54.1 deg  5,461
+c     0x7F00 (127, 0, 0)   0x403F (64, 63, 0)   44.5 deg  8,128
+====  ===================  ===================  ========  ===========
+
+The thresholds and the cases that return the near pixel at each are given
+below. The other cases return an empty result.
+
+===========  ==============================  ============
+NORM_THR     Cosine                          Passing
+===========  ==============================  ============
+0x8000       -2.0, acting as -1.0 (reset)    a, b, c
+0x2923       cos 50 degrees                  a, c
+0x3107       cos 40 degrees                  a
+0x2000       cos 60 degrees                  a, b, c
+0x15E4       cos 70 degrees                  a, b, c
+0x4000       1.0                             a
+===========  ==============================  ============
+
 3.2 Cases
 ---------
 
@@ -350,10 +390,11 @@ project's check cases run it so.
 4. Running
 ==========
 
-Each run is selected by ``+test=NAME`` and may take ``+seed=N``. A passing run
-ends with the line ``BENCH PASS``. A failing run prints ``BENCH FAIL`` and ends
-with ``$error``, after listing each mismatch with its query, the query's
-projection and dispatch, and the expected and actual result.
+Each run is selected by ``+test=NAME``, or by a list of names separated by
+commas, and may take ``+seed=N``. A passing run ends with the line ``BENCH
+PASS``. A failing run prints ``BENCH FAIL`` and ends with ``$error``, after
+listing each mismatch with its query, the query's projection and dispatch,
+and the expected and actual result.
 
 The testbench is built with Verilator (``--binary --timing``) and also runs in
 the four-state simulator named in tools/. Behavioural models of the kit cells

@@ -91,6 +91,16 @@ module pce_tb;
   localparam logic [31:0] VIRUS_DIST_THR      = 32'h000F_FFFF;
   localparam logic [31:0] VIRUS_NORM_THR      = 32'h0000_F000;
 
+  // Normal angle cases a, b and c: query normal code and near pixel's
+  // normal code. The decoded normals are 0.0, 54.1 and 44.5 degrees apart,
+  // with dot products of 5,377, 5,461 and 8,128, so case b has the larger dot
+  // product of a and b but the wider angle.
+  localparam logic [2:0][15:0] ANGLE_QUERY_CODE = {16'h7F00, 16'h2A2A, 16'h2A2A};
+  localparam logic [2:0][15:0] ANGLE_PIXEL_CODE = {16'h403F, 16'h0000, 16'h2A2A};
+  localparam int               ANGLE_CASES      = 3;
+  localparam int               ANGLE_QUERIES    = 12;
+  localparam int               ANGLE_PHASES     = 6;
+
   // Scan shift: bits compared once a chain's delay is found, and the longest
   // chain searched for in a stitched netlist
   localparam int SCAN_CONFIRM = 64;
@@ -188,6 +198,7 @@ module pce_tb;
   // ==========================================================================
 
   string        test_name;
+  string        test_names [$];
   int           errors;
   longint       edge_count;
   real          clk_period;
@@ -269,6 +280,10 @@ module pce_tb;
   bit [1:0]     ambiguous_match [int];
   int           coverage [C_BINS];
   int           sector_hits [8];
+
+  // Results kept by ID while a run reads them itself
+  bit           keep_results;
+  logic [159:0] kept_results [bit [31:0]];
 
   // Reference load
   logic [63:0]  staged [2][PIXELS];
@@ -1206,6 +1221,9 @@ module pce_tb;
     id = data[159:128];
     result_total++;
     note_virus_result(id);
+    if (keep_results) begin
+      kept_results[id] = data;
+    end
     if (!sb_expect.exists(id)) begin
       fail($sformatf("result %h has no outstanding query (lost reset, repeat or bad ID)", data));
       return;
@@ -2574,6 +2592,192 @@ module pce_tb;
     check_ambiguous();
     check_pose_registers();
     reg_expect(A_CTRL, 32'd1, 32'hFFFF_FFFF);
+  endtask
+
+  // Normal gate as a cosine. Each window holds one pixel 0.02 m from the
+  // query point, and every other pixel of the image lies 12 m or more
+  // away, so the normal gate alone decides between that pixel and an empty
+  // result. Every result is checked against the model by the scoreboard and
+  // against the table below, which follows from the angles of the cases.
+  task automatic test_normal_angle();
+    logic [95:0]  query [ANGLE_CASES][ANGLE_QUERIES];
+    int           near [ANGLE_CASES][ANGLE_QUERIES];
+    logic [15:0]  near_key [ANGLE_CASES][ANGLE_QUERIES];
+    logic [15:0]  threshold [ANGLE_PHASES];
+    string        angle [ANGLE_PHASES];
+    logic [2:0]   passing [ANGLE_PHASES];
+    int           passed [ANGLE_CASES];
+    int           order [ANGLE_CASES];
+    logic [159:0] result;
+    logic [159:0] expected;
+    projection_t  proj;
+    dispatch_t    route;
+    bit           straddle;
+    bit           hit;
+    int           ring;
+    int           column;
+    int           sector;
+    int           lower_columns;
+    int           slot;
+    int           pixel_ring;
+    int           pixel_column;
+    int           index;
+    longint       d2;
+    longint       d;
+    int           misses;
+    int           broken;
+
+    // Thresholds, round(cos(angle) * 16384), and the cases passing at each
+    // (bit 0 a, bit 1 b, bit 2 c)
+    threshold = '{16'h8000, 16'h2923, 16'h3107, 16'h2000, 16'h15E4, 16'h4000};
+    angle     = '{"-1.0 (reset)", "50 degrees", "40 degrees", "60 degrees", "70 degrees", "1.0"};
+    passing   = '{3'b111, 3'b101, 3'b001, 3'b111, 3'b111, 3'b001};
+
+    // Cases by angle, narrowest first
+    order = '{0, 2, 1};
+
+    // Pixels 20 m out, 12 m or more behind any query point
+    for (int r = 0; r < RINGS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        staged[0][global_index(r, c)] = {surface_point(r + 0.5, c + 0.5, 5120.0),
+                                         ANGLE_PIXEL_CODE[(r + c) % ANGLE_CASES]};
+      end
+    end
+
+    // Queries 8 m out, one ring band a case. Queries 0 to 7 lie inside
+    // sectors 0 to 7, and 8 to 11 straddle edges 0-1, 2-3, 5-6 and 7-0 with
+    // the near pixel in the lower half, the upper, the lower and the upper.
+    for (int k = 0; k < ANGLE_CASES; k++) begin
+      ring = 5 + 10 * k;
+      for (int j = 0; j < ANGLE_QUERIES; j++) begin
+        straddle = (j >= 8);
+        if (straddle) begin
+          sector = (j == 8) ? 0 : ((j == 9) ? 2 : ((j == 10) ? 5 : 7));
+          column = ((sector + 1) * 128) % COLUMNS;
+        end else begin
+          sector = j;
+          column = sector * 128 + 64;
+        end
+        query[k][j] = {32'd0, surface_point(ring + 0.5, column + 0.5, 2048.0), ANGLE_QUERY_CODE[k]};
+        proj = project(active_pose, query[k][j]);
+        route = dispatch(proj.column);
+        if (proj.empty || int'(proj.ring) != ring || route.straddle != straddle) begin
+          fail($sformatf("normal_angle: case %0d query %0d misses its window: %s", k, j,
+                         describe_query(query[k][j], active_pose)));
+        end
+
+        // Near pixel in a slot that moves from query to query
+        lower_columns = 128 - int'(route.first[6:0]);
+        if (!straddle) begin
+          slot = (5 * j + 7 * k) % 24;
+        end else if (j % 2 == 0) begin
+          slot = (5 * j + k) % (3 * lower_columns);
+        end else begin
+          slot = 3 * lower_columns + (5 * j + k) % (24 - 3 * lower_columns);
+        end
+        pixel_ring = int'(proj.ring) - 1 + slot % 3;
+        pixel_column = (int'(proj.column) - 4 + slot / 3 + COLUMNS) % COLUMNS;
+        near[k][j] = global_index(pixel_ring, pixel_column);
+        staged[0][near[k][j]] = {proj.point[0] + 16'd5, proj.point[1] - 16'd3, proj.point[2] + 16'd2,
+                                 ANGLE_PIXEL_CODE[k]};
+      end
+    end
+
+    // Every window pixel but the near one lies more than 10 m away
+    for (int k = 0; k < ANGLE_CASES; k++) begin
+      for (int j = 0; j < ANGLE_QUERIES; j++) begin
+        proj = project(active_pose, query[k][j]);
+        hit = 1'b0;
+        for (int n = 0; n < 24; n++) begin
+          pixel_ring = int'(proj.ring) - 1 + n % 3;
+          pixel_column = (int'(proj.column) - 4 + n / 3 + COLUMNS) % COLUMNS;
+          index = global_index(pixel_ring, pixel_column);
+          d2 = 0;
+          for (int i = 0; i < 3; i++) begin
+            d = longint'($signed(proj.point[i])) - longint'($signed(staged[0][index][48 - 16 * i +: 16]));
+            d2 += d * d;
+          end
+          if (index == near[k][j]) begin
+            hit = 1'b1;
+            near_key[k][j] = 16'(d2 >> 4);
+            if (d2 > 655) begin
+              fail($sformatf("normal_angle: near pixel %0d of case %0d lies %0d LSB^2 away", index, k, d2));
+            end
+          end else if (d2 <= 2560 * 2560) begin
+            fail($sformatf("normal_angle: pixel %0d in the window of case %0d query %0d lies within 10 m",
+                           index, k, j));
+          end
+        end
+        if (!hit) begin
+          fail($sformatf("normal_angle: case %0d query %0d has no near pixel in its window", k, j));
+        end
+      end
+    end
+    load_and_wait(0, 64, "load_cycles");
+
+    // One pass over every query at each threshold
+    keep_results = 1'b1;
+    for (int phase = 0; phase < ANGLE_PHASES; phase++) begin
+      if (phase > 0) begin
+        reg_write(A_NORM_THR, 32'(threshold[phase]));
+        commit_pose();
+        wait_status_clear(32'h4, 20);
+      end
+      kept_results.delete();
+      for (int k = 0; k < ANGLE_CASES; k++) begin
+        for (int j = 0; j < ANGLE_QUERIES; j++) begin
+          query[k][j][95:64] = next_id();
+          directed_queue.push_back(query[k][j]);
+        end
+      end
+      accepted_mark = accepted_count + ANGLE_CASES * ANGLE_QUERIES;
+      wait (accepted_count >= accepted_mark);
+      wait_outstanding(2000);
+
+      // Results against the table
+      misses = 0;
+      for (int k = 0; k < ANGLE_CASES; k++) begin
+        passed[k] = 0;
+        for (int j = 0; j < ANGLE_QUERIES; j++) begin
+          if (!kept_results.exists(query[k][j][95:64])) begin
+            fail($sformatf("normal_angle: no result for case %0d query %0d", k, j));
+            misses++;
+            continue;
+          end
+          result = kept_results[query[k][j][95:64]];
+          hit = result_count(result) == 1 && int'(result[31:16]) == near[k][j];
+          passed[k] += int'(hit);
+          expected = {query[k][j][95:64], {4{32'hFFFF_FFFF}}};
+          if (passing[phase][k]) begin
+            expected[31:0] = {16'(near[k][j]), near_key[k][j]};
+          end
+          if (result !== expected) begin
+            misses++;
+            fail($sformatf("normal_angle: NORM_THR %h (%s), case %s: %s\n  expected %s\n  actual   %h",
+                           threshold[phase], angle[phase], (k == 0) ? "a" : ((k == 1) ? "b" : "c"),
+                           describe_query(query[k][j], active_pose),
+                           passing[phase][k] ? $sformatf("pixel %0d", near[k][j]) : "an empty result",
+                           result));
+          end
+        end
+      end
+      // A narrower angle passes wherever a wider one passes
+      broken = 0;
+      for (int wide = 1; wide < ANGLE_CASES; wide++) begin
+        for (int narrow = 0; narrow < wide; narrow++) begin
+          if (passed[order[wide]] > 0 && passed[order[narrow]] < ANGLE_QUERIES) begin
+            broken++;
+            fail($sformatf("normal_angle: NORM_THR %h passes case %s in %0d queries but case %s, at a narrower angle, in only %0d",
+                           threshold[phase], (order[wide] == 1) ? "b" : "c", passed[order[wide]],
+                           (order[narrow] == 0) ? "a" : "c", passed[order[narrow]]));
+          end
+        end
+      end
+      $display("normal_angle: NORM_THR %h (%s): near pixel returned in a %0d, b %0d, c %0d of %0d, %0d differ from the table, angle order broken %0d times",
+               threshold[phase], angle[phase], passed[0], passed[1], passed[2], ANGLE_QUERIES, misses, broken);
+    end
+    keep_results = 1'b0;
+    check_pose_registers();
   endtask
 
   // Scan ports before the power-on reset, with the resets still low from time
@@ -3954,6 +4158,7 @@ module pce_tb;
     res_ready_pct = 100;
     res_hold_low = 1'b0;
     res_stall = 1'b0;
+    keep_results = 1'b0;
     ambiguous_count = 0;
     load_go = 1'b0;
     load_active = 1'b0;
@@ -4005,23 +4210,51 @@ module pce_tb;
     clear_image();
     clk_domain_reset();
 
-    case (test_name)
-      "workload":    watchdog_ns = 60000;
-      "virus":       watchdog_ns = 60000;
-      "reset_min":   watchdog_ns = 200000;
-      default:       watchdog_ns = 120000;
-    endcase
+    // A run may chain tests, separated by commas, each from its own
+    // power-on reset
+    test_names.delete();
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          test_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
+    watchdog_ns = 0;
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "workload":  watchdog_ns += 60000;
+        "virus":     watchdog_ns += 60000;
+        "reset_min": watchdog_ns += 200000;
+        default:     watchdog_ns += 120000;
+      endcase
+    end
     $display("test %s", test_name);
 
-    if (test_name == "apb") begin
-      test_scan();
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        access_phase = 0.0;
+        access_latency = -1;
+        clear_image();
+      end else if (test_names[i] == "apb") begin
+        test_scan();
+      end
+      power_on_reset();
+      run_test(test_names[i]);
     end
-    power_on_reset();
-    case (test_name)
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":       test_workload();
       "virus":          test_virus();
       "directed":       test_directed();
       "lanes":          test_lanes();
+      "normal_angle":   test_normal_angle();
       "load_traffic":   test_load_traffic();
       "commit":         test_commit();
       "mbist":          test_mbist();
@@ -4040,10 +4273,9 @@ module pce_tb;
         test_counters();
       end
       "counters":       test_counters();
-      default:          fail($sformatf("unknown test %s", test_name));
+      default:          fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
   task automatic finish_run();
     stream_on = 1'b0;
