@@ -69,7 +69,7 @@
       "+test=commit",
       "+test=mbist",
       "+test=mbist_fault +bank_faults=0.7:stuck1",
-      "+test=reset_clk",
+      "+test=reset_clk,apb_reset",
       "+test=reset_pclk_tck",
       "+test=reset_min",
       "+test=apb"

@@ -90,7 +90,7 @@
       "+test=commit",
       "+test=mbist",
       "+test=mbist_fault +bank_faults=0.0:stuck1,1.1:stuck0,2.2:rise,3.3:fall,4.4:cf_up,5.5:cf_down,6.6:address",
-      "+test=reset_clk",
+      "+test=reset_clk,apb_reset",
       "+test=reset_pclk_tck",
       "+test=reset_min",
       "+test=apb"

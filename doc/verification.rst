@@ -10,7 +10,10 @@ The engine is verified at the top level by one self-checking testbench,
 it: the three streams on clk, APB on pclk and the TAP on tck. The partition
 ``pce_sector`` is tested where it stands, as ``dut.u_sector0`` to
 ``dut.u_sector7``, by the same runs. The testbench does not look inside the
-design. Everything it checks is seen at the ports of ``pce_top``.
+design. Everything it checks is seen at the ports of ``pce_top``, except for
+two probes of the APB crossing in the ``apb_reset`` run, which are compiled
+only with the define ``PCE_TB_PROBES``. The sign-off runs leave it out,
+because a netlist has neither name.
 
 Expected results come from a reference model, ``pce_model_pkg``, written from
 the specification alone as a package of functions. It covers the decode of the
@@ -197,6 +200,22 @@ power-on reset. Every other run starts with the power-on reset.
        below, and a case at a wider angle must never pass where one at a
        narrower angle fails.
      - Normal gate as a cosine, both signs of dot, threshold clamp at 1.0
+   * - ``apb_reset``
+     - With both clocks steady and ``presetn`` and ``trst_n`` high, writes
+       0x2345 to R00 over 0x0123, or reads 0x1234 from it, while ``rst_n``
+       falls 0 to 16 ns after the pclk edge that samples the setup phase, in
+       steps of 200 ps, and stays low for 8 clk cycles or for 6.5 ns. A
+       third pair of sweeps moves the fall by a random part of a clk cycle.
+       ``pready`` must stay low from the fall until the clk domain has left
+       reset (the second clk edge that samples ``rst_n`` high). A write
+       whose ``pready`` rose after the fall must read back 0x2345, and one
+       that rose before it 0x4000. A read returns 0x4000 and 0x1234 in the
+       same cases. Every access must complete within 8 pclk cycles of its
+       setup phase or of the release, whichever is later. With the probes,
+       the register file's held read data must also be unchanged at the
+       pclk edge that raises ``pready`` and the two before it. Prints the
+       counts of each sweep.
+     - APB access across ``rst_n``, read data held for its capture
    * - ``load_traffic``
      - Starts a load during full-rate traffic and checks that no query is
        taken after the first cycle of the request, that earlier queries are
@@ -281,8 +300,8 @@ power-on reset. Every other run starts with the power-on reset.
        MBIST with no image.
      - Register map, scan ports
 
-The design files list at most twelve runs, so the ``normal_angle`` test
-follows the ``lanes`` test in one entry, ``+test=lanes,normal_angle``. Each
+The design files list at most twelve runs, so two entries chain two tests
+each, ``+test=lanes,normal_angle`` and ``+test=reset_clk,apb_reset``. Each
 test of a chain starts from its own power-on reset.
 
 The ``normal_angle`` cases are given in the following table. The normals are
@@ -397,11 +416,13 @@ listing each mismatch with its query, the query's projection and dispatch,
 and the expected and actual result.
 
 The testbench is built with Verilator (``--binary --timing``) and also runs in
-the four-state simulator named in tools/. Behavioural models of the kit cells
-used in the RTL and of ``fakeram_256x128`` are in ``tb/models``. None of them is
-listed in the design files. The sign-off configuration of each level names the
-SRAM model as the macro's model, so the sign-off command simulates every bank
-with it, and supplies its own models of the kit cells.
+the four-state simulator named in tools/. A run on the RTL may define
+``PCE_TB_PROBES`` to add the probes of the ``apb_reset`` run. Behavioural
+models of the kit cells used in the RTL and of ``fakeram_256x128`` are in
+``tb/models``. None of them is listed in the design files. The sign-off
+configuration of each level names the SRAM model as the macro's model, so the
+sign-off command simulates every bank with it, and supplies its own models of
+the kit cells.
 
 The ``mbist_fault`` run needs ``+bank_faults=LIST``, a comma-separated list of
 entries ``S:KIND`` or ``S.B:KIND`` that names some of the partitions 0 to 7,

@@ -16,6 +16,7 @@ module pce_tb;
   localparam logic [11:0] A_CTRL       = 12'h004;
   localparam logic [11:0] A_CMD        = 12'h008;
   localparam logic [11:0] A_STATUS     = 12'h00C;
+  localparam logic [11:0] A_R00        = 12'h010;
   localparam logic [11:0] A_TX         = 12'h034;
   localparam logic [11:0] A_TY         = 12'h038;
   localparam logic [11:0] A_DIST_THR   = 12'h040;
@@ -100,6 +101,15 @@ module pce_tb;
   localparam int               ANGLE_CASES      = 3;
   localparam int               ANGLE_QUERIES    = 12;
   localparam int               ANGLE_PHASES     = 6;
+
+  // APB accesses across a clk reset: rst_n falls 0 to 16 ns after the pclk
+  // edge that samples the setup phase, in steps of 200 ps, and each access
+  // must complete within 8 pclk cycles of its setup phase or of the clk
+  // domain's release, whichever is later
+  localparam int  RESET_OFFSETS     = 81;
+  localparam real RESET_OFFSET_STEP = 0.2;
+  localparam int  RESET_SWEEPS      = 6;
+  localparam int  RESET_WAIT_PCLK   = 8;
 
   // Scan shift: bits compared once a chain's delay is found, and the longest
   // chain searched for in a stitched netlist
@@ -319,6 +329,30 @@ module pce_tb;
   // Reset tracking
   int           rst_low_edges;
   realtime      rst_event_time;
+  realtime      rst_fall_time;
+  int           rst_high_edges;
+  realtime      clk_release_time;
+
+  // Last pready rise, and whether the clk side's held read data stood still
+  // over the three pclk edges up to it
+  realtime      pready_rise_time;
+  bit           pready_held_steady;
+  logic [31:0]  held_history [3];
+  realtime      probe_release_time;
+
+  // Outcomes of the accesses across a clk reset
+  typedef struct {
+    int accesses;
+    int completed_before;
+    int completed_after;
+    int in_reset;
+    int in_reset_early;
+    int wrong_value;
+    int late;
+    int held_moved;
+  } reset_tally_t;
+
+  reset_tally_t reset_tally;
 
   // APB and TAP
   realtime      apb_start_time;
@@ -1290,11 +1324,20 @@ module pce_tb;
     clk_cycle = $realtime - clk_rise_time;
     clk_rise_time = $realtime;
 
-    // Reset tracking
+    // Reset tracking. The clk domain leaves reset at the second edge that
+    // samples rst_n high, when the top's two synchronizer stages release it.
     if (rst_n === 1'b0) begin
       rst_low_edges++;
     end else begin
       rst_low_edges = 0;
+    end
+    if (rst_n !== 1'b1) begin
+      rst_high_edges = 0;
+    end else if (rst_high_edges < 2) begin
+      rst_high_edges++;
+      if (rst_high_edges == 2) begin
+        clk_release_time = $realtime;
+      end
     end
     note_events();
 
@@ -1530,6 +1573,32 @@ module pce_tb;
   end
 
   // ==========================================================================
+  // pready and the held read data
+  // ==========================================================================
+
+  always @(posedge pready) begin
+    pready_rise_time = $realtime;
+    pready_held_steady = (held_history[0] === held_history[1] && held_history[1] === held_history[2]);
+  end
+
+`ifdef PCE_TB_PROBES
+  // Runs on the RTL may look inside the design with this define. The bridge
+  // loads prdata from the held read data at the edge that raises pready, so
+  // the data must have stood still since the acknowledge crossed, that is at
+  // that edge and the two before it. The sign-off runs leave the define out,
+  // because a netlist has neither name.
+  always @(posedge pclk) begin
+    held_history[2] = held_history[1];
+    held_history[1] = held_history[0];
+    held_history[0] = dut.u_regfile.hold_rdata;
+  end
+
+  always @(posedge dut.reset_n) begin
+    probe_release_time = $realtime;
+  end
+`endif
+
+  // ==========================================================================
   // Waits
   // ==========================================================================
 
@@ -1562,7 +1631,8 @@ module pce_tb;
   // ==========================================================================
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr, output bit aborted);
+                            output logic [31:0] rdata, output bit slverr, output bit aborted,
+                            input int wait_limit = 20000);
     int waits;
     aborted = 1'b0;
     rdata = '0;
@@ -1599,7 +1669,7 @@ module pce_tb;
           fail("pready unknown");
         end
         waits++;
-        if (waits > 20000) begin
+        if (waits > wait_limit) begin
           fail($sformatf("APB access to %h never completed", address));
           aborted = 1'b1;
           break;
@@ -2133,6 +2203,9 @@ module pce_tb;
   function automatic void set_rst_n(logic value);
     rst_n = value;
     rst_event_time = $realtime;
+    if (value === 1'b0) begin
+      rst_fall_time = $realtime;
+    end
   endfunction
 
   // Clears the bench's view of the clk domain
@@ -2777,6 +2850,182 @@ module pce_tb;
                threshold[phase], angle[phase], passed[0], passed[1], passed[2], ANGLE_QUERIES, misses, broken);
     end
     keep_results = 1'b0;
+    check_pose_registers();
+  endtask
+
+  // APB access to R00 with rst_n falling a given time after the pclk edge
+  // that samples the setup phase. A write of 0x2345 over 0x0123 or a read of
+  // 0x1234 is sorted by its pready rise: one that rose after rst_n fell must
+  // have waited for the clk domain's release and acted on the reset values,
+  // and one that rose before it was cleared by the reset.
+  task automatic access_across_reset(input bit write, input realtime offset, input realtime length,
+                                     input string label);
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    bit          slverr;
+    bit          aborted;
+    bit          after;
+    realtime     rise;
+    realtime     setup_edge;
+    realtime     fall;
+    realtime     release_time;
+    realtime     limit;
+
+    reg_write(A_R00, write ? 32'h0123 : 32'h1234);
+    wait_pclk(2);
+    pready_rise_time = 0.0;
+    join_count[18] = 0;
+    fork
+      begin
+        apb_access(write, A_R00, 32'h2345, data, slverr, aborted, 4 * RESET_WAIT_PCLK);
+        join_count[18]++;
+      end
+      begin
+        wait (psel === 1'b1);
+        @(posedge pclk);
+        setup_edge = $realtime;
+
+        // 1 ps late, so that no rst_n edge meets a pclk edge in one instant
+        #(offset + 0.001);
+        set_rst_n(1'b0);
+        bench_loaded = 1'b0;
+        fall = $realtime;
+        #(length);
+        clk_domain_reset();
+        set_rst_n(1'b1);
+        join_count[18]++;
+      end
+    join_none
+    wait (join_count[18] == 2);
+    wait (rst_high_edges == 2);
+    wait_clk(2);
+    release_time = clk_release_time;
+`ifdef PCE_TB_PROBES
+    if (probe_release_time > release_time) begin
+      release_time = probe_release_time;
+    end
+`endif
+
+    // Sort by the pready rise
+    reset_tally.accesses++;
+    rise = pready_rise_time;
+    if (aborted || rise < setup_edge) begin
+      reset_tally.late++;
+      fail($sformatf("%s: access at offset %0.1f ns never completed", label, offset));
+      return;
+    end
+    after = rise > fall;
+    if (after) begin
+      reset_tally.completed_after++;
+    end else begin
+      reset_tally.completed_before++;
+    end
+
+    // pready low from the rst_n fall to the clk domain's release
+    if (after && rise <= release_time) begin
+      reset_tally.in_reset++;
+      if (rise - fall < RESET_EDGES * clk_cycle) begin
+        reset_tally.in_reset_early++;
+      end
+      fail($sformatf("%s: pready rose %0.3f ns after rst_n fell, %0.3f ns before the clk domain left reset (offset %0.1f ns)",
+                     label, rise - fall, release_time - rise, offset));
+    end
+
+    // Bounded wait
+    limit = ((release_time > setup_edge && after) ? release_time : setup_edge) + RESET_WAIT_PCLK * PCLK_PERIOD;
+    if (apb_end_time > limit) begin
+      reset_tally.late++;
+      fail($sformatf("%s: access completed %0.3f ns past its bound (offset %0.1f ns)", label,
+                     apb_end_time - limit, offset));
+    end
+    if (slverr) begin
+      fail($sformatf("%s: pslverr at offset %0.1f ns", label, offset));
+    end
+
+    // Read data held still from the acknowledge to the capture
+`ifdef PCE_TB_PROBES
+    if (!pready_held_steady) begin
+      reset_tally.held_moved++;
+      fail($sformatf("%s: held read data changed in the pclk edges before the capture (offset %0.1f ns)",
+                     label, offset));
+    end
+`endif
+
+    // Outcome on R00
+    if (write) begin
+      reg_read(A_R00, readback);
+      expected = after ? 32'h2345 : 32'h4000;
+      set_pose_field(shadow_pose, 0, readback);
+    end else begin
+      readback = data;
+      expected = after ? 32'h4000 : 32'h1234;
+    end
+    if (readback !== expected) begin
+      reset_tally.wrong_value++;
+      fail($sformatf("%s: %s that completed %0.3f ns %s rst_n fell (offset %0.1f ns) %s %h, expected %h",
+                     label, write ? "write" : "read", after ? rise - fall : fall - rise,
+                     after ? "after" : "before", offset,
+                     write ? "left R00 at" : "returned", readback, expected));
+    end
+  endtask
+
+  function automatic string reset_summary(reset_tally_t tally);
+    string held;
+`ifdef PCE_TB_PROBES
+    held = $sformatf("%0d", tally.held_moved);
+`else
+    held = "(not probed)";
+`endif
+    return $sformatf({"%0d accesses, %0d completed before rst_n fell and %0d after; failed: ",
+                      "pready in clk reset %0d (%0d within %0d clk edges of the fall), value %0d, ",
+                      "not complete in bound %0d, held data moved %s"},
+                     tally.accesses, tally.completed_before, tally.completed_after, tally.in_reset, tally.in_reset_early,
+                     RESET_EDGES, tally.wrong_value, tally.late, held);
+  endfunction
+
+  // Writes and reads of R00 across a clk reset at its minimum length of
+  // 8 clk cycles and at 6.5 ns, with rst_n swept over the access and, in the
+  // last two sweeps, moved by a random part of a clk cycle
+  task automatic test_apb_reset();
+    reset_tally_t total;
+    bit           write;
+    realtime      length;
+    realtime      shift;
+    string        label;
+
+    $display("apb_reset: clk period %0.4f ns, pclk period %0.4f ns", clk_cycle, PCLK_PERIOD);
+    total = '{default: 0};
+    for (int sweep = 0; sweep < RESET_SWEEPS; sweep++) begin
+      write = (sweep % 2 == 0);
+      length = (sweep / 2 == 1) ? 6.5 : 8.0 * clk_cycle;
+      label = $sformatf("rst_n low %0.3f ns", length);
+      if (sweep >= 4) begin
+        label = {label, " at a random clk phase"};
+      end
+      if (write) begin
+        label = {"writes, ", label};
+      end else begin
+        label = {"reads, ", label};
+      end
+
+      reset_tally = '{default: 0};
+      for (int step = 0; step < RESET_OFFSETS; step++) begin
+        shift = (sweep >= 4) ? clk_cycle * real'(test_random(1000)) / 1000.0 : 0.0;
+        access_across_reset(write, step * RESET_OFFSET_STEP + shift, length, label);
+      end
+      $display("apb_reset: %s: %s", label, reset_summary(reset_tally));
+
+      total.accesses += reset_tally.accesses;
+      total.completed_before += reset_tally.completed_before;
+      total.completed_after += reset_tally.completed_after;
+      total.in_reset += reset_tally.in_reset;
+      total.in_reset_early += reset_tally.in_reset_early;
+      total.wrong_value += reset_tally.wrong_value;
+      total.late += reset_tally.late;
+      total.held_moved += reset_tally.held_moved;
+    end
+    $display("apb_reset: all sweeps: %s", reset_summary(total));
     check_pose_registers();
   endtask
 
@@ -4169,6 +4418,13 @@ module pce_tb;
     load_last_edge = -10;
     load_index = 0;
     rst_low_edges = 0;
+    rst_high_edges = 0;
+    rst_fall_time = 0.0;
+    clk_release_time = 0.0;
+    probe_release_time = 0.0;
+    pready_rise_time = 0.0;
+    pready_held_steady = 1'b1;
+    held_history = '{32'd0, 32'd0, 32'd0};
     tap_state = TLR;
     trst_recent = 1'b1;
     tap_update_time = 0.0;
@@ -4229,6 +4485,7 @@ module pce_tb;
         "workload":  watchdog_ns += 60000;
         "virus":     watchdog_ns += 60000;
         "reset_min": watchdog_ns += 200000;
+        "apb_reset": watchdog_ns += 300000;
         default:     watchdog_ns += 120000;
       endcase
     end
@@ -4262,6 +4519,7 @@ module pce_tb;
       "reset_clk":      test_reset_clk();
       "reset_pclk_tck": test_reset_pclk_tck();
       "reset_min":      test_reset_min();
+      "apb_reset":      test_apb_reset();
       "apb": begin
         test_apb();
 
