@@ -36,6 +36,7 @@
     "top": "pce_tb",
     "instance": "dut.u_sector0",
     "files": [
+      "rtl/top/pce_angle_scale.sv",
       "rtl/top/pce_apb_bridge.sv",
       "rtl/top/pce_dispatch.sv",
       "rtl/top/pce_id_table.sv",

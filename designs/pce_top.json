@@ -18,6 +18,7 @@
     "rtl/sector/pce_sorter.sv",
     "rtl/sector/pce_spine_receive.sv",
     "rtl/sector/pce_window_walk.sv",
+    "rtl/top/pce_angle_scale.sv",
     "rtl/top/pce_apb_bridge.sv",
     "rtl/top/pce_dispatch.sv",
     "rtl/top/pce_id_table.sv",

@@ -144,8 +144,8 @@ The slave follows the AMBA APB protocol with ``pready`` and ``pslverr``. An
 access has a setup phase (``psel`` high, ``penable`` low) and an access phase
 (``penable`` high) that lasts until ``pready`` is high. ``prdata`` and
 ``pslverr`` are valid in the cycle in which ``pready`` is high, and
-``pslverr`` is low at any other time. Addresses are byte addresses, and only
-word-aligned addresses are decoded.
+``pslverr`` is low at any other time. Addresses are byte addresses, and
+every register lies at a word-aligned address.
 
 4.2 Wait states
 ---------------
@@ -154,12 +154,13 @@ The registers are held in the clk domain, so every access waits with
 ``pready`` low while the request crosses to clk and the answer crosses back.
 The number of wait states depends on the phase of the two clocks, and the
 master must accept any number. An access that waits for neither a reset nor a
-commit completes within 8 pclk cycles of its setup phase. An access also waits
-in two cases.
+commit completes within 8 pclk cycles, the setup phase's cycle counted as the
+first. An access also waits in two cases.
 
 * While clk is in reset, an access waits until the clk domain is out of reset,
   then completes on the reset register values. A write then takes effect on
-  top of them.
+  top of them. ``pready`` stays low from the moment ``rst_n`` falls until two
+  pclk edges after it rises.
 * While a commit is pending, a write to a shadow register or to CMD waits
   until the commit has ended.
 
@@ -169,8 +170,9 @@ the commit itself waits for a load (up to about 16,400 clk cycles, or 12 us).
 4.3 Errors
 ----------
 
-An access to an address not listed, a write to a read-only register, or a CMD
-write with both bits set completes with ``pslverr`` high and changes nothing.
+An access to an address not listed or not word-aligned, a write to a
+read-only register, or a CMD write with both bits set completes with
+``pslverr`` high and changes nothing.
 Reads of CMD return 0. A CMD write with neither bit set completes normally and
 changes nothing. Unused register bits read as 0 and ignore writes.
 
@@ -202,17 +204,21 @@ Address  Name          Type  Reset         Bits
 0x040    DIST_THR      RW    0x00010000    [31:0]
 0x044    NORM_THR      RW    0x8000        [15:0], signed, cosine of the widest
                                            angle passed, LSB 2^-14
-0x048    ELEV_BASE     RW    0xEE39        [15:0] (-4551, that is -25 degrees)
-0x04C    ELEV_SCALE    RW    288           [15:0] (32 rings over 40 degrees)
+0x048    ELEV_BASE     RW    0xEE39        [15:0], signed (-4551, that is
+                                           -25 degrees)
+0x04C    ELEV_SCALE    RW    288           [15:0], unsigned (32 rings over
+                                           40 degrees)
 0x050    QUERY_COUNT   RW    0             [31:0] event counter, section 5.4
 0x054    RESULT_COUNT  RW    0             [31:0] event counter, section 5.4
 0x058    QUERY_STALL   RW    0             [31:0] event counter, section 5.4
 0x05C    RESULT_STALL  RW    0             [31:0] event counter, section 5.4
 =======  ============  ====  ============  ====================================
 
-With ``LANES`` = 4, INFO reads 0x00020804. Bits [31:16] of INFO give the
-block's revision, which is 2 from release 1.1 on (release 1.0 reads 1 and
-has no counters, so 0x050 to 0x05C are errors there). TX, TY and TZ lie at 0x034, 0x038
+With ``LANES`` = 4, INFO reads 0x00030804. Bits [31:16] of INFO give the
+block's revision, which is 3 from release 1.3 on, where NORM_THR holds a
+cosine. Releases 1.1 and 1.2 read 2 and compare NORM_THR with the raw dot
+product, and release 1.0 reads 1 and has no counters, so 0x050 to 0x05C are
+errors there. TX, TY and TZ lie at 0x034, 0x038
 and 0x03C. STATUS bit 8 + s is the MBIST fail bit of ``u_sector<s>``.
 
 5.2 Active set
@@ -296,7 +302,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 =======  ============  =====================================================
 Code     Instruction   Data register
 =======  ============  =====================================================
-0001     IDCODE        32 bits, 0x20CE8001 (version 2, part 0x0CE8); the
+0001     IDCODE        32 bits, 0x30CE8001 (version 3, part 0x0CE8); the
                        reset instruction
 1000     MBIST_CTRL    1 bit; Update-DR with 1 requests an MBIST run, as the
                        CMD bit does
@@ -408,11 +414,16 @@ says so, and the testbench must accept either outcome.
      - The access waits with ``pready`` low until the clk domain is out of
        reset, then completes on the reset register values. A write takes
        effect after the reset.
-   * - APB access performed by the clk domain just before ``rst_n`` takes
-       effect, before ``pready`` has risen
+   * - APB access performed by the clk domain before ``rst_n`` falls, whose
+       ``pready`` has not risen when it falls
      - The access is performed again after the reset, on the reset register
-       values, and then completes. A CMD write then requests its operation
-       again.
+       values, and completes on that repeat. A read returns the reset value,
+       and a CMD write requests its operation again.
+   * - ``rst_n`` falling at the pclk edge at which ``pready`` would rise
+     - Either outcome: ``pready`` rises and the access took effect before the
+       reset, or ``pready`` stays low and the access is performed again after
+       it. The bridge's request, state and read data follow ``pready``, so
+       they agree on which.
    * - ``rst_n`` while an APB write waits for a commit
      - The commit is cleared with the rest of the clk domain. The write
        completes after the reset, on the reset register values.
@@ -468,10 +479,12 @@ says so, and the testbench must accept either outcome.
      - The CMD write waits, as above, and then requests a new commit.
    * - MBIST requested while an MBIST run is pending, or from the TAP and APB
        together
-     - The requests join one run.
+     - The requests join one run if the clk domain takes both before the run
+       begins (specification, section 9.1).
    * - MBIST requested while a run is in progress
      - A new run follows the current one. A TAP update made before the
-       previous TAP request has been acknowledged is covered by that
+       previous TAP request has been acknowledged (the TAP sees the
+       acknowledge two tck cycles after its Update-DR) is covered by that
        request's run.
    * - MBIST_CTRL update while clk is in reset
      - The request is acknowledged after the reset but not performed, since

@@ -44,8 +44,8 @@ Cycle  Stage             Work
                          banks, one-hot crossbar selects are formed
 2      read              macro data through the crossbar into lane stage 0
 3      lane stage 0      \|p' - v\| of each axis, octahedral decode
-4      lane stage 1      partial squares, normal products
-5      lane stage 2      d2 and dot
+4      lane stage 1      partial squares, normal products, aa
+5      lane stage 2      d2, dot and 16 \|a\|
 6      lane stage 3      threshold compares, key, candidate
 7      candidate         pre-sort of the ``LANES`` candidates
 8      pre-sorted        sorter loop
@@ -71,16 +71,16 @@ The query bus is registered at the ports. The packet type is decoded from
 rises is taken. Type 3 packets are ignored, and the unused bits of every
 packet are ignored.
 
-A configuration packet writes all three configuration registers, and with bit
-49 set it also clears the write pointer. Its fields are used from the cycle
+A configuration packet writes both configuration registers, and with bit 49
+set it also clears the write pointer. Its fields are used from the cycle
 after the packet register, by every group that reaches the threshold compare
-later. The registers are listed below.
+later. The normal gate's threshold comes with each query instead (section
+2.8). The registers are listed below.
 
 ==================  ============  ===========  ===============================
 Register            Packet bits   Reset        Use
 ==================  ============  ===========  ===============================
 ``dist_threshold``  [31:0]        0x00010000   d2 compare
-``norm_threshold``  [47:32]       0x8000       dot compare (signed)
 ``gates_open``      [48]          0            force_open of every clock gate
 write pointer       [49] clears   0            reference write position
 ==================  ============  ===========  ===============================
@@ -109,9 +109,11 @@ returned at the end of a reset.
 The walk takes the queue head when it is idle, or in the cycle of the last
 group of the query before, if the admission rule of section 4.8 allows. It
 copies the ring and first column into its walk registers, and the tag, point
-and rotated normal into one of two query slots, used in turn. Each lane takes
-the point and normal of its group's slot into its own registers, and the
-sorter takes the tag with the first group of a query. With
+and rotated normal into one of two query slots, used in turn, with the
+normal gate's threshold k and all. Each lane takes the point and normal of
+its group's slot into its own registers, the threshold reaches the lanes
+through one register that they share, and the sorter takes the tag with the
+first group of a query. With
 ``LANES`` at most 4 a walk takes at least 6 cycles, so a slot is only
 rewritten after the last use of its query.
 
@@ -158,13 +160,16 @@ Stage    Function
          whichever is not negative, so no negate follows a subtract, and
          the normal decode of section 2.2 to three 9-bit components
 1        each square as three 8 by 8 products of its halves h and l,
-         (256h + l)^2 = 65536 h^2 + 512 hl + l^2, and the three products
-         m[i] * a[i] (10 by 9 bits)
+         (256h + l)^2 = 65536 h^2 + 512 hl + l^2, the three products
+         m[i] * a[i] (10 by 9 bits) and aa (15 bits)
 2        d2 as one sum of the nine partial squares (34 bits, since d2 is
          below 3 * 2^32, so the 35-bit d2 of section 2.8 has a zero top bit),
-         dot as the sum of the three products (21 bits)
-3        pass = d2 <= ``dist_thr`` and dot >= ``norm_thr``, key =
-         min(d2 >> 4, 65535), candidate {key, local index}
+         dot as the sum of the three products (18 bits), and len(aa) (12
+         bits) from the table of section 2.8, with y = aa, or y = aa >> 2
+         and the result doubled where aa >= 16,384
+3        pass = d2 <= ``dist_thr`` and (all or 256 dot >= k len(aa)), with
+         one product of 15 by 12 bits, key = min(d2 >> 4, 65535),
+         candidate {key, local index}
 =======  ================================================================
 
 The candidate register holds all ones unless its pixel passed, so an idle or

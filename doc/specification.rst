@@ -102,7 +102,8 @@ Every decoded vector has an L1 norm of about 127, but its length runs from
 73.3 (code 0x2A2A, (42, 42, 43)) to 127 (code 0x7F00, (127, 0, 0)), and the
 rotated query normal of section 2.5 keeps neither. The normal gate of
 section 2.8 therefore compares the cosine of the angle, with both lengths
-divided out.
+taken into the threshold. aa = |a|^2 lies between 5,377 and 17,161 for every
+code.
 
 2.3 Pixels and pixel pairs
 --------------------------
@@ -205,33 +206,50 @@ computes the following.
    d[i]  = p'[i] - v[i]                         (17-bit signed)
    d2    = d[0]^2 + d[1]^2 + d[2]^2              (35-bit unsigned)
    dot   = m[0]*a[0] + m[1]*a[1] + m[2]*a[2]     (18-bit signed)
-   mm    = m[0]^2 + m[1]^2 + m[2]^2              (20-bit unsigned)
    aa    = a[0]^2 + a[1]^2 + a[2]^2              (15-bit unsigned)
-   c     = min(max(norm_thr, -16384), 16384)    (cosine, LSB 2^-14)
-   cc    = (c * c) >> 12                        (c^2, LSB 2^-16)
-   q     = (cc * mm) >> 16                      (20-bit unsigned)
-   s     = dot * dot - q * aa                   (36-bit signed)
-   angle = (dot >= 0 and s >= 0)   if c >= 0
-           (dot >= 0 or  s <= 0)   if c <  0
+   angle = all or (256 * dot >= k * len(aa))
    pass  = (d2 <= dist_thr) and angle
    key   = min(d2 >> 4, 65535)
 
-``dist_thr`` is unsigned 32-bit and ``norm_thr`` signed 16-bit. Only passing
-pixels are candidates. The 16-bit key is the only distance that the sorter,
-the result packet and the merge use.
+``dist_thr`` is unsigned 32-bit. Only passing pixels are candidates. The
+16-bit key is the only distance that the sorter, the result packet and the
+merge use.
+
+k and all are the normal gate's threshold of the query, computed once at the
+top from m and ``norm_thr`` (signed 16-bit) and sent with the query:
+
+.. code-block:: text
+
+   c     = min(max(norm_thr, -16384), 16384)    (cosine, LSB 2^-14)
+   mm    = m[0]^2 + m[1]^2 + m[2]^2              (20-bit unsigned)
+   k     = (c * len(mm)) >>> 14                 (15-bit signed, 16 c |m|)
+   all   = (c = -16384)
+
+len(x) is 16 sqrt(x) from a table. For x = 0 it is 0. Otherwise y = x * 4^s
+is taken for the one integer s that gives 4,096 <= y < 16,384 (a right shift
+by -2s where s < 0), and
+
+.. code-block:: text
+
+   T[j]   = floor(sqrt(65536 * j))               (j = 16 to 64)
+   L(y)   = T[y >> 8] + (((T[(y >> 8) + 1] - T[y >> 8]) * (y & 255)) >> 8)
+   len(x) = L(y) >> s  if s >= 0,  L(y) << -s  if s < 0
 
 The normal gate passes a pixel where the cosine of the angle between m and
-a, dot / (|m| |a|), is at least c / 16,384. Squaring both sides keeps the
-comparison in integers, and the sign of dot decides it where the square
-can't. ``norm_thr`` is therefore a cosine with an LSB of 2^-14 (0x4000 is
-1.0, 0x2D41 is cos 45 degrees), and values outside -1.0 to 1.0 act as the
-nearer end. Its reset value, 0x8000, acts as -1.0 and passes every normal.
-At 1.0 only a parallel normal passes. The two floors make the gate pass a
-little more at a positive threshold and a little less at a negative one, by
-less than 2^-16 + 1 / mm of c^2. At a rotation of unit scale (mm about
-5,400 or more) that is below 0.02 degrees of angle between 20 and 70
-degrees. A query normal rotated to
-zero (mm = 0, possible only with a rotation of zeros) passes every pixel.
+a, dot / (|m| |a|), is at least c / 16,384. ``norm_thr`` is therefore a
+cosine with an LSB of 2^-14 (0x4000 is 1.0, 0x2D41 is cos 45 degrees), and
+values outside -1.0 to 1.0 act as the nearer end. At -1.0 the gate passes
+every normal, so the reset value, 0x8000, passes every normal. len(x) lies
+less than 2.1 LSBs below 16 sqrt(x), and k is a floor, so the test is exact
+but for three floors. With m of unit scale (|m| of 73 to 131, as for every
+rotation), they move the threshold's cosine by at most 3.6 x 10^-3 of itself
+plus 1 / (16 |m|). Where c is positive the move is down, so the gate rejects
+no normal inside the threshold and may pass one up to about 0.3 degrees
+beyond a threshold of 45 degrees, or 1.5 degrees beyond one of 10 degrees.
+Where c is negative the bound is the same in either direction. That is of
+the order of the resolution of the 8-bit octahedral code and of m's integer
+components. A parallel normal passes at every c, and a query normal rotated
+to zero (mm = 0) gives k = 0, so the gate then passes where dot >= 0.
 
 The LSB of d2 is 1/65,536 m\ :sup:`2`, so the key has an LSB of 1/4,096
 m\ :sup:`2` and saturates at 16 m\ :sup:`2` (a distance of 4 m). The reset
@@ -316,15 +334,14 @@ signal crosses the spine. The query bus packet types are listed below.
 =========  ================  =================================================
 sq_type    Packet            Contents of sq_data
 =========  ================  =================================================
-0          query             [96:91] tag, [90:86] ring, [85:78] relative
-                             first column (signed), [77:62] x', [61:46] y',
-                             [45:30] z', [29:20] m[0], [19:10] m[1],
-                             [9:0] m[2]
+0          query             [112] all, [111:97] k (signed), [96:91] tag,
+                             [90:86] ring, [85:78] relative first column
+                             (signed), [77:62] x', [61:46] y', [45:30] z',
+                             [29:20] m[0], [19:10] m[1], [9:0] m[2]
 1          reference write   pixel pair, written at the partition's write
                              pointer, which then advances (modulo 2,048)
-2          configuration     [31:0] dist_thr, [47:32] norm_thr, [48] clock
-                             gates forced open, [49] load start (clears the
-                             write pointer)
+2          configuration     [31:0] dist_thr, [48] clock gates forced open,
+                             [49] load start (clears the write pointer)
 3          reserved          ignored
 =========  ================  =================================================
 
@@ -395,9 +412,14 @@ A reference load, an MBIST run and a commit change what queries see. Each one
 first drains the engine: ``qry_ready`` falls in the first cycle in which the
 request is seen, and the operation begins once every accepted query has left
 the transform pipeline, the spine and the partitions, that is once each
-partition has sent the result of its last query. ``qry_ready`` rises again when
-the operation ends, if the engine is then loaded. A query therefore sees the
-image, pose and thresholds in force when it was accepted, and never a mix.
+partition has sent the result of its last query. With nothing to drain, an
+operation begins at the second clk edge after the one that takes its request,
+so requests taken at that edge or the next wait together (section 9.5). An
+engine that is not loaded has ``qry_ready`` low already, and it begins the
+operation at the first edge after, so that only requests taken at the same
+edge wait together. ``qry_ready`` rises again when the operation ends, if the
+engine is then loaded. A query therefore sees the image, pose and thresholds
+in force when it was accepted, and never a mix.
 
 ``qry_ready`` is high only while the engine is loaded and no operation is
 requested or running.
@@ -486,6 +508,8 @@ Setup uncertainty is 22 ps and hold uncertainty 8 ps on every clock. OCV is 5%
 early and late. The register file crosses from pclk to clk with a request and
 acknowledge handshake whose data is held until it is acknowledged. The TAP's
 MBIST request and status cross between tck and clk through synchronizers.
+The crossings need clk faster than half the pclk frequency, and tck faster
+than 1/36 of the clk frequency (37.5 MHz at 1.35 GHz).
 
 10.2 Modes
 ----------
@@ -519,7 +543,7 @@ the top leaves reset reaches a partition that has left reset too.
 
 The minimum length of each reset, which clears every pipeline and handshake
 behind it, is given below. Each reset must be held for its minimum length with
-its clock running.
+its clock running. ``trst_n`` acts without ``tck``, as IEEE 1149.1 defines it.
 
 =========  ===================  ==============================================
 Reset      Minimum length       Effect alone
@@ -536,8 +560,13 @@ trst_n     2 tck cycles         the TAP returns to Test-Logic-Reset with
 No port accepts a transfer while the logic behind it is in reset. While clk is
 in reset, ``qry_ready``, ``ref_ready`` and ``res_valid`` are low, and an APB
 access waits with ``pready`` low until the clk domain is out of reset and can
-answer. The access then completes on the reset register values. An access cut
-short by ``presetn`` may or may not have taken effect in the clk registers.
+answer. The APB bridge holds ``pready`` low from the moment ``rst_n`` falls
+until two pclk edges after it rises, and completes an access only on an
+acknowledge raised after that. An access that has not completed when
+``rst_n`` falls is therefore performed again after the reset, on the reset
+register values, and completes on that repeat, so a write whose ``pready``
+rises has taken effect. An access cut short by ``presetn`` may or may not
+have taken effect in the clk registers.
 ``tdo`` is low outside the Shift-IR and Shift-DR states.
 
 After ``rst_n`` the engine is not loaded, so ``qry_ready`` stays low until a
@@ -819,10 +848,11 @@ queries per 1,000 cycles with the same straddling, and the ceiling becomes the
 top's one query a cycle. The 4-entry landing buffers keep the result credits
 off that figure.
 
-Evenly spread queries give each partition about 1 in 8 of the input, 119
-halves per 1,000 cycles at the measured 949, against its full rate of 167. The
-workload therefore keeps a partition busy in only about 71% of its cycles, and
-its activity is not the power virus.
+Evenly spread queries give each partition about 1 in 8 of the input, about
+125 halves (119 queries and their second halves) per 1,000 cycles at the
+measured 949, against its full rate of 167. The workload therefore keeps a
+partition busy in only about 75% of its cycles, and its activity is not the
+power virus.
 
 15.2 Power virus
 ----------------
@@ -839,8 +869,8 @@ buffer a cycle, so the engine walks at most one half a cycle. At most six
 partitions can therefore run at their full rate at the same time, and no
 input stream brings all eight there. A straddling query makes this worse,
 since it holds one of the eight merge slots until its second half arrives,
-and its two halves read the banks in only 7 of their 12 walk cycles, because
-a clipped slot reads no bank. The virus therefore sends one query a cycle
+and its two halves read the banks in at most 7 of their 12 walk cycles,
+because a clipped slot reads no bank. The virus therefore sends one query a cycle
 with no straddling window, to sectors 0 to 5 in turn, and leaves sectors 6
 and 7 idle. Sector 0 is among the busy ones because the partition's own
 analysis takes the activity of ``u_sector0``. The top's analysis counts every
@@ -1093,3 +1123,23 @@ metal.
 
 Sign-off treats the spare cells as ordinary cells in equivalence, LVS, DRC,
 power and IR drop.
+
+19. Release 1.3
+===============
+
+Release 1.3 repairs two functions and lays both levels out again, each as a
+whole, with the release 1.2 flow, floorplans, pins, outlines, power grids,
+spare cells and constraints.
+
+* The normal gate tests the angle (section 2.8). ``norm_thr`` is a cosine,
+  the top computes each query's threshold k and sends it in bits [112:97] of
+  the query packet (section 7.1), and the configuration packet no longer
+  carries ``norm_thr``.
+* The APB bridge holds ``pready`` low from the fall of ``rst_n`` and
+  completes an access only on an acknowledge raised after the clk domain
+  left reset (section 10.3).
+
+NORM_THR's format changes for software, so the revision in INFO bits
+[31:16] and in the IDCODE version field becomes 3 (IDCODE 0x30CE8001). The
+timing, power and layout targets are those of section 17.2.
+

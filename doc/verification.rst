@@ -69,9 +69,10 @@ Port                                  Check
 ``qry_ready``, ``ref_ready``,         low from the fourth clk edge of
 ``res_valid``                         ``rst_n`` low until ``rst_n`` rises, and
                                       never unknown out of reset
-``pready``                            within 8 pclk cycles of the setup phase
-                                      for reads and for writes that cannot be
-                                      held, unless clk was in reset
+``pready``                            within 8 pclk cycles, the setup phase's
+                                      cycle counted as the first, for reads and
+                                      for writes that cannot be held, unless
+                                      clk was in reset
 ``prdata``, ``pslverr``               as the register map gives, with unused
                                       bits 0, on every read
 ``tdo``                               low outside Shift-IR and Shift-DR, from a
@@ -362,8 +363,8 @@ among the busy ones because the partition's own analysis takes the activity
 of ``u_sector0``. Spread over all eight sectors, the same stream gives each
 partition 747 permille. A straddling query also holds one of the 8 merge
 slots until its second half is merged, and its two halves read the banks in
-only 7 of their 12 walk cycles, so the run sends no straddling queries. A mix
-with one straddle after each window inside a sector was measured at 516
+at most 7 of their 12 walk cycles, so the run sends no straddling queries. A
+mix with one straddle after each window inside a sector was measured at 516
 queries per 1,000 cycles, with 577 permille of walk cycles and 417 of
 bank-read cycles in each partition.
 
@@ -609,6 +610,18 @@ queries keep flowing in every stream phase. The reset checks take the
 interface's rule of two synchronizer stages, and allow ports four clk edges
 after ``rst_n`` falls before they must be idle.
 
+The lanes' normal gate is checked bit for bit against the model, and
+against angles in the ``normal_angle`` run, whose cases lie 4 degrees or
+more from each threshold. The bound by which the length table's floors move
+the threshold (specification, section 2.8) is derived, not swept. The APB
+bridge's ``pready`` samples ``rst_n`` directly. A zero-delay simulation
+shows which side of an edge the fall lands on, never a sample taken as it
+falls, so the agreement of ``pready``, the request and the read data in that
+case rests on the crossing's written reason. A ``trst_n`` asserted and
+released while ``tck`` is stopped is not simulated: the TAP's status
+synchronizers have a synchronous reset, so a status request seen before the
+reset can be taken at the first ``tck`` edge after it.
+
 MBIST is tested against the seven faults of section 4 only, in bits 0, 77 and
 127 and in one whole word. Each bank index from 0 to 7 is faulty in one of the
 two levels' runs, so a read compare that ignored one bank is seen, in the top's
@@ -811,7 +824,7 @@ against the scoreboard's totals (19,010 each way at seed 1, with 991 query
 stalls). The ``apb`` run, after its own checks and a new power-on reset, runs
 the counter test, which is listed below.
 
-* INFO and IDCODE read the release 1.1 values (0x00020804, 0x20CE8001).
+* INFO and IDCODE read the release 1.3 values (0x00030804, 0x30CE8001).
 * ``res_ready`` is held low for 20 to 59 cycles while one result waits, and
   ``qry_valid`` is held against a full input. The stall counters must match
   the bench's counts exactly.

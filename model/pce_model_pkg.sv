@@ -46,7 +46,7 @@ package pce_model_pkg;
   localparam int COLUMNS = 1024;
   localparam int PIXELS = RINGS * COLUMNS;
   localparam int LOAD_TRANSFERS = 16384;
-  localparam logic [31:0] IDCODE = 32'h20CE8001;
+  localparam logic [31:0] IDCODE = 32'h30CE8001;
 
   // ==========================================================================
   // Reference image
@@ -308,21 +308,79 @@ package pce_model_pkg;
   // Gating
   // ==========================================================================
 
+  function automatic longint floor_sqrt(longint value);
+    longint root;
+    root = longint'($sqrt(real'(value)));
+    while (root * root > value) begin
+      root--;
+    end
+    while ((root + 1) * (root + 1) <= value) begin
+      root++;
+    end
+    return root;
+  endfunction
+
+  // len(x) = 16 sqrt(x) from the table T[j] = floor(sqrt(65536 j)), j = 16
+  // to 64, with x scaled by 4^s into 4,096 to 16,383
+  function automatic longint table_length(longint x);
+    longint y;
+    longint j;
+    longint low;
+    longint high;
+    longint length;
+    int s;
+    if (x <= 0) begin
+      return 0;
+    end
+    y = x;
+    s = 0;
+    while (y < 4096) begin
+      y = y << 2;
+      s++;
+    end
+    while (y >= 16384) begin
+      y = y >> 2;
+      s--;
+    end
+    j = y >> 8;
+    low = floor_sqrt(65536 * j);
+    high = floor_sqrt(65536 * (j + 1));
+    length = low + (((high - low) * (y & 255)) >> 8);
+    return (s >= 0) ? (length >> s) : (length << -s);
+  endfunction
+
+  // Normal gate threshold of a query, {all, k} with k = 16 c |m|, as the
+  // top sends it in the query packet
+  function automatic logic [15:0] normal_threshold(logic [2:0][9:0] normal, logic [15:0] norm_thr);
+    longint c;
+    longint mm;
+    longint k;
+    c = field16(norm_thr);
+    if (c > 16384) begin
+      c = 16384;
+    end
+    if (c < -16384) begin
+      c = -16384;
+    end
+    mm = 0;
+    for (int i = 0; i < 3; i++) begin
+      mm += longint'($signed(normal[i])) * longint'($signed(normal[i]));
+    end
+    k = (c * table_length(mm)) >>> 14;
+    return {c == -16384, 15'(k)};
+  endfunction
+
   function automatic void gate(logic [2:0][15:0] point, logic [2:0][9:0] normal, logic [63:0] pixel,
                                logic [31:0] dist_thr, logic [15:0] norm_thr,
                                output logic pass, output logic [15:0] key);
     /*verilator no_inline_task*/
     longint a[3];
-    longint m;
     longint d;
     longint d2;
     longint dot;
-    longint mm;
     longint aa;
-    longint c;
-    longint cc;
-    longint q;
-    longint s;
+    longint k;
+    logic [15:0] threshold;
     logic angle;
     logic [15:0] vertex [3];
     vertex[0] = pixel[63:48];
@@ -331,33 +389,18 @@ package pce_model_pkg;
     decode_normal(pixel[15:0], a);
     d2 = 0;
     dot = 0;
-    mm = 0;
     aa = 0;
     for (int i = 0; i < 3; i++) begin
       d = field16(point[i]) - field16(vertex[i]);
-      m = longint'($signed(normal[i]));
       d2 += d * d;
-      dot += m * a[i];
-      mm += m * m;
+      dot += longint'($signed(normal[i])) * a[i];
       aa += a[i] * a[i];
     end
 
-    // Cosine test, squared
-    c = field16(norm_thr);
-    if (c > 16384) begin
-      c = 16384;
-    end
-    if (c < -16384) begin
-      c = -16384;
-    end
-    cc = (c * c) >> 12;
-    q = (cc * mm) >> 16;
-    s = dot * dot - q * aa;
-    if (c >= 0) begin
-      angle = (dot >= 0) && (s >= 0);
-    end else begin
-      angle = (dot >= 0) || (s <= 0);
-    end
+    // Cosine test against the query's threshold
+    threshold = normal_threshold(normal, norm_thr);
+    k = longint'($signed(threshold[14:0]));
+    angle = threshold[15] || (256 * dot >= k * table_length(aa));
 
     pass = (d2 <= longint'(dist_thr)) && angle;
     key = ((d2 >> 4) > 65535) ? 16'hFFFF : 16'((d2 >> 4));
@@ -512,9 +555,10 @@ package pce_model_pkg;
   // ==========================================================================
 
   function automatic logic [127:0] query_packet(logic [5:0] tag, projection_t proj,
-                                                logic signed [7:0] first);
+                                                logic signed [7:0] first, logic [15:0] norm_thr);
     logic [127:0] packet;
     packet = '0;
+    packet[112:97] = normal_threshold(proj.normal, norm_thr);
     packet[96:91] = tag;
     packet[90:86] = proj.ring;
     packet[85:78] = first;
@@ -531,7 +575,6 @@ package pce_model_pkg;
     logic [127:0] packet;
     packet = '0;
     packet[31:0] = pose.dist_thr;
-    packet[47:32] = pose.norm_thr;
     packet[48] = gates_open;
     packet[49] = load_start;
     return packet;

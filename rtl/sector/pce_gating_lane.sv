@@ -12,12 +12,12 @@ module pce_gating_lane (
   input  logic [63:0] in_pixel,
   input  logic [11:0] in_index,
 
-  // Query operands, taken into stage 0 and stage 1
+  // Query operands, taken into stages 0 and 1, and read in stage 4
   input  logic [47:0] point,
   input  logic [29:0] normal,
+  input  logic [15:0] scale,
 
   input  logic [31:0] dist_threshold,
-  input  logic [15:0] norm_threshold,
 
   // Candidate {key, index}, all ones unless it passed
   output logic        out_valid,
@@ -39,16 +39,18 @@ module pce_gating_lane (
   logic [29:0]        normal_1;
   logic [11:0]        index_1;
 
-  // Stage 2: partial squares and normal products
+  // Stage 2: partial squares, normal products and aa
   logic [15:0]        high_square_2 [3];
   logic [15:0]        cross_2 [3];
   logic [15:0]        low_square_2 [3];
   logic signed [18:0] product_2 [3];
+  logic [14:0]        aa_2;
   logic [11:0]        index_2;
 
-  // Stage 3: squared distance and dot product
+  // Stage 3: squared distance, dot product and 16 |a|
   logic [33:0]        distance_3;
-  logic signed [20:0] dot_3;
+  logic signed [17:0] dot_3;
+  logic [11:0]        length_3;
   logic [11:0]        index_3;
 
   // ==========================================================================
@@ -146,6 +148,15 @@ module pce_gating_lane (
   assign rotated_normal[1] = normal_1[19:10];
   assign rotated_normal[2] = normal_1[9:0];
 
+  // aa = |a|^2 of the decoded normal
+  logic [14:0] normal_square [3];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      normal_square[i] = 15'(decoded_1[i] * decoded_1[i]);
+    end
+  end
+
   always_ff @(posedge stage_clk[2]) begin
     for (int i = 0; i < 3; i++) begin
       high_square_2[i] <= magnitude_1[i][15:8] * magnitude_1[i][15:8];
@@ -153,6 +164,7 @@ module pce_gating_lane (
       low_square_2[i]  <= magnitude_1[i][7:0] * magnitude_1[i][7:0];
       product_2[i]     <= rotated_normal[i] * decoded_1[i];
     end
+    aa_2    <= normal_square[0] + normal_square[1] + normal_square[2];
     index_2 <= index_1;
   end
 
@@ -171,23 +183,36 @@ module pce_gating_lane (
     end
   end
 
+  // 16 |a| from aa, which lies between 5,377 and 17,161 for every code
+  logic [11:0] length;
+
+  assign length = aa_2[14] ? {pce_pkg::root_mantissa({1'b0, aa_2[14:2]}), 1'b0}
+                           : {1'b0, pce_pkg::root_mantissa(aa_2[13:0])};
+
   always_ff @(posedge stage_clk[3]) begin
     distance_3 <= distance;
-    dot_3      <= 21'(product_2[0]) + 21'(product_2[1]) + 21'(product_2[2]);
+    dot_3      <= 18'(product_2[0] + product_2[1] + product_2[2]);
+    length_3   <= length;
     index_3    <= index_2;
   end
 
   // ==========================================================================
   // Stage 4: compares, key and candidate
   // ==========================================================================
-  // The key saturates from 2^20 up. The output register runs on clk, so an
-  // idle lane holds all ones.
-  logic        pass;
-  logic [15:0] key;
+  // The angle test is 256 dot >= k * 16 |a|, with k = 16 c |m| from the
+  // query. The key saturates from 2^20 up. The output register runs on clk,
+  // so an idle lane holds all ones.
+  logic signed [26:0] threshold_product;
+  logic               angle_pass;
+  logic               pass;
+  logic [15:0]        key;
+
+  assign threshold_product = signed'(scale[14:0]) * signed'({1'b0, length_3});
+  assign angle_pass        = scale[15] || (27'(signed'({dot_3, 8'h00})) >= threshold_product);
 
   assign pass = valid[3]
              && (distance_3 <= {2'b00, dist_threshold})
-             && (dot_3 >= 21'(signed'(norm_threshold)));
+             && angle_pass;
   assign key  = (|distance_3[33:20]) ? 16'hFFFF : distance_3[19:4];
 
   always_ff @(posedge clk) begin

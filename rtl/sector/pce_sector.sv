@@ -35,6 +35,7 @@ module pce_sector
   localparam int STAGE_WALK    = 0;
   localparam int STAGE_SELECT  = 2;
   localparam int STAGE_LANE_0  = 3;
+  localparam int STAGE_LANE_2  = 5;
   localparam int STAGE_LANE_4  = 7;
   localparam int STAGE_PRESORT = 8;
 
@@ -75,13 +76,12 @@ module pce_sector
   // Spine receive
   // ==========================================================================
   logic         query_push;
-  logic [96:0]  query_packet;
+  logic [112:0] query_packet;
   logic         write_valid;
   logic [2:0]   write_bank;
   logic [7:0]   write_word;
   logic [127:0] write_data;
   logic [31:0]  dist_threshold;
-  logic [15:0]  norm_threshold;
   logic         gates_open;
 
   pce_spine_receive u_spine_receive (
@@ -98,7 +98,6 @@ module pce_sector
     .write_word     (write_word),
     .write_data     (write_data),
     .dist_threshold (dist_threshold),
-    .norm_threshold (norm_threshold),
     .gates_open     (gates_open)
   );
 
@@ -106,7 +105,7 @@ module pce_sector
   // Query queue
   // ==========================================================================
   logic        head_valid;
-  logic [96:0] head_packet;
+  logic [112:0] head_packet;
   logic        walk_start;
 
   pce_query_queue u_query_queue (
@@ -139,6 +138,7 @@ module pce_sector
   logic [LANES-1:0][11:0] walk_index;
   logic [1:0][47:0]       slot_point;
   logic [1:0][29:0]       slot_normal;
+  logic [1:0][15:0]       slot_scale;
   logic [1:0][5:0]        slot_tag;
 
   // The walk waits while a reference write or MBIST owns the banks
@@ -165,6 +165,7 @@ module pce_sector
     .lane_index    (walk_index),
     .slot_point    (slot_point),
     .slot_normal   (slot_normal),
+    .slot_scale    (slot_scale),
     .slot_tag      (slot_tag)
   );
 
@@ -267,12 +268,30 @@ module pce_sector
   // ==========================================================================
   logic [47:0]            lane_point;
   logic [29:0]            lane_normal;
+  logic [15:0]            lane_scale;
   logic [LANES-1:0]       candidate_valid;
   logic [LANES-1:0][27:0] candidate;
 
-  // Query operands of the groups entering lane stages 0 and 1
+
+
+  // Query operands of the groups entering lane stages 0, 1 and 4. The scale
+  // is registered a stage ahead, since its slot select fans out to every lane.
+  logic scale_clk;
+
   assign lane_point  = slot_point[stage_slot[STAGE_SELECT]];
   assign lane_normal = slot_normal[stage_slot[STAGE_LANE_0]];
+
+  pce_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (stage_active[STAGE_LANE_2]),
+    .force_open  (gates_open),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    lane_scale <= slot_scale[stage_slot[STAGE_LANE_2]];
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     pce_gating_lane u_lane (
@@ -285,8 +304,8 @@ module pce_sector
       .in_index       (lane_index[lane]),
       .point          (lane_point),
       .normal         (lane_normal),
+      .scale          (lane_scale),
       .dist_threshold (dist_threshold),
-      .norm_threshold (norm_threshold),
       .out_valid      (candidate_valid[lane]),
       .out_candidate  (candidate[lane])
     );

@@ -21,7 +21,7 @@ yosys opt_clean
 
 # Loads of the configuration bit
 # Apart from the hold path back into its own register, every load must be
-# the force input of one of the 29 clock gates.
+# the force input of one of the 30 clock gates.
 yosys select -set bit w:u_spine_receive.gates_open
 yosys select -set register @bit %ci1 t:\$dff %i
 yosys select -set loads @bit %co1 w:* %d
@@ -31,4 +31,4 @@ yosys select -assert-count 1 @register
 yosys select -assert-max 1 @hold
 yosys select -assert-none @loads @forced %d @hold %d
 yosys select -assert-none @forced t:pce_clock_gate %d
-yosys select -assert-count 29 @forced
+yosys select -assert-count 30 @forced

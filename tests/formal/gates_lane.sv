@@ -11,8 +11,8 @@ module gates_lane (
   input  logic [11:0] in_index,
   input  logic [47:0] point,
   input  logic [29:0] normal,
-  input  logic [31:0] dist_threshold,
-  input  logic [15:0] norm_threshold
+  input  logic [15:0] scale,
+  input  logic [31:0] dist_threshold
 );
 
   logic        out_valid;
