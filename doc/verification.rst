@@ -208,11 +208,12 @@ power-on reset. Every other run starts with the power-on reset.
        steps of 200 ps, and stays low for 8 clk cycles or for 6.5 ns. A
        third pair of sweeps moves the fall by a random part of a clk cycle.
        ``pready`` must stay low from the fall until the clk domain has left
-       reset (the second clk edge that samples ``rst_n`` high). A write
-       whose ``pready`` rose after the fall must read back 0x2345, and one
-       that rose before it 0x4000. A read returns 0x4000 and 0x1234 in the
-       same cases. Every access must complete within 8 pclk cycles of its
-       setup phase or of the release, whichever is later. With the probes,
+       reset (the second clk edge that samples ``rst_n`` high) and two pclk
+       edges have followed the rise. A write whose ``pready`` rose after the
+       fall must read back 0x2345, and one that rose before it 0x4000. A
+       read returns 0x4000 and 0x1234 in the same cases. Every access must
+       complete within 8 pclk cycles of its setup phase or of the end of
+       that hold, whichever is later. With the probes,
        the register file's held read data must also be unchanged at the
        pclk edge that raises ``pready`` and the two before it. Prints the
        counts of each sweep.

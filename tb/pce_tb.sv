@@ -35,10 +35,10 @@ module pce_tb;
   localparam int E_RESULT_STALL = 3;
   localparam int EVENTS         = 4;
 
-  // Release 1.1 identification
-  localparam logic [15:0] REVISION       = 16'd2;
-  localparam logic [31:0] INFO_LANES4    = 32'h0002_0804;
-  localparam logic [31:0] IDCODE_RELEASE = 32'h20CE_8001;
+  // Release 1.3 identification
+  localparam logic [15:0] REVISION       = 16'd3;
+  localparam logic [31:0] INFO_LANES4    = 32'h0003_0804;
+  localparam logic [31:0] IDCODE_RELEASE = 32'h30CE_8001;
 
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
@@ -104,8 +104,8 @@ module pce_tb;
 
   // APB accesses across a clk reset: rst_n falls 0 to 16 ns after the pclk
   // edge that samples the setup phase, in steps of 200 ps, and each access
-  // must complete within 8 pclk cycles of its setup phase or of the clk
-  // domain's release, whichever is later
+  // must complete within 8 pclk cycles of its setup phase or of the end of
+  // the reset hold, whichever is later
   localparam int  RESET_OFFSETS     = 81;
   localparam real RESET_OFFSET_STEP = 0.2;
   localparam int  RESET_SWEEPS      = 6;
@@ -2856,8 +2856,10 @@ module pce_tb;
   // APB access to R00 with rst_n falling a given time after the pclk edge
   // that samples the setup phase. A write of 0x2345 over 0x0123 or a read of
   // 0x1234 is sorted by its pready rise: one that rose after rst_n fell must
-  // have waited for the clk domain's release and acted on the reset values,
-  // and one that rose before it was cleared by the reset.
+  // have waited for the end of the reset hold and acted on the reset values,
+  // and one that rose before it was cleared by the reset. The hold ends when
+  // the clk domain has left reset and two pclk edges have followed the rise
+  // of rst_n.
   task automatic access_across_reset(input bit write, input realtime offset, input realtime length,
                                      input string label);
     logic [31:0] data;
@@ -2870,6 +2872,7 @@ module pce_tb;
     realtime     setup_edge;
     realtime     fall;
     realtime     release_time;
+    realtime     hold_end;
     realtime     limit;
 
     reg_write(A_R00, write ? 32'h0123 : 32'h1234);
@@ -2894,6 +2897,9 @@ module pce_tb;
         #(length);
         clk_domain_reset();
         set_rst_n(1'b1);
+        @(posedge pclk);
+        @(posedge pclk);
+        hold_end = $realtime;
         join_count[18]++;
       end
     join_none
@@ -2906,6 +2912,9 @@ module pce_tb;
       release_time = probe_release_time;
     end
 `endif
+    if (release_time > hold_end) begin
+      hold_end = release_time;
+    end
 
     // Sort by the pready rise
     reset_tally.accesses++;
@@ -2922,18 +2931,18 @@ module pce_tb;
       reset_tally.completed_before++;
     end
 
-    // pready low from the rst_n fall to the clk domain's release
-    if (after && rise <= release_time) begin
+    // pready low from the rst_n fall to the end of the hold
+    if (after && rise <= hold_end) begin
       reset_tally.in_reset++;
       if (rise - fall < RESET_EDGES * clk_cycle) begin
         reset_tally.in_reset_early++;
       end
-      fail($sformatf("%s: pready rose %0.3f ns after rst_n fell, %0.3f ns before the clk domain left reset (offset %0.1f ns)",
-                     label, rise - fall, release_time - rise, offset));
+      fail($sformatf("%s: pready rose %0.3f ns after rst_n fell, %0.3f ns before the reset hold ended (offset %0.1f ns)",
+                     label, rise - fall, hold_end - rise, offset));
     end
 
     // Bounded wait
-    limit = ((release_time > setup_edge && after) ? release_time : setup_edge) + RESET_WAIT_PCLK * PCLK_PERIOD;
+    limit = ((hold_end > setup_edge && after) ? hold_end : setup_edge) + RESET_WAIT_PCLK * PCLK_PERIOD;
     if (apb_end_time > limit) begin
       reset_tally.late++;
       fail($sformatf("%s: access completed %0.3f ns past its bound (offset %0.1f ns)", label,
@@ -4167,13 +4176,13 @@ module pce_tb;
     int stall_cycles;
     bit single;
 
-    // Revision 2 in INFO and IDCODE
+    // Revision 3 in INFO and IDCODE
     reg_expect(A_INFO, {REVISION, 8'd8, 8'(pce_pkg::LANES)}, 32'hFFFF_FFFF);
     if (pce_pkg::LANES == 4) begin
       reg_expect(A_INFO, INFO_LANES4, 32'hFFFF_FFFF);
     end
     if (IDCODE !== IDCODE_RELEASE) begin
-      fail($sformatf("model IDCODE %h, release 1.1 has %h", IDCODE, IDCODE_RELEASE));
+      fail($sformatf("model IDCODE %h, release 1.3 has %h", IDCODE, IDCODE_RELEASE));
     end
     tap_reset_tms();
     tap_check_idcode();
