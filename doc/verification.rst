@@ -10,7 +10,10 @@ The engine is verified at the top level by one self-checking testbench,
 it: the three streams on clk, APB on pclk and the TAP on tck. The partition
 ``pce_sector`` is tested where it stands, as ``dut.u_sector0`` to
 ``dut.u_sector7``, by the same runs. The testbench does not look inside the
-design. Everything it checks is seen at the ports of ``pce_top``.
+design. Everything it checks is seen at the ports of ``pce_top``, except for
+two probes of the APB crossing in the ``apb_reset`` run, which are compiled
+only with the define ``PCE_TB_PROBES``. The sign-off runs leave it out,
+because a netlist has neither name.
 
 Expected results come from a reference model, ``pce_model_pkg``, written from
 the specification alone as a package of functions. It covers the decode of the
@@ -145,11 +148,12 @@ power-on reset. Every other run starts with the power-on reset.
      - Loads an image whose vertices lie 400 to 560 LSB off a surface 1.5 m
        out, on a side that changes from one slot group to the next, with
        normals facing out or in with the side. Sets CTRL bit 0, a distance
-       threshold of 0x000FFFFF and a normal threshold of -5,700 and commits
-       them, then streams windows inside sectors 0 to 5 in turn at one query
-       a cycle, with ``res_ready`` high. Prints the bounds of a 20,000-cycle
-       window and each partition's walk and bank-read shares in it, and
-       fails when a busy partition falls short (section 3.3).
+       threshold of 0x000FFFFF and a normal threshold of 0xF000 (a cosine of
+       -0.25) and commits them, then streams windows inside sectors 0 to 5
+       in turn at one query a cycle, with ``res_ready`` high. Prints the
+       bounds of a 20,000-cycle window and each partition's walk and
+       bank-read shares in it, and fails when a busy partition falls short
+       (section 3.3).
      - Power virus
    * - ``directed``
      - Loads an image with far and back-facing pixels, sparse bands and
@@ -176,14 +180,44 @@ power-on reset. Every other run starts with the power-on reset.
        the surface, 1 to 4 m off it or 11 to 27 m beyond it, and a third of
        them aim at sector edges. Five threshold sets are committed in the
        stream: a distance gate that keeps every key below saturation with a
-       normal threshold near the median dot product, both gates open, a
-       distance gate of 2\ :sup:`22` to 2\ :sup:`27` with a random normal
-       threshold, the first set again, and a distance gate of
-       2\ :sup:`17` to 2\ :sup:`20` with a normal threshold near 0. CTRL bit 0 changes with
-       every commit, and each set runs with ``res_ready`` stalls.
+       normal threshold within 0.25 of the median cosine, which is 0, both
+       gates open with a normal threshold from -2.0 to -1.0, a distance gate
+       of 2\ :sup:`22` to 2\ :sup:`27` with a normal threshold drawn from
+       the whole code space, the first set again, and a distance gate of
+       2\ :sup:`17` to 2\ :sup:`20` with a normal threshold within 0.1 of 0.
+       CTRL bit 0 changes with every commit, and each set runs with
+       ``res_ready`` stalls.
      - Normal decode and fold, normal gate at its threshold, high bytes of
        the squared distance, key order, column clipping at sector edges
        (far straddling queries order by index), CTRL bit 0 both ways
+   * - ``normal_angle``
+     - Loads an image in which each query's window holds one pixel 0.02 m
+       from the query point and every other pixel lies 12 m or more away,
+       with the reset pose and distance threshold. Sends twelve queries of
+       each case below, one inside each sector and four straddling edges
+       0-1, 2-3, 5-6 and 7-0, at the reset threshold and at the cosines of
+       50, 40, 60 and 70 degrees and 1.0, each committed on the idle engine.
+       Every result is checked against the model and against the table
+       below, and a case at a wider angle must never pass where one at a
+       narrower angle fails.
+     - Normal gate as a cosine, both signs of dot, threshold clamp at 1.0
+   * - ``apb_reset``
+     - With both clocks steady and ``presetn`` and ``trst_n`` high, writes
+       0x2345 to R00 over 0x0123, or reads 0x1234 from it, while ``rst_n``
+       falls 0 to 16 ns after the pclk edge that samples the setup phase, in
+       steps of 200 ps, and stays low for 8 clk cycles or for 6.5 ns. A
+       third pair of sweeps moves the fall by a random part of a clk cycle.
+       ``pready`` must stay low from the fall until the clk domain has left
+       reset (the second clk edge that samples ``rst_n`` high) and two pclk
+       edges have followed the rise. A write whose ``pready`` rose after the
+       fall must read back 0x2345, and one that rose before it 0x4000. A
+       read returns 0x4000 and 0x1234 in the same cases. Every access must
+       complete within 8 pclk cycles of its setup phase or of the end of
+       that hold, whichever is later. With the probes,
+       the register file's held read data must also be unchanged at the
+       pclk edge that raises ``pready`` and the two before it. Prints the
+       counts of each sweep.
+     - APB access across ``rst_n``, read data held for its capture
    * - ``load_traffic``
      - Starts a load during full-rate traffic and checks that no query is
        taken after the first cycle of the request, that earlier queries are
@@ -268,6 +302,35 @@ power-on reset. Every other run starts with the power-on reset.
        MBIST with no image.
      - Register map, scan ports
 
+The design files list at most twelve runs, so two entries chain two tests
+each, ``+test=lanes,normal_angle`` and ``+test=reset_clk,apb_reset``. Each
+test of a chain starts from its own power-on reset.
+
+The ``normal_angle`` cases are given in the following table. The normals are
+decoded as in the specification, section 2.2, and the pose is the identity.
+
+====  ===================  ===================  ========  ===========
+Case  Query normal         Near pixel normal    Angle     Dot product
+====  ===================  ===================  ========  ===========
+a     0x2A2A (42, 42, 43)  0x2A2A (42, 42, 43)  0.0 deg   5,377
+b     0x2A2A (42, 42, 43)  0x0000 (0, 0, 127)   54.1 deg  5,461
+c     0x7F00 (127, 0, 0)   0x403F (64, 63, 0)   44.5 deg  8,128
+====  ===================  ===================  ========  ===========
+
+The thresholds and the cases that return the near pixel at each are given
+below. The other cases return an empty result.
+
+===========  ==============================  ============
+NORM_THR     Cosine                          Passing
+===========  ==============================  ============
+0x8000       -2.0, acting as -1.0 (reset)    a, b, c
+0x2923       cos 50 degrees                  a, c
+0x3107       cos 40 degrees                  a
+0x2000       cos 60 degrees                  a, b, c
+0x15E4       cos 70 degrees                  a, b, c
+0x4000       1.0                             a
+===========  ==============================  ============
+
 3.2 Cases
 ---------
 
@@ -315,9 +378,13 @@ slots a group, then sees p' - v change sign in every group and from the end
 of one query's window to the start of the next. The offset exceeds every
 coordinate of the surface, so the vertex coordinates change sign as well, and
 so does the decoded normal. The sign of each query's z and normal changes
-from one query of a partition to the next. In the run every coordinate
-difference lies on its pixel's side, 950 permille of the pixels pass both
-gates with keys below saturation, and every result has four entries.
+from one query of a partition to the next. A pixel's normal lies within 55
+degrees of the query's normal on the query's side and of its opposite on the
+other side, so the normal threshold of -0.25 passes exactly the pixels on the
+query's side, and the pass bit of each lane changes from one group to the
+next. In the run every coordinate difference lies on its pixel's side, 500
+permille of the pixels pass both gates with keys below saturation, and every
+result has four entries.
 
 The window of 20,000 cycles starts 600 cycles after the first query is taken
 and ends before the stream stops. The run prints its bounds in ns as
@@ -344,17 +411,20 @@ project's check cases run it so.
 4. Running
 ==========
 
-Each run is selected by ``+test=NAME`` and may take ``+seed=N``. A passing run
-ends with the line ``BENCH PASS``. A failing run prints ``BENCH FAIL`` and ends
-with ``$error``, after listing each mismatch with its query, the query's
-projection and dispatch, and the expected and actual result.
+Each run is selected by ``+test=NAME``, or by a list of names separated by
+commas, and may take ``+seed=N``. A passing run ends with the line ``BENCH
+PASS``. A failing run prints ``BENCH FAIL`` and ends with ``$error``, after
+listing each mismatch with its query, the query's projection and dispatch,
+and the expected and actual result.
 
 The testbench is built with Verilator (``--binary --timing``) and also runs in
-the four-state simulator named in tools/. Behavioural models of the kit cells
-used in the RTL and of ``fakeram_256x128`` are in ``tb/models``. None of them is
-listed in the design files. The sign-off configuration of each level names the
-SRAM model as the macro's model, so the sign-off command simulates every bank
-with it, and supplies its own models of the kit cells.
+the four-state simulator named in tools/. A run on the RTL may define
+``PCE_TB_PROBES`` to add the probes of the ``apb_reset`` run. Behavioural
+models of the kit cells used in the RTL and of ``fakeram_256x128`` are in
+``tb/models``. None of them is listed in the design files. The sign-off
+configuration of each level names the SRAM model as the macro's model, so the
+sign-off command simulates every bank with it, and supplies its own models of
+the kit cells.
 
 The ``mbist_fault`` run needs ``+bank_faults=LIST``, a comma-separated list of
 entries ``S:KIND`` or ``S.B:KIND`` that names some of the partitions 0 to 7,

@@ -46,7 +46,7 @@ package pce_model_pkg;
   localparam int COLUMNS = 1024;
   localparam int PIXELS = RINGS * COLUMNS;
   localparam int LOAD_TRANSFERS = 16384;
-  localparam logic [31:0] IDCODE = 32'h20CE8001;
+  localparam logic [31:0] IDCODE = 32'h30CE8001;
 
   // ==========================================================================
   // Reference image
@@ -308,77 +308,65 @@ package pce_model_pkg;
   // Gating
   // ==========================================================================
 
-  function automatic longint isqrt(longint value);
+  function automatic longint floor_sqrt(longint value);
     longint root;
-    longint bit_value;
-    longint rest;
-    root = 0;
-    rest = value;
-    bit_value = longint'(1) << 40;
-    while (bit_value > rest) begin
-      bit_value = bit_value >> 2;
+    root = longint'($sqrt(real'(value)));
+    while (root * root > value) begin
+      root--;
     end
-    while (bit_value != 0) begin
-      if (rest >= root + bit_value) begin
-        rest -= root + bit_value;
-        root = (root >> 1) + bit_value;
-      end else begin
-        root = root >> 1;
-      end
-      bit_value = bit_value >> 2;
+    while ((root + 1) * (root + 1) <= value) begin
+      root++;
     end
     return root;
   endfunction
 
-  // 16 sqrt(y) for 4,096 <= y < 16,384, from T[k] = floor(256 sqrt(k)) and
-  // the chord to T[k + 1]
-  function automatic longint root_mantissa(longint y);
-    longint k;
+  // len(x) = 16 sqrt(x) from the table T[j] = floor(sqrt(65536 j)), j = 16
+  // to 64, with x scaled by 4^s into 4,096 to 16,383
+  function automatic longint table_length(longint x);
+    longint y;
+    longint j;
     longint low;
     longint high;
-    k = y >> 8;
-    if (k < 16 || k > 63) begin
-      return 0;
-    end
-    low = isqrt(65536 * k);
-    high = isqrt(65536 * (k + 1));
-    return low + (((high - low) * (y & 255)) >> 8);
-  endfunction
-
-
-  // 16 sqrt(x): x times 4^s brought to 4,096 to 16,383, then scaled back
-  function automatic longint root_length(longint x);
-    longint y;
+    longint length;
     int s;
     if (x <= 0) begin
       return 0;
     end
     y = x;
     s = 0;
-    while (y >= 16384) begin
-      y = y >> 2;
-      s++;
-    end
     while (y < 4096) begin
       y = y << 2;
+      s++;
+    end
+    while (y >= 16384) begin
+      y = y >> 2;
       s--;
     end
-    return (s >= 0) ? (root_mantissa(y) << s) : (root_mantissa(y) >> (-s));
+    j = y >> 8;
+    low = floor_sqrt(65536 * j);
+    high = floor_sqrt(65536 * (j + 1));
+    length = low + (((high - low) * (y & 255)) >> 8);
+    return (s >= 0) ? (length >> s) : (length << -s);
   endfunction
 
-  // Normal gate threshold of a query: {all, k}, k = 16 c |m|
-  function automatic logic [15:0] angle_scale(logic [2:0][9:0] normal, logic [15:0] norm_thr);
+  // Normal gate threshold of a query, {all, k} with k = 16 c |m|, as the
+  // top sends it in the query packet
+  function automatic logic [15:0] normal_threshold(logic [2:0][9:0] normal, logic [15:0] norm_thr);
     longint c;
     longint mm;
     longint k;
     c = field16(norm_thr);
-    if (c > 16384) c = 16384;
-    if (c < -16384) c = -16384;
+    if (c > 16384) begin
+      c = 16384;
+    end
+    if (c < -16384) begin
+      c = -16384;
+    end
     mm = 0;
     for (int i = 0; i < 3; i++) begin
       mm += longint'($signed(normal[i])) * longint'($signed(normal[i]));
     end
-    k = (c * root_length(mm)) >>> 14;
+    k = (c * table_length(mm)) >>> 14;
     return {c == -16384, 15'(k)};
   endfunction
 
@@ -392,7 +380,7 @@ package pce_model_pkg;
     longint dot;
     longint aa;
     longint k;
-    logic [15:0] scale;
+    logic [15:0] threshold;
     logic angle;
     logic [15:0] vertex [3];
     vertex[0] = pixel[63:48];
@@ -408,9 +396,12 @@ package pce_model_pkg;
       dot += longint'($signed(normal[i])) * a[i];
       aa += a[i] * a[i];
     end
-    scale = angle_scale(normal, norm_thr);
-    k = longint'($signed(scale[14:0]));
-    angle = scale[15] || (dot * 256 >= k * root_length(aa));
+
+    // Cosine test against the query's threshold
+    threshold = normal_threshold(normal, norm_thr);
+    k = longint'($signed(threshold[14:0]));
+    angle = threshold[15] || (256 * dot >= k * table_length(aa));
+
     pass = (d2 <= longint'(dist_thr)) && angle;
     key = ((d2 >> 4) > 65535) ? 16'hFFFF : 16'((d2 >> 4));
   endfunction
@@ -567,7 +558,7 @@ package pce_model_pkg;
                                                 logic signed [7:0] first, logic [15:0] norm_thr);
     logic [127:0] packet;
     packet = '0;
-    packet[112:97] = angle_scale(proj.normal, norm_thr);
+    packet[112:97] = normal_threshold(proj.normal, norm_thr);
     packet[96:91] = tag;
     packet[90:86] = proj.ring;
     packet[85:78] = first;

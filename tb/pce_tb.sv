@@ -16,6 +16,7 @@ module pce_tb;
   localparam logic [11:0] A_CTRL       = 12'h004;
   localparam logic [11:0] A_CMD        = 12'h008;
   localparam logic [11:0] A_STATUS     = 12'h00C;
+  localparam logic [11:0] A_R00        = 12'h010;
   localparam logic [11:0] A_TX         = 12'h034;
   localparam logic [11:0] A_TY         = 12'h038;
   localparam logic [11:0] A_DIST_THR   = 12'h040;
@@ -34,10 +35,10 @@ module pce_tb;
   localparam int E_RESULT_STALL = 3;
   localparam int EVENTS         = 4;
 
-  // Release 1.1 identification
-  localparam logic [15:0] REVISION       = 16'd2;
-  localparam logic [31:0] INFO_LANES4    = 32'h0002_0804;
-  localparam logic [31:0] IDCODE_RELEASE = 32'h20CE_8001;
+  // Release 1.3 identification
+  localparam logic [15:0] REVISION       = 16'd3;
+  localparam logic [31:0] INFO_LANES4    = 32'h0003_0804;
+  localparam logic [31:0] IDCODE_RELEASE = 32'h30CE_8001;
 
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
@@ -84,10 +85,31 @@ module pce_tb;
   localparam int          VIRUS_CYCLES        = 20000;
   localparam int          VIRUS_WALK_PERMILLE = 980;
 
-  // Every key below saturation; the normal gate fails about one pixel in
-  // twenty, since dot products lie between 4,300 and 7,400 in magnitude
+  // Every key below saturation. The normals of a window's pixels lie within
+  // 55 degrees of the query's normal or of its opposite, in equal numbers,
+  // so a cosine of -0.25 passes exactly half of them and the pass bit of a
+  // lane changes from one group to the next.
   localparam logic [31:0] VIRUS_DIST_THR      = 32'h000F_FFFF;
-  localparam logic [31:0] VIRUS_NORM_THR      = 32'h0000_E9BC;
+  localparam logic [31:0] VIRUS_NORM_THR      = 32'h0000_F000;
+
+  // Normal angle cases a, b and c: query normal code and near pixel's
+  // normal code. The decoded normals are 0.0, 54.1 and 44.5 degrees apart,
+  // with dot products of 5,377, 5,461 and 8,128, so case b has the larger dot
+  // product of a and b but the wider angle.
+  localparam logic [2:0][15:0] ANGLE_QUERY_CODE = {16'h7F00, 16'h2A2A, 16'h2A2A};
+  localparam logic [2:0][15:0] ANGLE_PIXEL_CODE = {16'h403F, 16'h0000, 16'h2A2A};
+  localparam int               ANGLE_CASES      = 3;
+  localparam int               ANGLE_QUERIES    = 12;
+  localparam int               ANGLE_PHASES     = 6;
+
+  // APB accesses across a clk reset: rst_n falls 0 to 16 ns after the pclk
+  // edge that samples the setup phase, in steps of 200 ps, and each access
+  // must complete within 8 pclk cycles of its setup phase or of the end of
+  // the reset hold, whichever is later
+  localparam int  RESET_OFFSETS     = 81;
+  localparam real RESET_OFFSET_STEP = 0.2;
+  localparam int  RESET_SWEEPS      = 6;
+  localparam int  RESET_WAIT_PCLK   = 8;
 
   // Scan shift: bits compared once a chain's delay is found, and the longest
   // chain searched for in a stitched netlist
@@ -186,6 +208,7 @@ module pce_tb;
   // ==========================================================================
 
   string        test_name;
+  string        test_names [$];
   int           errors;
   longint       edge_count;
   real          clk_period;
@@ -268,6 +291,10 @@ module pce_tb;
   int           coverage [C_BINS];
   int           sector_hits [8];
 
+  // Results kept by ID while a run reads them itself
+  bit           keep_results;
+  logic [159:0] kept_results [bit [31:0]];
+
   // Reference load
   logic [63:0]  staged [2][PIXELS];
   bit           load_go;
@@ -302,6 +329,30 @@ module pce_tb;
   // Reset tracking
   int           rst_low_edges;
   realtime      rst_event_time;
+  realtime      rst_fall_time;
+  int           rst_high_edges;
+  realtime      clk_release_time;
+
+  // Last pready rise, and whether the clk side's held read data stood still
+  // over the three pclk edges up to it
+  realtime      pready_rise_time;
+  bit           pready_held_steady;
+  logic [31:0]  held_history [3];
+  realtime      probe_release_time;
+
+  // Outcomes of the accesses across a clk reset
+  typedef struct {
+    int accesses;
+    int completed_before;
+    int completed_after;
+    int in_reset;
+    int in_reset_early;
+    int wrong_value;
+    int late;
+    int held_moved;
+  } reset_tally_t;
+
+  reset_tally_t reset_tally;
 
   // APB and TAP
   realtime      apb_start_time;
@@ -1204,6 +1255,9 @@ module pce_tb;
     id = data[159:128];
     result_total++;
     note_virus_result(id);
+    if (keep_results) begin
+      kept_results[id] = data;
+    end
     if (!sb_expect.exists(id)) begin
       fail($sformatf("result %h has no outstanding query (lost reset, repeat or bad ID)", data));
       return;
@@ -1270,11 +1324,20 @@ module pce_tb;
     clk_cycle = $realtime - clk_rise_time;
     clk_rise_time = $realtime;
 
-    // Reset tracking
+    // Reset tracking. The clk domain leaves reset at the second edge that
+    // samples rst_n high, when the top's two synchronizer stages release it.
     if (rst_n === 1'b0) begin
       rst_low_edges++;
     end else begin
       rst_low_edges = 0;
+    end
+    if (rst_n !== 1'b1) begin
+      rst_high_edges = 0;
+    end else if (rst_high_edges < 2) begin
+      rst_high_edges++;
+      if (rst_high_edges == 2) begin
+        clk_release_time = $realtime;
+      end
     end
     note_events();
 
@@ -1510,6 +1573,32 @@ module pce_tb;
   end
 
   // ==========================================================================
+  // pready and the held read data
+  // ==========================================================================
+
+  always @(posedge pready) begin
+    pready_rise_time = $realtime;
+    pready_held_steady = (held_history[0] === held_history[1] && held_history[1] === held_history[2]);
+  end
+
+`ifdef PCE_TB_PROBES
+  // Runs on the RTL may look inside the design with this define. The bridge
+  // loads prdata from the held read data at the edge that raises pready, so
+  // the data must have stood still since the acknowledge crossed, that is at
+  // that edge and the two before it. The sign-off runs leave the define out,
+  // because a netlist has neither name.
+  always @(posedge pclk) begin
+    held_history[2] = held_history[1];
+    held_history[1] = held_history[0];
+    held_history[0] = dut.u_regfile.hold_rdata;
+  end
+
+  always @(posedge dut.reset_n) begin
+    probe_release_time = $realtime;
+  end
+`endif
+
+  // ==========================================================================
   // Waits
   // ==========================================================================
 
@@ -1542,7 +1631,8 @@ module pce_tb;
   // ==========================================================================
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr, output bit aborted);
+                            output logic [31:0] rdata, output bit slverr, output bit aborted,
+                            input int wait_limit = 20000);
     int waits;
     aborted = 1'b0;
     rdata = '0;
@@ -1579,7 +1669,7 @@ module pce_tb;
           fail("pready unknown");
         end
         waits++;
-        if (waits > 20000) begin
+        if (waits > wait_limit) begin
           fail($sformatf("APB access to %h never completed", address));
           aborted = 1'b1;
           break;
@@ -2113,6 +2203,9 @@ module pce_tb;
   function automatic void set_rst_n(logic value);
     rst_n = value;
     rst_event_time = $realtime;
+    if (value === 1'b0) begin
+      rst_fall_time = $realtime;
+    end
   endfunction
 
   // Clears the bench's view of the clk domain
@@ -2456,9 +2549,9 @@ module pce_tb;
     stream_with_stalls(GEN_DIRECTED, 4);
     stream(GEN_DIRECTED, 2000, 0, 100);
 
-    // Tighter gates
+    // Tighter gates, with normals beyond 70 degrees failing
     reg_write(A_DIST_THR, 32'd700);
-    reg_write(A_NORM_THR, 32'd3000);
+    reg_write(A_NORM_THR, 32'h15E4);
     commit_pose();
     stream_with_stalls(GEN_DIRECTED, 2);
     stream(GEN_DIRECTED, 1500, 10, 90);
@@ -2476,7 +2569,9 @@ module pce_tb;
     end
     commit_pose();
 
-    // Distance gate closed but for exact hits, then wide open
+    // Distance gate closed but for exact hits, then wide open with the
+    // normal gate at its top code, which acts as 1.0 and passes only
+    // parallel normals
     reg_write(A_DIST_THR, 32'd0);
     reg_write(A_NORM_THR, 32'h8000);
     commit_pose();
@@ -2529,8 +2624,11 @@ module pce_tb;
 
   // Gating lanes: the normal gate decides between candidates, keys order
   // distances of metres, and far straddling queries fall back on the index
-  // order, which shows a pixel from outside the sector. CTRL bit 0 changes
-  // with every commit, with res_ready stalls in each phase.
+  // order, which shows a pixel from outside the sector. The normals are
+  // spread over the sphere, so the median cosine is 0. The open set takes
+  // a code from -2.0 to -1.0, which acts as -1.0, and the third set draws
+  // from the whole code space, where codes beyond 0x4000 act as 1.0. CTRL
+  // bit 0 changes with every commit, with res_ready stalls in each phase.
   task automatic test_lanes();
     logic [31:0] dist_threshold;
     logic [31:0] norm_threshold;
@@ -2540,21 +2638,22 @@ module pce_tb;
       case (phase)
         0, 3: begin
           dist_threshold = 32'h000F_FFFF;
-          norm_threshold = 32'(16'(test_random(5001) - 2500));
+          norm_threshold = 32'(16'(test_random(8193) - 4096));
         end
         1: begin
           dist_threshold = 32'hFFFF_FFFF;
-          norm_threshold = 32'h8000;
+          norm_threshold = 32'(16'h8000 + 16'(test_random(32'h4001)));
         end
         2: begin
           dist_threshold = 32'h0040_0000 << test_random(6);
-          norm_threshold = 32'(16'(test_random(12001) - 6000));
+          norm_threshold = 32'(16'(test_random(65536)));
         end
         default: begin
           dist_threshold = 32'h0002_0000 + 32'(test_random(32'h000E_0000));
-          norm_threshold = 32'(16'(test_random(2001) - 1000));
+          norm_threshold = 32'(16'(test_random(3277) - 1638));
         end
       endcase
+      $display("lanes: set %0d: DIST_THR %h, NORM_THR %h", phase, dist_threshold, norm_threshold[15:0]);
       reg_write(A_CTRL, 32'(phase % 2 == 0));
       reg_write(A_DIST_THR, dist_threshold);
       reg_write(A_NORM_THR, norm_threshold);
@@ -2566,6 +2665,377 @@ module pce_tb;
     check_ambiguous();
     check_pose_registers();
     reg_expect(A_CTRL, 32'd1, 32'hFFFF_FFFF);
+  endtask
+
+  // Normal gate as a cosine. Each window holds one pixel 0.02 m from the
+  // query point, and every other pixel of the image lies 12 m or more
+  // away, so the normal gate alone decides between that pixel and an empty
+  // result. Every result is checked against the model by the scoreboard and
+  // against the table below, which follows from the angles of the cases.
+  task automatic test_normal_angle();
+    logic [95:0]  query [ANGLE_CASES][ANGLE_QUERIES];
+    int           near [ANGLE_CASES][ANGLE_QUERIES];
+    logic [15:0]  near_key [ANGLE_CASES][ANGLE_QUERIES];
+    logic [15:0]  threshold [ANGLE_PHASES];
+    string        angle [ANGLE_PHASES];
+    logic [2:0]   passing [ANGLE_PHASES];
+    int           passed [ANGLE_CASES];
+    int           order [ANGLE_CASES];
+    logic [159:0] result;
+    logic [159:0] expected;
+    projection_t  proj;
+    dispatch_t    route;
+    bit           straddle;
+    bit           hit;
+    int           ring;
+    int           column;
+    int           sector;
+    int           lower_columns;
+    int           slot;
+    int           pixel_ring;
+    int           pixel_column;
+    int           index;
+    longint       d2;
+    longint       d;
+    int           misses;
+    int           broken;
+
+    // Thresholds, round(cos(angle) * 16384), and the cases passing at each
+    // (bit 0 a, bit 1 b, bit 2 c)
+    threshold = '{16'h8000, 16'h2923, 16'h3107, 16'h2000, 16'h15E4, 16'h4000};
+    angle     = '{"-1.0 (reset)", "50 degrees", "40 degrees", "60 degrees", "70 degrees", "1.0"};
+    passing   = '{3'b111, 3'b101, 3'b001, 3'b111, 3'b111, 3'b001};
+
+    // Cases by angle, narrowest first
+    order = '{0, 2, 1};
+
+    // Pixels 20 m out, 12 m or more behind any query point
+    for (int r = 0; r < RINGS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        staged[0][global_index(r, c)] = {surface_point(r + 0.5, c + 0.5, 5120.0),
+                                         ANGLE_PIXEL_CODE[(r + c) % ANGLE_CASES]};
+      end
+    end
+
+    // Queries 8 m out, one ring band a case. Queries 0 to 7 lie inside
+    // sectors 0 to 7, and 8 to 11 straddle edges 0-1, 2-3, 5-6 and 7-0 with
+    // the near pixel in the lower half, the upper, the lower and the upper.
+    for (int k = 0; k < ANGLE_CASES; k++) begin
+      ring = 5 + 10 * k;
+      for (int j = 0; j < ANGLE_QUERIES; j++) begin
+        straddle = (j >= 8);
+        if (straddle) begin
+          sector = (j == 8) ? 0 : ((j == 9) ? 2 : ((j == 10) ? 5 : 7));
+          column = ((sector + 1) * 128) % COLUMNS;
+        end else begin
+          sector = j;
+          column = sector * 128 + 64;
+        end
+        query[k][j] = {32'd0, surface_point(ring + 0.5, column + 0.5, 2048.0), ANGLE_QUERY_CODE[k]};
+        proj = project(active_pose, query[k][j]);
+        route = dispatch(proj.column);
+        if (proj.empty || int'(proj.ring) != ring || route.straddle != straddle) begin
+          fail($sformatf("normal_angle: case %0d query %0d misses its window: %s", k, j,
+                         describe_query(query[k][j], active_pose)));
+        end
+
+        // Near pixel in a slot that moves from query to query
+        lower_columns = 128 - int'(route.first[6:0]);
+        if (!straddle) begin
+          slot = (5 * j + 7 * k) % 24;
+        end else if (j % 2 == 0) begin
+          slot = (5 * j + k) % (3 * lower_columns);
+        end else begin
+          slot = 3 * lower_columns + (5 * j + k) % (24 - 3 * lower_columns);
+        end
+        pixel_ring = int'(proj.ring) - 1 + slot % 3;
+        pixel_column = (int'(proj.column) - 4 + slot / 3 + COLUMNS) % COLUMNS;
+        near[k][j] = global_index(pixel_ring, pixel_column);
+        staged[0][near[k][j]] = {proj.point[0] + 16'd5, proj.point[1] - 16'd3, proj.point[2] + 16'd2,
+                                 ANGLE_PIXEL_CODE[k]};
+      end
+    end
+
+    // Every window pixel but the near one lies more than 10 m away
+    for (int k = 0; k < ANGLE_CASES; k++) begin
+      for (int j = 0; j < ANGLE_QUERIES; j++) begin
+        proj = project(active_pose, query[k][j]);
+        hit = 1'b0;
+        for (int n = 0; n < 24; n++) begin
+          pixel_ring = int'(proj.ring) - 1 + n % 3;
+          pixel_column = (int'(proj.column) - 4 + n / 3 + COLUMNS) % COLUMNS;
+          index = global_index(pixel_ring, pixel_column);
+          d2 = 0;
+          for (int i = 0; i < 3; i++) begin
+            d = longint'($signed(proj.point[i])) - longint'($signed(staged[0][index][48 - 16 * i +: 16]));
+            d2 += d * d;
+          end
+          if (index == near[k][j]) begin
+            hit = 1'b1;
+            near_key[k][j] = 16'(d2 >> 4);
+            if (d2 > 655) begin
+              fail($sformatf("normal_angle: near pixel %0d of case %0d lies %0d LSB^2 away", index, k, d2));
+            end
+          end else if (d2 <= 2560 * 2560) begin
+            fail($sformatf("normal_angle: pixel %0d in the window of case %0d query %0d lies within 10 m",
+                           index, k, j));
+          end
+        end
+        if (!hit) begin
+          fail($sformatf("normal_angle: case %0d query %0d has no near pixel in its window", k, j));
+        end
+      end
+    end
+    load_and_wait(0, 64, "load_cycles");
+
+    // One pass over every query at each threshold
+    keep_results = 1'b1;
+    for (int phase = 0; phase < ANGLE_PHASES; phase++) begin
+      if (phase > 0) begin
+        reg_write(A_NORM_THR, 32'(threshold[phase]));
+        commit_pose();
+        wait_status_clear(32'h4, 20);
+      end
+      kept_results.delete();
+      for (int k = 0; k < ANGLE_CASES; k++) begin
+        for (int j = 0; j < ANGLE_QUERIES; j++) begin
+          query[k][j][95:64] = next_id();
+          directed_queue.push_back(query[k][j]);
+        end
+      end
+      accepted_mark = accepted_count + ANGLE_CASES * ANGLE_QUERIES;
+      wait (accepted_count >= accepted_mark);
+      wait_outstanding(2000);
+
+      // Results against the table
+      misses = 0;
+      for (int k = 0; k < ANGLE_CASES; k++) begin
+        passed[k] = 0;
+        for (int j = 0; j < ANGLE_QUERIES; j++) begin
+          if (!kept_results.exists(query[k][j][95:64])) begin
+            fail($sformatf("normal_angle: no result for case %0d query %0d", k, j));
+            misses++;
+            continue;
+          end
+          result = kept_results[query[k][j][95:64]];
+          hit = result_count(result) == 1 && int'(result[31:16]) == near[k][j];
+          passed[k] += int'(hit);
+          expected = {query[k][j][95:64], {4{32'hFFFF_FFFF}}};
+          if (passing[phase][k]) begin
+            expected[31:0] = {16'(near[k][j]), near_key[k][j]};
+          end
+          if (result !== expected) begin
+            misses++;
+            fail($sformatf("normal_angle: NORM_THR %h (%s), case %s: %s\n  expected %s\n  actual   %h",
+                           threshold[phase], angle[phase], (k == 0) ? "a" : ((k == 1) ? "b" : "c"),
+                           describe_query(query[k][j], active_pose),
+                           passing[phase][k] ? $sformatf("pixel %0d", near[k][j]) : "an empty result",
+                           result));
+          end
+        end
+      end
+      // A narrower angle passes wherever a wider one passes
+      broken = 0;
+      for (int wide = 1; wide < ANGLE_CASES; wide++) begin
+        for (int narrow = 0; narrow < wide; narrow++) begin
+          if (passed[order[wide]] > 0 && passed[order[narrow]] < ANGLE_QUERIES) begin
+            broken++;
+            fail($sformatf("normal_angle: NORM_THR %h passes case %s in %0d queries but case %s, at a narrower angle, in only %0d",
+                           threshold[phase], (order[wide] == 1) ? "b" : "c", passed[order[wide]],
+                           (order[narrow] == 0) ? "a" : "c", passed[order[narrow]]));
+          end
+        end
+      end
+      $display("normal_angle: NORM_THR %h (%s): near pixel returned in a %0d, b %0d, c %0d of %0d, %0d differ from the table, angle order broken %0d times",
+               threshold[phase], angle[phase], passed[0], passed[1], passed[2], ANGLE_QUERIES, misses, broken);
+    end
+    keep_results = 1'b0;
+    check_pose_registers();
+  endtask
+
+  // APB access to R00 with rst_n falling a given time after the pclk edge
+  // that samples the setup phase. A write of 0x2345 over 0x0123 or a read of
+  // 0x1234 is sorted by its pready rise: one that rose after rst_n fell must
+  // have waited for the end of the reset hold and acted on the reset values,
+  // and one that rose before it was cleared by the reset. The hold ends when
+  // the clk domain has left reset and two pclk edges have followed the rise
+  // of rst_n.
+  task automatic access_across_reset(input bit write, input realtime offset, input realtime length,
+                                     input string label);
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    bit          slverr;
+    bit          aborted;
+    bit          after;
+    realtime     rise;
+    realtime     setup_edge;
+    realtime     fall;
+    realtime     release_time;
+    realtime     hold_end;
+    realtime     limit;
+
+    reg_write(A_R00, write ? 32'h0123 : 32'h1234);
+    wait_pclk(2);
+    pready_rise_time = 0.0;
+    join_count[18] = 0;
+    fork
+      begin
+        apb_access(write, A_R00, 32'h2345, data, slverr, aborted, 4 * RESET_WAIT_PCLK);
+        join_count[18]++;
+      end
+      begin
+        wait (psel === 1'b1);
+        @(posedge pclk);
+        setup_edge = $realtime;
+
+        // 1 ps late, so that no rst_n edge meets a pclk edge in one instant
+        #(offset + 0.001);
+        set_rst_n(1'b0);
+        bench_loaded = 1'b0;
+        fall = $realtime;
+        #(length);
+        clk_domain_reset();
+        set_rst_n(1'b1);
+        @(posedge pclk);
+        @(posedge pclk);
+        hold_end = $realtime;
+        join_count[18]++;
+      end
+    join_none
+    wait (join_count[18] == 2);
+    wait (rst_high_edges == 2);
+    wait_clk(2);
+    release_time = clk_release_time;
+`ifdef PCE_TB_PROBES
+    if (probe_release_time > release_time) begin
+      release_time = probe_release_time;
+    end
+`endif
+    if (release_time > hold_end) begin
+      hold_end = release_time;
+    end
+
+    // Sort by the pready rise
+    reset_tally.accesses++;
+    rise = pready_rise_time;
+    if (aborted || rise < setup_edge) begin
+      reset_tally.late++;
+      fail($sformatf("%s: access at offset %0.1f ns never completed", label, offset));
+      return;
+    end
+    after = rise > fall;
+    if (after) begin
+      reset_tally.completed_after++;
+    end else begin
+      reset_tally.completed_before++;
+    end
+
+    // pready low from the rst_n fall to the end of the hold
+    if (after && rise <= hold_end) begin
+      reset_tally.in_reset++;
+      if (rise - fall < RESET_EDGES * clk_cycle) begin
+        reset_tally.in_reset_early++;
+      end
+      fail($sformatf("%s: pready rose %0.3f ns after rst_n fell, %0.3f ns before the reset hold ended (offset %0.1f ns)",
+                     label, rise - fall, hold_end - rise, offset));
+    end
+
+    // Bounded wait
+    limit = ((hold_end > setup_edge && after) ? hold_end : setup_edge) + RESET_WAIT_PCLK * PCLK_PERIOD;
+    if (apb_end_time > limit) begin
+      reset_tally.late++;
+      fail($sformatf("%s: access completed %0.3f ns past its bound (offset %0.1f ns)", label,
+                     apb_end_time - limit, offset));
+    end
+    if (slverr) begin
+      fail($sformatf("%s: pslverr at offset %0.1f ns", label, offset));
+    end
+
+    // Read data held still from the acknowledge to the capture
+`ifdef PCE_TB_PROBES
+    if (!pready_held_steady) begin
+      reset_tally.held_moved++;
+      fail($sformatf("%s: held read data changed in the pclk edges before the capture (offset %0.1f ns)",
+                     label, offset));
+    end
+`endif
+
+    // Outcome on R00
+    if (write) begin
+      reg_read(A_R00, readback);
+      expected = after ? 32'h2345 : 32'h4000;
+      set_pose_field(shadow_pose, 0, readback);
+    end else begin
+      readback = data;
+      expected = after ? 32'h4000 : 32'h1234;
+    end
+    if (readback !== expected) begin
+      reset_tally.wrong_value++;
+      fail($sformatf("%s: %s that completed %0.3f ns %s rst_n fell (offset %0.1f ns) %s %h, expected %h",
+                     label, write ? "write" : "read", after ? rise - fall : fall - rise,
+                     after ? "after" : "before", offset,
+                     write ? "left R00 at" : "returned", readback, expected));
+    end
+  endtask
+
+  function automatic string reset_summary(reset_tally_t tally);
+    string held;
+`ifdef PCE_TB_PROBES
+    held = $sformatf("%0d", tally.held_moved);
+`else
+    held = "(not probed)";
+`endif
+    return $sformatf({"%0d accesses, %0d completed before rst_n fell and %0d after; failed: ",
+                      "pready in clk reset %0d (%0d within %0d clk edges of the fall), value %0d, ",
+                      "not complete in bound %0d, held data moved %s"},
+                     tally.accesses, tally.completed_before, tally.completed_after, tally.in_reset, tally.in_reset_early,
+                     RESET_EDGES, tally.wrong_value, tally.late, held);
+  endfunction
+
+  // Writes and reads of R00 across a clk reset at its minimum length of
+  // 8 clk cycles and at 6.5 ns, with rst_n swept over the access and, in the
+  // last two sweeps, moved by a random part of a clk cycle
+  task automatic test_apb_reset();
+    reset_tally_t total;
+    bit           write;
+    realtime      length;
+    realtime      shift;
+    string        label;
+
+    $display("apb_reset: clk period %0.4f ns, pclk period %0.4f ns", clk_cycle, PCLK_PERIOD);
+    total = '{default: 0};
+    for (int sweep = 0; sweep < RESET_SWEEPS; sweep++) begin
+      write = (sweep % 2 == 0);
+      length = (sweep / 2 == 1) ? 6.5 : 8.0 * clk_cycle;
+      label = $sformatf("rst_n low %0.3f ns", length);
+      if (sweep >= 4) begin
+        label = {label, " at a random clk phase"};
+      end
+      if (write) begin
+        label = {"writes, ", label};
+      end else begin
+        label = {"reads, ", label};
+      end
+
+      reset_tally = '{default: 0};
+      for (int step = 0; step < RESET_OFFSETS; step++) begin
+        shift = (sweep >= 4) ? clk_cycle * real'(test_random(1000)) / 1000.0 : 0.0;
+        access_across_reset(write, step * RESET_OFFSET_STEP + shift, length, label);
+      end
+      $display("apb_reset: %s: %s", label, reset_summary(reset_tally));
+
+      total.accesses += reset_tally.accesses;
+      total.completed_before += reset_tally.completed_before;
+      total.completed_after += reset_tally.completed_after;
+      total.in_reset += reset_tally.in_reset;
+      total.in_reset_early += reset_tally.in_reset_early;
+      total.wrong_value += reset_tally.wrong_value;
+      total.late += reset_tally.late;
+      total.held_moved += reset_tally.held_moved;
+    end
+    $display("apb_reset: all sweeps: %s", reset_summary(total));
+    check_pose_registers();
   endtask
 
   // Scan ports before the power-on reset, with the resets still low from time
@@ -2697,7 +3167,7 @@ module pce_tb;
     reg_write(A_TY, 32'hFFCE);
     reg_write(12'h03C, 32'd30);
     reg_write(A_DIST_THR, 32'd3000);
-    reg_write(A_NORM_THR, 32'd2000);
+    reg_write(A_NORM_THR, 32'h1090);  // cos 75 degrees
     stream(GEN_RANDOM, 500, 0, 100);
 
     // Commit with results held back, then a shadow write that must wait
@@ -2753,7 +3223,7 @@ module pce_tb;
     res_hold_low = 1'b1;
     stream_on = 1'b1;
     wait_clk(300);
-    reg_write(A_NORM_THR, 32'd1000);
+    reg_write(A_NORM_THR, 32'h0594);  // cos 85 degrees
     commit_pose();
     build_image(0, 0, 6);
     start_load(0);
@@ -2886,7 +3356,7 @@ module pce_tb;
       end
     join_none
     wait (join_count[3] == 2);
-    reg_write(A_NORM_THR, 32'd2500);
+    reg_write(A_NORM_THR, 32'h15E4);  // cos 70 degrees
     commit_pose();
     reg_read(A_STATUS, data);
     if (data[2:1] !== 2'b11) begin
@@ -3077,7 +3547,7 @@ module pce_tb;
     build_image(0, 0, 11);
     load_and_wait(0, 64, "load_cycles");
     reg_write(A_TX, 32'd77);
-    reg_write(A_NORM_THR, 32'hFC00);
+    reg_write(A_NORM_THR, 32'hF4E3);  // cos 100 degrees
     commit_pose();
     reg_write(A_CTRL, 32'd1);
     stream(GEN_RANDOM, 1500, 10, 70);
@@ -3706,13 +4176,13 @@ module pce_tb;
     int stall_cycles;
     bit single;
 
-    // Revision 2 in INFO and IDCODE
+    // Revision 3 in INFO and IDCODE
     reg_expect(A_INFO, {REVISION, 8'd8, 8'(pce_pkg::LANES)}, 32'hFFFF_FFFF);
     if (pce_pkg::LANES == 4) begin
       reg_expect(A_INFO, INFO_LANES4, 32'hFFFF_FFFF);
     end
     if (IDCODE !== IDCODE_RELEASE) begin
-      fail($sformatf("model IDCODE %h, release 1.1 has %h", IDCODE, IDCODE_RELEASE));
+      fail($sformatf("model IDCODE %h, release 1.3 has %h", IDCODE, IDCODE_RELEASE));
     end
     tap_reset_tms();
     tap_check_idcode();
@@ -3946,6 +4416,7 @@ module pce_tb;
     res_ready_pct = 100;
     res_hold_low = 1'b0;
     res_stall = 1'b0;
+    keep_results = 1'b0;
     ambiguous_count = 0;
     load_go = 1'b0;
     load_active = 1'b0;
@@ -3956,6 +4427,13 @@ module pce_tb;
     load_last_edge = -10;
     load_index = 0;
     rst_low_edges = 0;
+    rst_high_edges = 0;
+    rst_fall_time = 0.0;
+    clk_release_time = 0.0;
+    probe_release_time = 0.0;
+    pready_rise_time = 0.0;
+    pready_held_steady = 1'b1;
+    held_history = '{32'd0, 32'd0, 32'd0};
     tap_state = TLR;
     trst_recent = 1'b1;
     tap_update_time = 0.0;
@@ -3997,23 +4475,52 @@ module pce_tb;
     clear_image();
     clk_domain_reset();
 
-    case (test_name)
-      "workload":    watchdog_ns = 60000;
-      "virus":       watchdog_ns = 60000;
-      "reset_min":   watchdog_ns = 200000;
-      default:       watchdog_ns = 120000;
-    endcase
+    // A run may chain tests, separated by commas, each from its own
+    // power-on reset
+    test_names.delete();
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          test_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
+    watchdog_ns = 0;
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "workload":  watchdog_ns += 60000;
+        "virus":     watchdog_ns += 60000;
+        "reset_min": watchdog_ns += 200000;
+        "apb_reset": watchdog_ns += 300000;
+        default:     watchdog_ns += 120000;
+      endcase
+    end
     $display("test %s", test_name);
 
-    if (test_name == "apb") begin
-      test_scan();
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        access_phase = 0.0;
+        access_latency = -1;
+        clear_image();
+      end else if (test_names[i] == "apb") begin
+        test_scan();
+      end
+      power_on_reset();
+      run_test(test_names[i]);
     end
-    power_on_reset();
-    case (test_name)
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":       test_workload();
       "virus":          test_virus();
       "directed":       test_directed();
       "lanes":          test_lanes();
+      "normal_angle":   test_normal_angle();
       "load_traffic":   test_load_traffic();
       "commit":         test_commit();
       "mbist":          test_mbist();
@@ -4021,6 +4528,7 @@ module pce_tb;
       "reset_clk":      test_reset_clk();
       "reset_pclk_tck": test_reset_pclk_tck();
       "reset_min":      test_reset_min();
+      "apb_reset":      test_apb_reset();
       "apb": begin
         test_apb();
 
@@ -4032,10 +4540,9 @@ module pce_tb;
         test_counters();
       end
       "counters":       test_counters();
-      default:          fail($sformatf("unknown test %s", test_name));
+      default:          fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
   task automatic finish_run();
     stream_on = 1'b0;
