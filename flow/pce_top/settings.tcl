@@ -86,6 +86,9 @@ set scan_mode_port   scan_mode
 set scan_in_ports    scan_in
 set scan_out_ports   scan_out
 set scan_no_chain_end {*stage1*}
+# The APB bridge's reset synchronizer has an asynchronous clear, which no
+# scan flop of the kit has, so it stays off the chains.
+set scan_excepted    {*u_clk_reset_sync*stage*}
 
 # Placement
 # The flow's constraints hold no port by case analysis.

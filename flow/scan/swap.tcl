@@ -27,6 +27,10 @@ set flop_names [lsort -unique $flop_names]
 # its own name with its nets, and its scan enable joins the port.
 set swapped 0
 set skipped 0
+set excepted 0
+if {![info exists scan_excepted]} {
+  set scan_excepted {}
+}
 foreach name $flop_names {
   set inst [$block findInst $name]
   if {[[$inst getMaster] isBlock]} {
@@ -41,7 +45,10 @@ foreach name $flop_names {
     set scan_name ""
   }
   if {$scan_name eq ""} {
-    if {![string match SDF* $master_name]} {
+    if {[llength [lmap pattern $scan_excepted {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      incr excepted
+      puts "scan: $name ($master_name) stays off the chains, as the settings list it"
+    } elseif {![string match SDF* $master_name]} {
       incr skipped
       puts "scan: $name ($master_name) has no scan twin"
     }
@@ -73,7 +80,7 @@ foreach name $flop_names {
   [$inst findITerm $scan_enable_pin] connect $enable_net
   incr swapped
 }
-puts "scan: $swapped flops swapped, $skipped without a scan twin"
+puts "scan: $swapped flops swapped, $skipped without a scan twin, $excepted listed off the chains"
 if {$skipped > 0} {
   error "scan: $skipped flops of the scan clocks cannot be scanned"
 }
