@@ -885,7 +885,7 @@ the top's own logic at one query and one result a cycle.
 The vertices, normals and query points are chosen so that each lane's
 coordinate differences change sign, and so most of their bits, from one slot
 group to the next and from one query to the next, while most pixels pass
-both gates (``dist_thr`` 0x000FFFFF, ``norm_thr`` -5,700). Every query then
+both gates (``dist_thr`` 0x000FFFFF, ``norm_thr`` 0xF000, a cosine of -0.25). Every query then
 has four candidates, so the sorter, the result send and the merge work on
 every query.
 
