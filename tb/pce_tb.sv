@@ -2874,6 +2874,9 @@ module pce_tb;
     realtime     release_time;
     realtime     hold_end;
     realtime     limit;
+    string       kind;
+    string       side;
+    string       outcome;
 
     reg_write(A_R00, write ? 32'h0123 : 32'h1234);
     wait_pclk(2);
@@ -2972,10 +2975,19 @@ module pce_tb;
     end
     if (readback !== expected) begin
       reset_tally.wrong_value++;
+      kind = "read";
+      outcome = "returned";
+      side = "before";
+      if (write) begin
+        kind = "write";
+        outcome = "left R00 at";
+      end
+      if (after) begin
+        side = "after";
+      end
       fail($sformatf("%s: %s that completed %0.3f ns %s rst_n fell (offset %0.1f ns) %s %h, expected %h",
-                     label, write ? "write" : "read", after ? rise - fall : fall - rise,
-                     after ? "after" : "before", offset,
-                     write ? "left R00 at" : "returned", readback, expected));
+                     label, kind, after ? rise - fall : fall - rise, side, offset, outcome, readback,
+                     expected));
     end
   endtask
 
@@ -2986,11 +2998,9 @@ module pce_tb;
 `else
     held = "(not probed)";
 `endif
-    return $sformatf({"%0d accesses, %0d completed before rst_n fell and %0d after; failed: ",
-                      "pready in clk reset %0d (%0d within %0d clk edges of the fall), value %0d, ",
-                      "not complete in bound %0d, held data moved %s"},
-                     tally.accesses, tally.completed_before, tally.completed_after, tally.in_reset, tally.in_reset_early,
-                     RESET_EDGES, tally.wrong_value, tally.late, held);
+    return $sformatf("%0d accesses, %0d completed before rst_n fell and %0d after; failed: pready in the reset hold %0d (%0d within %0d clk edges of the fall), value %0d, not complete in bound %0d, held data moved %s",
+                     tally.accesses, tally.completed_before, tally.completed_after, tally.in_reset,
+                     tally.in_reset_early, RESET_EDGES, tally.wrong_value, tally.late, held);
   endfunction
 
   // Writes and reads of R00 across a clk reset at its minimum length of
