@@ -25,6 +25,11 @@ result packing and the spine packets. The model holds the reference image that
 is in force in the engine. Its projection and results were compared with an
 independent flat implementation of the specification on 30,000 random
 queries, with random poses, thresholds and images, and agreed on every one.
+The cosine gate of release 1.3 was compared with the real cosine on
+1,000,000 random query normals, pixel codes and thresholds, a fifth of them
+parallel. No parallel normal failed, no normal inside a positive threshold
+was rejected, and none passed or failed beyond the bound of the
+specification, section 2.8.
 
 The clocks run at the periods given in the specification, with clk taken from
 the ``+period_ns`` argument, and start with phases that are not multiples of
@@ -600,6 +605,22 @@ top        general (30)     28
 top        control (20)     19
 =========  ===============  ==============
 
+The ``normal_angle`` and ``apb_reset`` runs and the cosine thresholds of the
+other runs came with release 1.3. On its RTL, eleven of the twelve runs pass
+the bench check of the sign-off command at both levels, in 49 s together for
+the top and 45 s for the partition. The ``reset_clk,apb_reset`` run fails.
+With ``rst_n`` at its minimum length of 8 clk cycles (5.92 ns) or at 6.5 ns,
+the bridge raises ``pready`` at the first pclk edge after ``rst_n`` rises, on
+the acknowledge of the access made before the reset, because its
+synchronized copy of ``rst_n`` has not yet fallen at that edge. In the
+four-state simulator, 237 of 486 accesses raise ``pready`` inside the hold
+and 100 reads return 0x1234 instead of 0x4000. The design's assertion
+``read_data_stable_at_load`` fails at the first such read, which ends the
+Verilator run there. The run is listed in tb/pending. On the RTL of release
+1.2, which compares the raw dot product with NORM_THR, the ``directed``,
+``lanes,normal_angle``, ``commit``, ``mbist`` and ``reset_clk,apb_reset``
+runs fail at both levels.
+
 6. Limits
 =========
 
@@ -613,7 +634,8 @@ after ``rst_n`` falls before they must be idle.
 
 The lanes' normal gate is checked bit for bit against the model, and
 against angles in the ``normal_angle`` run, whose cases lie 4 degrees or
-more from each threshold. The bound by which the length table's floors move
+more from each threshold but for the parallel case a at 1.0, which passes
+at every threshold. The bound by which the length table's floors move
 the threshold (specification, section 2.8) is derived, not swept. The APB
 bridge's ``pready`` samples ``rst_n`` directly. A zero-delay simulation
 shows which side of an edge the fall lands on, never a sample taken as it
