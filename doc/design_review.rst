@@ -625,5 +625,5 @@ to DR-48 from faults found while the re-spin was laid out.
      - The top computes k once per query and the lanes keep one product of
        15 by 12 bits and a 48-entry length table, which places the
        partition at 64.5%. The table's floors move the threshold by at most
-       3.6 x 10^-3 of its cosine plus 1 / (16 |m|).
+       3.7 x 10^-3 of its cosine plus 1 / (16 |m|).
      - Own floorplan check ``utilization`` of ``pce_sector``.

@@ -102,7 +102,7 @@ Every decoded vector has an L1 norm of about 127, but its length runs from
 73.3 (code 0x2A2A, (42, 42, 43)) to 127 (code 0x7F00, (127, 0, 0)), and the
 rotated query normal of section 2.5 keeps neither. The normal gate of
 section 2.8 therefore compares the cosine of the angle, with both lengths
-taken into the threshold. aa = |a|^2 lies between 5,377 and 17,161 for every
+taken into the threshold. aa = |a|^2 lies between 5,377 and 16,643 for every
 code.
 
 2.3 Pixels and pixel pairs
@@ -240,9 +240,10 @@ a, dot / (|m| |a|), is at least c / 16,384. ``norm_thr`` is therefore a
 cosine with an LSB of 2^-14 (0x4000 is 1.0, 0x2D41 is cos 45 degrees), and
 values outside -1.0 to 1.0 act as the nearer end. At -1.0 the gate passes
 every normal, so the reset value, 0x8000, passes every normal. len(x) lies
-less than 2.1 LSBs below 16 sqrt(x), and k is a floor, so the test is exact
-but for three floors. With m of unit scale (|m| of 73 to 131, as for every
-rotation), they move the threshold's cosine by at most 3.6 x 10^-3 of itself
+less than 1.83 x 10^-3 of itself below 16 sqrt(x) (2.1 LSBs where x is
+below 16,384), and k is a floor, so the test is exact but for three
+floors. With m of unit scale (|m| of 73 to 131, as for every
+rotation), they move the threshold's cosine by at most 3.7 x 10^-3 of itself
 plus 1 / (16 |m|). Where c is positive the move is down, so the gate rejects
 no normal inside the threshold and may pass one up to about 0.3 degrees
 beyond a threshold of 45 degrees, or 1.5 degrees beyond one of 10 degrees.
@@ -885,9 +886,11 @@ the top's own logic at one query and one result a cycle.
 The vertices, normals and query points are chosen so that each lane's
 coordinate differences change sign, and so most of their bits, from one slot
 group to the next and from one query to the next, while most pixels pass
-both gates (``dist_thr`` 0x000FFFFF, ``norm_thr`` 0xF000, a cosine of -0.25). Every query then
-has four candidates, so the sorter, the result send and the merge work on
-every query.
+the distance gate (``dist_thr`` 0x000FFFFF) and half of them, those that
+face the query, the normal gate (``norm_thr`` 0xF000, a cosine of -0.25),
+which then decides on every other pixel. Every query still has four
+candidates, so the sorter, the result send and the merge work on every
+query.
 
 The run measures a window of 20,000 cycles that begins 600 cycles after the
 first query is taken, and prints its bounds as ``FIGURE virus_from_ns`` and

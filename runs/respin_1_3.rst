@@ -56,10 +56,50 @@ points of that. The forms of the angle test below were synthesized at
      - 3,725 um2
      - 64.5%, check passes
 
-Synthesis at a relaxed clock of 1,100 ps still gave 957 um2 for the first
-exact form, so the products themselves, not the clock, set its cost. The
+Synthesis at a relaxed clock of 1,100 ps still gave 957 um2 for the second
+exact form against release 1.2's partition there, so the products
+themselves, not the clock, set its cost. Synthesis at high and maximum
+effort took 84 and 103 um2 off it, too little to close the gap. The
 table form lets the threshold move by the floors that the specification
 bounds, which lie at the resolution of the inputs.
 
 3. Runs
 =======
+
+The runs below decided something. Figures are in ps; "flow" is the flow's
+own last report and "sign-off" the sign-off command's ``slack`` check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Result
+     - Fix that followed
+   * - ``exact_place``
+     - Partition with the exact angle test, placed: 68.5% utilization,
+       outside the floorplan check's 62 +- 3%
+     - the table form and k from the top (section 2)
+   * - ``top_stitch``
+     - Top placement stopped in the scan stitch: ``scan_out[32]``'s gate
+       read a buffered copy of ``scan_mode``, which synthesis now adds
+     - the stitch follows buffers of ``scan_mode``, as the top's floorplan
+       check already did
+   * - ``sector_a``
+     - Partition whole run: sign-off setup +7.9 at SS on ``sq_type[0]`` to
+       ``write_valid``, behind four hold cells that the 25 ps margin put
+       there, with +25.3 of hold at FF; the bench failed only where it
+       expected revision 2
+     - hold cells off the late spine input paths down to 10 ps plus 3 ps
+       (``hold_trim_ports``): 7 and 80 cells in the two passes
+   * - ``sector_b``
+     - Partition after the trim: sign-off setup +19.2 at SS, hold +13.3 at
+       FF; the worst setup path is the lanes' angle compare
+     - kept
+   * - ``apb_first``
+     - Bench ``apb_reset`` on the bridge that sampled ``rst_n`` through a
+       plain synchronizer beside the port's own term: 237 of 486 accesses
+       raised ``pready`` at the first pclk edge after a minimum reset, on
+       an acknowledge from before it, and 100 reads returned 0x1234
+     - a reset synchronizer that ``rst_n`` clears at once, whose two flops
+       stay off the chains; the run then passed all 486 accesses
