@@ -41,7 +41,9 @@ utilization                  (11,236 + 3,637 + 56) / 24,080              62.0%
 ===========================  ==========================================  ============
 
 The scan flop swap alone adds 283 um2 (3,879 flops of 0.073 um2 more each).
-The outline is frozen at RTL freeze. The floorplan check holds the placed
+The outline is frozen at RTL freeze. Release 1.3's normal gate adds 590 um2
+of synthesized cells (3,725 um2 in all), and the placed partition is at
+64.5% (4,287 um2 of cells and taps), inside the check's band. The floorplan check holds the placed
 partition to 62% within 3 points, so a netlist that leaves this band fails it
 until the outline is derived again here. The width stays a whole number of
 sites and the height a whole number of rows.
