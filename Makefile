@@ -350,8 +350,12 @@ include tools/formal_equiv.mk
 
 SIGNOFF_JOBS ?= 8
 
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv
+# after a change that moves them, in place of comparing them.
+SIGNOFF_ARGS ?=
+
 signoff-%: FORCE
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(B)/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(B)/signoff/$*
 
 # The release bars, each level into a folder of its own, after make signoff
 release-%: FORCE
