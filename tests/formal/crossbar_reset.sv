@@ -9,7 +9,7 @@ module crossbar_reset
   input  logic              gates_open,
   input  logic              scan_en,
   input  logic              head_valid,
-  input  logic [96:0]       head_packet,
+  input  logic [112:0]      head_packet,
   input  logic              start_allowed,
   input  logic              hold,
   input  logic [7:0][127:0] bank_read_data
@@ -28,6 +28,7 @@ module crossbar_reset
   logic [LANES-1:0][11:0] walk_index;
   logic [1:0][47:0]       slot_point;
   logic [1:0][29:0]       slot_normal;
+  logic [1:0][15:0]       slot_scale;
   logic [1:0][5:0]        slot_tag;
 
   pce_window_walk u_window_walk (
@@ -51,6 +52,7 @@ module crossbar_reset
     .lane_index    (walk_index),
     .slot_point    (slot_point),
     .slot_normal   (slot_normal),
+    .slot_scale    (slot_scale),
     .slot_tag      (slot_tag)
   );
 

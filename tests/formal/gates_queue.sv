@@ -10,15 +10,15 @@ module gates_queue
   input  logic        gates_open,
   input  logic        scan_en,
   input  logic        push,
-  input  logic [96:0] push_packet,
+  input  logic [112:0] push_packet,
   input  logic        pop
 );
 
   logic        closed_head_valid;
-  logic [96:0] closed_head_packet;
+  logic [112:0] closed_head_packet;
   logic        closed_credit;
   logic        open_head_valid;
-  logic [96:0] open_head_packet;
+  logic [112:0] open_head_packet;
   logic        open_credit;
 
   `UNIT u_closed (

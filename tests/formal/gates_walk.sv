@@ -9,7 +9,7 @@ module gates_walk
   input  logic        gates_open,
   input  logic        scan_en,
   input  logic        head_valid,
-  input  logic [96:0] head_packet,
+  input  logic [112:0] head_packet,
   input  logic        start_allowed,
   input  logic        hold
 );
@@ -26,6 +26,7 @@ module gates_walk
   logic [LANES-1:0][11:0] closed_index;
   logic [1:0][47:0]       closed_point;
   logic [1:0][29:0]       closed_normal;
+  logic [1:0][15:0]       closed_scale;
   logic [1:0][5:0]        closed_tag;
   logic                   open_start;
   logic                   open_active;
@@ -39,6 +40,7 @@ module gates_walk
   logic [LANES-1:0][11:0] open_index;
   logic [1:0][47:0]       open_point;
   logic [1:0][29:0]       open_normal;
+  logic [1:0][15:0]       open_scale;
   logic [1:0][5:0]        open_tag;
 
   `UNIT u_closed (
@@ -56,6 +58,7 @@ module gates_walk
     .lane_index   (closed_index),
     .slot_point   (closed_point),
     .slot_normal  (closed_normal),
+    .slot_scale   (closed_scale),
     .slot_tag     (closed_tag)
   );
 
@@ -73,6 +76,7 @@ module gates_walk
     .lane_index   (open_index),
     .slot_point   (open_point),
     .slot_normal  (open_normal),
+    .slot_scale   (open_scale),
     .slot_tag     (open_tag)
   );
 
@@ -128,6 +132,7 @@ module gates_walk
     assert (open_index == closed_index);
     assert (open_point == closed_point);
     assert (open_normal == closed_normal);
+    assert (open_scale == closed_scale);
     assert (open_tag == closed_tag);
   end
 

@@ -9,7 +9,7 @@ module window_walk_step
   input  logic        gates_open,
   input  logic        scan_en,
   input  logic        head_valid,
-  input  logic [96:0] head_packet,
+  input  logic [112:0] head_packet,
   input  logic        start_allowed,
   input  logic        hold
 );
@@ -26,6 +26,7 @@ module window_walk_step
   logic [LANES-1:0][11:0] original_index;
   logic [1:0][47:0]       original_point;
   logic [1:0][29:0]       original_normal;
+  logic [1:0][15:0]       original_scale;
   logic [1:0][5:0]        original_tag;
 
   logic                   mutant_start;
@@ -40,6 +41,7 @@ module window_walk_step
   logic [LANES-1:0][11:0] mutant_index;
   logic [1:0][47:0]       mutant_point;
   logic [1:0][29:0]       mutant_normal;
+  logic [1:0][15:0]       mutant_scale;
   logic [1:0][5:0]        mutant_tag;
 
   pce_window_walk u_original (
@@ -63,6 +65,7 @@ module window_walk_step
     .lane_index    (original_index),
     .slot_point    (original_point),
     .slot_normal   (original_normal),
+    .slot_scale    (original_scale),
     .slot_tag      (original_tag)
   );
 
@@ -87,6 +90,7 @@ module window_walk_step
     .lane_index    (mutant_index),
     .slot_point    (mutant_point),
     .slot_normal   (mutant_normal),
+    .slot_scale    (mutant_scale),
     .slot_tag      (mutant_tag)
   );
 
@@ -145,6 +149,7 @@ module window_walk_step
     assert (mutant_valid == original_valid);
     assert (mutant_point == original_point);
     assert (mutant_normal == original_normal);
+    assert (mutant_scale == original_scale);
     assert (mutant_tag == original_tag);
 `ifndef PORTS_ONLY
     assert (u_mutant.walk_valid == u_original.walk_valid);
