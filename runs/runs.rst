@@ -295,6 +295,56 @@ macros. A run that decided something has a record, named in the last column.
      - 0
      - not kept
      - Release 1.2: re-spin of both levels
+   * - partition
+     - ``exact_place``, exact angle test in five lane stages
+     - place
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 68.5% placed, not kept
+     - Release 1.3: angle gate and APB across reset
+   * - partition
+     - ``table``, table form of the angle test
+     - final
+     - +6.7
+     - 0
+     - +24.6
+     - 0
+     - 0
+     - not read
+     - Release 1.3: angle gate and APB across reset
+   * - partition
+     - ``trim``, hold cells off the late spine inputs
+     - final
+     - +13.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 16,019
+     - Release 1.3: angle gate and APB across reset
+   * - top
+     - ``bridge_first``, the first bridge repair
+     - final
+     - +16.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - not read
+     - Release 1.3: angle gate and APB across reset
+   * - top
+     - ``final_1_3``, reset synchronizer with an asynchronous clear
+     - final
+     - +14.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 211,747
+     - Release 1.3: angle gate and APB across reset
 
 2. Sign-off runs
 ================
