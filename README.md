@@ -40,11 +40,30 @@ of release 1.1 stay as the method for the next ECO (`eco/README.rst`).
 
 ## Status
 
-@@STATUS@@
+Release 1.3's layouts are built and checked in this checkout: equivalence
+of both levels' synthesized and final netlists to the RTL, every own check
+(flat timing +13.7 ps setup and +11.9 ps hold, level skew 63.4 ps, partition
+skew 35.1 ps, SLVT 19.2% and 6.3%, scan chains 1.00 and 1.22 times their
+mean, floorplans, reset four-state runs), the early checks and the flow
+checks pass, and both levels' LEF pins equal release 1.2's. Their whole
+sign-off runs were still running when this text was written, so release
+1.3 is not yet signed off; the earlier figures of releases 1.0 to 1.2 are
+in `runs/release.rst`, `runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
 ## Open
 
-@@OPEN@@
+- Release 1.3's whole sign-off runs and release runs have not ended.
+- The die's virus power rises with release 1.3's normal gate, above the plan
+  of about 845 mW (DR-41).
+- The requirements' virus puts every partition at its full rate at once,
+  which the engine can't do: one merged result a cycle limits it to six. The
+  top counts every partition at the full-rate power of its own run (DR-20).
+- A straddling query reads the banks in at most 7 of its 12 walk cycles, so
+  the virus sends none (DR-21).
+- The SRAM's timing and power views are typical only, so macro paths, power
+  and IR drop are estimates.
+- The weaknesses of the verification are listed in the verification plan,
+  sections 6 and 7.
 
 ## Building
 
