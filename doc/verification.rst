@@ -628,6 +628,15 @@ queries keep flowing in every stream phase. The reset checks take the
 interface's rule of two synchronizer stages, and allow ports four clk edges
 after ``rst_n`` falls before they must be idle.
 
+The mutation check of release 1.3 leaves one mutant in the new logic alive:
+bit 3 of the length table's step inverted in lane 3 (``root_mantissa``, in
+the product of the step and y[7:0]). It moves 16 |a| by a few LSBs for
+some codes, which changes a gate decision only for a pixel whose cosine lies
+within about 10^-3 of the threshold, and no run places its pixels there. A
+run that sets each threshold at the model's boundary for a spread of codes
+would catch it. It is not yet written, and the surviving mutant is listed
+here.
+
 The lanes' normal gate is checked bit for bit against the model, and
 against angles in the ``normal_angle`` run, whose cases lie 4 degrees or
 more from each threshold but for the parallel case a at 1.0, which passes
