@@ -630,9 +630,10 @@ after ``rst_n`` falls before they must be idle.
 
 The mutation check of release 1.3 leaves one mutant in the new logic alive:
 bit 3 of the length table's step inverted in lane 3 (``root_mantissa``, in
-the product of the step and y[7:0]). It moves 16 |a| by a few LSBs for
+the product of the step and y[7:0]). It moves 16 |a| by up to 8 LSBs for
 some codes, which changes a gate decision only for a pixel whose cosine lies
-within about 10^-3 of the threshold, and no run places its pixels there. A
+within about 7 x 10^-3 of the threshold, and no run places its pixels
+there. A
 run that sets each threshold at the model's boundary for a spread of codes
 would catch it. It is not yet written, and the surviving mutant is listed
 here.
