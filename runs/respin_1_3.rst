@@ -103,3 +103,45 @@ own last report and "sign-off" the sign-off command's ``slack`` check.
        an acknowledge from before it, and 100 reads returned 0x1234
      - a reset synchronizer that ``rst_n`` clears at once, whose two flops
        stay off the chains; the run then passed all 486 accesses
+   * - ``bridge_first``
+     - Top with the first bridge repair: flow +16.8 setup, +12.3 hold; the
+       bench's ``apb_reset`` run then failed on it (``apb_first``)
+     - laid out again with the reset synchronizer
+
+4. Sign-off
+===========
+
+Both levels' whole sign-off runs were made in this checkout with
+``SIGNOFF_ARGS=--record``, which writes the runs' main figures to
+``runs/signoff.csv`` in place of comparing them, since the new logic moved
+all of them. The partition's run gave SIGNOFF PASS with 28 checks passed and
+``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record``
+not applicable. Its main figures against release 1.2's are these.
+
+=========================  ==============  ==============
+Figure (partition)         Release 1.2     Release 1.3
+=========================  ==============  ==============
+setup at SS, every mode    +15.2 ps        +19.2 ps
+hold at SS and FF          +24.6 ps        +13.3 ps (FF)
+synthesized cells          21,692          26,573
+cell area                  4,072.7 um2     4,727.5 um2
+power at virus             95.95 mW        99.79 mW
+IR drop, VDD and VSS       0.24%, 0.26%    0.26%, 0.55%
+throughput (workload)      949             951
+mutants, all and control   29, 17          27, 17
+=========================  ==============  ==============
+
+The partition's worst setup path is now a lane's angle compare, from
+``length_3`` through the product of k and 16 |a| to ``out_candidate``. Its
+worst VSS drop, 3.88 mV, lies at one point of the logic between the bank
+stacks, while the rest of its map stays under 2 mV; it is inside the
+limit of 0.6%, and its cause was not looked for.
+
+The own checks passed on these layouts (``make own-signoff``): flat timing
+of the top with every partition at +13.7 ps setup (SS) and +11.9 ps hold
+(FF), level skew 63.4 ps, partition skew 35.1 ps, SLVT 19.2% and 6.3%, scan
+chains 1.00 and 1.22 times their mean with every chain shifted, the
+floorplan checks (partition utilization 64.5%), the four-state reset run and
+the four-state bench. Equivalence of both levels' synthesized and final
+netlists to the RTL passed, and both levels' LEF pins equal those of
+release 1.2, built in a worktree of its commit.
