@@ -11,9 +11,10 @@ ASAP7 at 1.35 GHz.
 
 The specification, interface, verification plan, review table and integration
 notes are in `doc/`, and the run records in `runs/`. The pictures of both
-levels, their IR drop maps and the top's congestion map in `runs/` are those
-of release 1.3; the release 1.1 ECO top is drawn in
-`runs/pce_top_eco1_final.png`.
+levels, the partition's IR drop maps and the top's congestion map in `runs/`
+are those of release 1.3; the top's IR maps are still those of release 1.2,
+since its release 1.3 run had not ended (see the status). The release 1.1
+ECO top is drawn in `runs/pce_top_eco1_final.png`.
 
 ## Releases
 
@@ -40,21 +41,66 @@ of release 1.1 stay as the method for the next ECO (`eco/README.rst`).
 
 ## Status
 
-Release 1.3's layouts are built and checked in this checkout: equivalence
-of both levels' synthesized and final netlists to the RTL, every own check
-(flat timing +13.7 ps setup and +11.9 ps hold, level skew 63.4 ps, partition
-skew 35.1 ps, SLVT 19.2% and 6.3%, scan chains 1.00 and 1.22 times their
-mean, floorplans, reset four-state runs), the early checks and the flow
-checks pass, and both levels' LEF pins equal release 1.2's. Their whole
-sign-off runs were still running when this text was written, so release
-1.3 is not yet signed off; the earlier figures of releases 1.0 to 1.2 are
-in `runs/release.rst`, `runs/release_1_1.rst` and `runs/release_1_2.rst`.
+The figures below come from this checkout at commit "Record the partition's
+release 1.3 sign-off and the own checks in the run record" and later, whose
+layouts the later commits leave as they are. Both levels' whole sign-off
+runs were made with `SIGNOFF_ARGS=--record`, since the new logic moved
+every main figure (record `runs/respin_1_3.rst`, section 4).
+
+- `pce_sector`: SIGNOFF PASS, 28 checks passed (`record` writes the
+  figures and is not applicable in such a run).
+- `pce_top`: not signed off. Its whole run had passed 20 checks with none
+  failed (among them `bench`, `equiv`, `rtl`, `crossings`, `slack`,
+  `power`, `ir`, `lvs`, `coverage` and `gatesim`) when the session ended;
+  `drc` (76 of 619 windows done), `routing`, `exceptions`, `clocks`,
+  `constrained`, `sdc`, `mutants` and `goals` were still running.
+- Equivalence of both levels' synthesized and final netlists to the RTL,
+  every own check (`make own-signoff`), the early and flow checks, the
+  formal proofs and their failing cases, the partition's hand-off set and
+  both levels' LEF pins (equal to release 1.2's) pass.
+- The release runs (`make release`) of release 1.3 were not made.
+
+Releases 1.0 and 1.1 are signed off under the release bars
+(`runs/release.rst`, `runs/release_1_1.rst`), and release 1.2 by its whole
+runs (`runs/release_1_2.rst`). Release 1.3's figures stand beside release
+1.2's below; the main figures are in `runs/signoff.csv`, whose partition
+rows are release 1.3's and whose top rows are still release 1.2's.
+
+| Target | Limit | Partition 1.2 | Partition 1.3 | Top 1.2 | Top 1.3 | Run |
+|---|---|---|---|---|---|---|
+| Setup at SS, every mode | 0, and release 1.0's or a record | +15.2 ps | +19.2 ps | +11.8 ps (record) | +15.8 ps | whole runs |
+| Hold at SS and FF, every mode | +5 ps | +24.6 ps | +13.3 ps | +11.7 ps | +11.2 ps | whole runs |
+| Flat timing across the hierarchy | 0 and +5 ps | | | +10.6 ps, +17.9 ps | +13.7 ps, +11.9 ps | own `flat_timing` |
+| Clock skew across the hierarchy; in the partition (own flat check, worst of SS and FF) | 120 ps; 60 ps | | 35.1 ps | 61.6 ps | 63.4 ps | own `clock_skew` |
+| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.24%, VSS 0.26% | VDD 0.26%, VSS 0.55% | VDD 1.29%, VSS 1.52% | VDD 1.25%, VSS 1.18% | whole runs |
+| Power at virus (plan of 845 mW, specification section 13.2) | 95 mW / 845 mW | 95.95 mW | 99.79 mW | 857.3 mW | about 893 mW (8 x 99.79 mW and 94.5 mW of the top's own logic, added from the two runs' power tables) | whole runs |
+| DRC, LVS, router violations | none | none | none | none | LVS clean, router 0, DRC still running | whole runs |
+| Partition utilization (placed) | 62% +- 3 | 61.9% | 64.5% | | | own floorplan check |
+| Spare cells: groups, cells, farthest register | about 1%, 50 um | 24, 264, 23.3 um | 24, 264 | 96, 1,056, 25.0 um | 96, 1,056, 25.2 um | own floorplan checks |
+| Throughput | 900 per 1,000 cycles | 949 | 951 | 949 | 951 | bench `workload` |
+| Partitions walking at full rate in the virus | every one | 6 of 8 | 6 of 8 | | | bench `virus` (DR-20) |
+| Longest scan chain against the mean | 1.5 times | 1.00 | 1.00 | 1.24 (48 chains) | 1.22 (48 chains) | own `scan_shift` |
+| SLVT share | 32% | 13.9% | 19.2% | 16.1% | 6.3% | own `slvt_share` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 17 | 27, 17 | 28, 19 | still running | sign-off mutants |
+| Die area | 24,081 / 302,254 um2 | 24,080 | 24,080 | 302,253 | 302,253 | sign-off |
 
 ## Open
 
-- Release 1.3's whole sign-off runs and release runs have not ended.
-- The die's virus power rises with release 1.3's normal gate, above the plan
-  of about 845 mW (DR-41).
+- The top's release 1.3 whole run had not ended (its DRC runs in 619
+  windows), so the top and the block are not signed off in release 1.3.
+  The run is `make signoff-pce_top SIGNOFF_ARGS=--record`, then `make
+  handoff-pce_top`, `make ir-map-pce_top` and `make release`.
+- One mutant in the new logic survives in the partition: bit 3 of the
+  length table's step in lane 3. A bench run that sets thresholds at the
+  model's boundary for a spread of codes would catch it, and is not yet
+  written (verification plan, section 6).
+- The die's virus power rises with release 1.3's normal gate to about
+  893 mW, above the plan of about 845 mW; every clock gate is open in the
+  requirements' virus, so no gating lowers it (DR-41). The partition's
+  worst VSS drop, 0.55% against 0.6%, lies at one point whose cause was not
+  looked for.
+- The normal gate's length table moves the threshold by at most
+  3.7 x 10^-3 of its cosine plus 1 / (16 |m|) (specification, section 2.8).
 - The requirements' virus puts every partition at its full rate at once,
   which the engine can't do: one merged result a cycle limits it to six. The
   top counts every partition at the full-rate power of its own run (DR-20).
@@ -62,8 +108,8 @@ in `runs/release.rst`, `runs/release_1_1.rst` and `runs/release_1_2.rst`.
   the virus sends none (DR-21).
 - The SRAM's timing and power views are typical only, so macro paths, power
   and IR drop are estimates.
-- The weaknesses of the verification are listed in the verification plan,
-  sections 6 and 7.
+- The other weaknesses of the verification are listed in the verification
+  plan, sections 6 and 7.
 
 ## Building
 
