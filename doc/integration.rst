@@ -397,29 +397,32 @@ straps under the pad (1,740 VDD and 1,710 VSS points).
 --------------------
 
 The supply currents of the die at power-virus power are given below, for
-each rail and each bump, at 0.7 V, from the release 1.2 runs named in the
-last column. Each rail carries the whole current, VDD to
-the cells and VSS back. The bump currents are means over the bumps of each
-rail.
+each rail and each bump, at 0.7 V. Each rail carries the whole current, VDD
+to the cells and VSS back. The bump currents are means over the bumps of
+each rail. The release 1.3 figures add the partition's run to the top's own
+logic from the power table of the top's run, whose whole run had not ended
+(README); release 1.2's are from its run ``record_power2``.
 
-==========================  ==========  ==========  ========  ========  =========
-Item                        Power       Each rail   VDD bump  VSS bump  Run
-==========================  ==========  ==========  ========  ========  =========
-die at virus power          857.3 mW    1,224.7 mA  21.1 mA   21.5 mA   record_power2
-die at 1.25 times virus     1,071.6 mW  1,530.9 mA  26.4 mA   26.9 mA   record_power2
+==========================  ==========  ==========  ========  ========  ==========
+Item                        Power       Each rail   VDD bump  VSS bump  Release
+==========================  ==========  ==========  ========  ========  ==========
+die at virus power          892.8 mW    1,275.4 mA  22.0 mA   22.4 mA   1.3
+die at 1.25 times virus     1,116.0 mW  1,594.3 mA  27.5 mA   28.0 mA   1.3
 power
-==========================  ==========  ==========  ========  ========  =========
+die at virus power          857.3 mW    1,224.7 mA  21.1 mA   21.5 mA   1.2
+==========================  ==========  ==========  ========  ========  ==========
 
 The die's current divides between the partitions, which draw theirs from the
 top's grid at their M6 pins, and the top's own logic, as follows.
 
-==========================  ==========  ==========  ============
+==========================  ==========  ==========  ============================
 Item                        Power       Each rail   Run
-==========================  ==========  ==========  ============
-one partition               95.95 mW    137.1 mA    partition run
-eight partitions            767.6 mW    1,096.5 mA  record_power2
-top's own logic             89.7 mW     128.2 mA    record_power2
-==========================  ==========  ==========  ============
+==========================  ==========  ==========  ============================
+one partition               99.79 mW    142.6 mA    partition run, release 1.3
+eight partitions            798.3 mW    1,140.4 mA  the same, eight times
+top's own logic             94.5 mW     135.0 mA    top run, release 1.3, sum of
+                                                    its power table
+==========================  ==========  ==========  ============================
 
 The die's figure counts all eight partitions at the power of their own
 virus run, that is every partition at its full query rate, and the top's
@@ -436,20 +439,21 @@ logic (specification, section 13.2).
 The block's limit is 3% per rail at 1.25 times the power-virus power. Static
 drop scales with current, so the block is budgeted at 2.4% at virus power,
 shared between the levels as in the specification, section 13.1. The budget
-and the measured drops at virus power of release 1.2 are given below, from
-the whole sign-off runs of both levels.
+and the measured drops at virus power of release 1.3 are given below, from
+the ``ir`` checks of both levels' sign-off runs, which passed (the top's
+whole run had not ended).
 
 ============================================  ======  ===========  ===========  ==============
 Level                                         Budget  VDD          VSS          Run
 ============================================  ======  ===========  ===========  ==============
-partition, from its M6 pins to the cells      0.6%    0.24%        0.26%        partition run
-                                                      (1.71 mV)    (1.83 mV)
-top, from the bumps to the partition pins     1.8%    1.29%        1.52%        top run
-and the top's cells                                   (9.02 mV)    (10.65 mV)
-total at virus power                          2.4%    1.53%        1.78%        the two above
-                                                      (10.73 mV)   (12.48 mV)
-total at 1.25 times virus power               3.0%    1.92%        2.23%        the two above
-                                                      (13.4 mV)    (15.6 mV)
+partition, from its M6 pins to the cells      0.6%    0.26%        0.55%        partition run
+                                                      (1.81 mV)    (3.88 mV)
+top, from the bumps to the partition pins     1.8%    1.25%        1.18%        top run
+and the top's cells                                   (8.76 mV)    (8.27 mV)
+total at virus power                          2.4%    1.51%        1.73%        the two above
+                                                      (10.57 mV)   (12.15 mV)
+total at 1.25 times virus power               3.0%    1.89%        2.17%        the two above
+                                                      (13.2 mV)    (15.2 mV)
 ============================================  ======  ===========  ===========  ==============
 
 The totals add the worst drop of each level, so they bound every path from a

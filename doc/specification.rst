@@ -748,7 +748,9 @@ DR-41).
 The measured virus power of the die is 856.2 mW in release 1.0, 856.8 mW
 in release 1.1 and 857.3 mW in release 1.2, 1.3% to 1.5% over the plan,
 with 95.78 mW in each partition and 89.9 mW in the top's own logic in
-release 1.0, and 95.95 mW and 89.7 mW in release 1.2. All these
+release 1.0, and 95.95 mW and 89.7 mW in release 1.2. Release 1.3's normal
+gate raises a partition to 99.79 mW and the top's own logic to 94.5 mW, so
+the die draws about 892.8 mW, 5.7% over the plan. All these
 figures rest on the typical-only SRAM model and are estimates. The straps of
 both levels were sized from the first plan, and sign-off holds both levels
 within their shares of section 13.1 at the measured power.
