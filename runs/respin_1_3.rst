@@ -145,3 +145,26 @@ floorplan checks (partition utilization 64.5%), the four-state reset run and
 the four-state bench. Equivalence of both levels' synthesized and final
 netlists to the RTL passed, and both levels' LEF pins equal those of
 release 1.2, built in a worktree of its commit.
+
+The top's run (``top_record``) had passed 20 checks with none failed when
+the session ended: ``lock``, ``size``, ``design``, ``structure``,
+``placement``, ``crossings``, ``equiv``, ``grid``, ``bench``, ``macros``,
+``power``, ``electrical``, ``parasitics``, ``slack``, ``corners``,
+``coverage``, ``lvs``, ``rtl``, ``ir`` and ``gatesim``. Its DRC had judged
+76 of 619 windows, and ``routing``, ``exceptions``, ``clocks``,
+``constrained``, ``sdc``, ``mutants``, ``goals`` and ``record`` had not
+ended, so the top is not signed off. Its ended checks give these figures
+against release 1.2's.
+
+=========================  ==============  ==============
+Figure (top)               Release 1.2     Release 1.3
+=========================  ==============  ==============
+setup at SS, every mode    +11.8 ps        +15.8 ps
+hold at SS and FF          +11.7 ps        +11.2 ps (FF)
+IR drop, VDD and VSS       1.29%, 1.52%    1.25%, 1.18%
+top's own logic at virus   89.7 mW         94.5 mW
+=========================  ==============  ==============
+
+The top's own logic adds the threshold unit of the projection and the
+query packets' 16 bits of k in the dispatch window. The top's setup is
+above release 1.0's +14.0 ps again.

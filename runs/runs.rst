@@ -451,6 +451,13 @@ record_top       top         levels (no partition run beside it);          Relea
                              figures recorded into ``signoff.csv``         of both levels
 pce_sector       partition   none: SIGNOFF PASS, 29 checks (release 1.2)   Release 1.2
 pce_top          top         none: SIGNOFF PASS, 30 checks (release 1.2)   Release 1.2
+sector_a         partition   bench, coverage, mutants and gatesim on the   Release 1.3: angle
+                             expected revision 2, record; setup +7.9 ps    gate and APB across
+                                                                           reset
+sector_record    partition   none: SIGNOFF PASS, 28 checks, figures        same record
+                             written (release 1.3)
+top_record       top         none of 20 ended checks; drc, routing, the    same record
+                             timing audits and mutants had not ended
 ===============  ==========  ============================================  ====================
 
 3. Partial runs
