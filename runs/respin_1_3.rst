@@ -151,7 +151,7 @@ the session ended: ``lock``, ``size``, ``design``, ``structure``,
 ``placement``, ``crossings``, ``equiv``, ``grid``, ``bench``, ``macros``,
 ``power``, ``electrical``, ``parasitics``, ``slack``, ``corners``,
 ``coverage``, ``lvs``, ``rtl``, ``ir`` and ``gatesim``. Its DRC had judged
-76 of 619 windows, and ``routing``, ``exceptions``, ``clocks``,
+115 of 619 windows, and ``routing``, ``exceptions``, ``clocks``,
 ``constrained``, ``sdc``, ``mutants``, ``goals`` and ``record`` had not
 ended, so the top is not signed off. Its ended checks give these figures
 against release 1.2's.
