@@ -52,7 +52,7 @@ every main figure (record `runs/respin_1_3.rst`, section 4).
 - `pce_top`: not signed off. Its whole run had passed 20 checks with none
   failed (among them `bench`, `equiv`, `rtl`, `crossings`, `slack`,
   `power`, `ir`, `lvs`, `coverage` and `gatesim`) when the session ended;
-  `drc` (115 of 619 windows judged, with no marker in them), `routing`, `exceptions`, `clocks`,
+  `drc` (115 of 619 windows run; the check compares their markers with a stock block's classes only at its end), `routing`, `exceptions`, `clocks`,
   `constrained`, `sdc`, `mutants` and `goals` were still running.
 - Equivalence of both levels' synthesized and final netlists to the RTL,
   every own check (`make own-signoff`), the early and flow checks, the
