@@ -150,8 +150,9 @@ The top's run (``top_record``) had passed 20 checks with none failed when
 the session ended: ``lock``, ``size``, ``design``, ``structure``,
 ``placement``, ``crossings``, ``equiv``, ``grid``, ``bench``, ``macros``,
 ``power``, ``electrical``, ``parasitics``, ``slack``, ``corners``,
-``coverage``, ``lvs``, ``rtl``, ``ir`` and ``gatesim``. Its DRC had judged
-115 of 619 windows, and ``routing``, ``exceptions``, ``clocks``,
+``coverage``, ``lvs``, ``rtl``, ``ir`` and ``gatesim``. Its DRC had run
+115 of its 619 windows, whose markers the check compares with a stock
+block's classes only at its end, and ``routing``, ``exceptions``, ``clocks``,
 ``constrained``, ``sdc``, ``mutants``, ``goals`` and ``record`` had not
 ended, so the top is not signed off. Its ended checks give these figures
 against release 1.2's.
