@@ -87,7 +87,7 @@
       "+test=workload",
       "+test=virus",
       "+test=directed",
-      "+test=lanes,normal_angle",
+      "+test=lanes,normal_angle,normal_boundary",
       "+test=load_traffic",
       "+test=commit",
       "+test=mbist",

@@ -206,6 +206,25 @@ power-on reset. Every other run starts with the power-on reset.
        below, and a case at a wider angle must never pass where one at a
        narrower angle fails.
      - Normal gate as a cosine, both signs of dot, threshold clamp at 1.0
+   * - ``normal_boundary``
+     - Loads an image of 128 windows, 16 in each sector, each holding four
+       pixels within 0.04 m of the query point, one in each lane, with every
+       other pixel 12 m or more away. The four pixels of a window share one
+       normal code. The codes cover the 44 rows of the length table that a
+       decoded normal reaches, from the upper half of each row's chord
+       (y[7:0] of 128 or more where the row reaches it). At the cosines of
+       20, 35, 50, 65, 115 and 140 degrees, each committed on the idle
+       engine, the testbench searches the query normal codes near the cone
+       at the threshold's angle around the pixel normal and sends two
+       queries a window. In one, 256 dot - k len(aa) is the smallest value
+       at or above zero that it finds, and in the other the largest value
+       below zero, both as the model computes them. Each must lie within
+       2 LSBs of len(aa) of the boundary (\|256 dot - k len(aa)\| below
+       2 \|k\|), and the model's gate must pass the four pixels for the
+       first query and fail them for the second. Every result is checked
+       against the model and must hold the four pixels or none.
+     - Normal gate at its boundary in every lane, every row of the length
+       table
    * - ``apb_reset``
      - With both clocks steady and ``presetn`` and ``trst_n`` high, writes
        0x2345 to R00 over 0x0123, or reads 0x1234 from it, while ``rst_n``
@@ -307,9 +326,10 @@ power-on reset. Every other run starts with the power-on reset.
        MBIST with no image.
      - Register map, scan ports
 
-The design files list at most twelve runs, so two entries chain two tests
-each, ``+test=lanes,normal_angle`` and ``+test=reset_clk,apb_reset``. Each
-test of a chain starts from its own power-on reset.
+The design files list at most twelve runs, so two entries chain tests,
+``+test=lanes,normal_angle,normal_boundary`` and
+``+test=reset_clk,apb_reset``. Each test of a chain starts from its own
+power-on reset.
 
 The ``normal_angle`` cases are given in the following table. The normals are
 decoded as in the specification, section 2.2, and the pose is the identity.
@@ -617,6 +637,14 @@ accesses raised ``pready`` inside the hold and 100 reads returned 0x1234,
 and ``read_data_stable_at_load`` failed. The results on the release 1.3 RTL
 are those of its sign-off runs (run record "Release 1.3").
 
+The ``normal_boundary`` run was added to the chain ``lanes,normal_angle``
+after those runs. On the RTL the chain passes in the four-state simulator
+with the source order of either design file, and in Verilator built with
+``--binary --timing``, where it takes 5.4 s against 2.9 s without the new
+run. Of its 1,536 queries, 1,535 lie less than 1 LSB of len(aa)
+from the boundary, and the other 1.07 LSBs. The sign-off command has not
+yet run the bench with it.
+
 6. Limits
 =========
 
@@ -628,28 +656,52 @@ queries keep flowing in every stream phase. The reset checks take the
 interface's rule of two synchronizer stages, and allow ports four clk edges
 after ``rst_n`` falls before they must be idle.
 
-The mutation check of release 1.3 leaves one mutant in the new logic alive:
+The mutation check of release 1.3 left one mutant in the new logic alive:
 bit 3 of the length table's step inverted in lane 3 (``root_mantissa``, in
-the product of the step and y[7:0]). It moves 16 |a| by up to 8 LSBs for
-some codes, which changes a gate decision only for a pixel whose cosine lies
-within about 7 x 10^-3 of the threshold, and no run places its pixels
-there. A
-run that sets each threshold at the model's boundary for a spread of codes
-would catch it. It is not yet written, and the surviving mutant is listed
-here.
+the product of the step and y[7:0]). It moves 16 \|a\| by up to 8 LSBs for
+codes with a large y[7:0], which changes a gate decision only for a pixel
+whose cosine lies within about 7 x 10^-3 of the threshold, and none of the
+earlier runs places its pixels there. The ``normal_boundary`` run does. It
+was tried on copies of the RTL in which one gating lane of a partition
+calls a copy of ``root_mantissa`` with that bit of the step inverted. The
+results are given below, with the chain of ``lanes`` and ``normal_angle``
+as before and with ``normal_boundary`` added.
 
-The lanes' normal gate is checked bit for bit against the model, and
-against angles in the ``normal_angle`` run, whose cases lie 4 degrees or
-more from each threshold but for the parallel case a at 1.0, which passes
-at every threshold. The bound by which the length table's floors move
-the threshold (specification, section 2.8) is derived, not swept. The APB
-bridge's ``pready`` samples ``rst_n`` directly. A zero-delay simulation
-shows which side of an edge the fall lands on, never a sample taken as it
-falls, so the agreement of ``pready``, the request and the read data in that
-case rests on the crossing's written reason. A ``trst_n`` asserted and
-released while ``tck`` is stopped is not simulated: the TAP's status
-synchronizers have a synchronous reset, so a status request seen before the
-reset can be taken at the first ``tck`` edge after it.
+===========================  ==========  ==============  ========================
+Changed lane                 Simulator   Earlier runs    With ``normal_boundary``
+===========================  ==========  ==============  ========================
+lane 3 of partition 0        four-state  pass            fail, 192 errors
+lane 3 of partition 0        Verilator   pass            fail, 192 errors
+lane 3 of every partition    four-state  fail, 1 error   fail, 1,489 errors
+lane 3 of every partition    Verilator   pass            fail, 1,488 errors
+lane 0 of every partition    four-state  pass            fail, 1,488 errors
+===========================  ==========  ==============  ========================
+
+With the change in partition 0 alone, 16 of the 256 results at each
+threshold differ from the model, and with it in every partition 124 do. The
+one error of the earlier runs in the four-state simulator is a ``lanes``
+query in partition 7. The two simulators give different query streams from
+one seed (7,844 and 7,896 queries in the earlier runs on the RTL), and in
+Verilator the earlier runs pass with the change. The sign-off command's
+mutation check has not been run again, so this mutant stays listed here
+until it reports the mutant caught.
+
+The lanes' normal gate is checked bit for bit against the model, and against
+angles in the ``normal_angle`` run, whose cases lie 4 degrees or more from
+each threshold but for the parallel case a at 1.0, which passes at every
+threshold. The ``normal_boundary`` run places its pixels within 2 LSBs of
+len(aa) of the boundary at thresholds of 20 to 65 and 115 to 140 degrees.
+Between about 70 and 110 degrees k is small, and some codes near an axis
+allow no query code that close, so those thresholds are not tried. The bound
+by which the length table's floors move the threshold (specification, section
+2.8) is derived, not swept. The APB bridge's ``pready`` samples ``rst_n``
+directly. A zero-delay simulation shows which side of an edge the fall lands
+on, never a sample taken as it falls, so the agreement of ``pready``, the
+request and the read data in that case rests on the crossing's written
+reason. A ``trst_n`` asserted and released while ``tck`` is stopped is not
+simulated: the TAP's status synchronizers have a synchronous reset, so a
+status request seen before the reset can be taken at the first ``tck`` edge
+after it.
 
 MBIST is tested against the seven faults of section 4 only, in bits 0, 77 and
 127 and in one whole word. Each bank index from 0 to 7 is faulty in one of the

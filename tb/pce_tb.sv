@@ -102,6 +102,20 @@ module pce_tb;
   localparam int               ANGLE_QUERIES    = 12;
   localparam int               ANGLE_PHASES     = 6;
 
+  // Normal gate boundary: windows, near pixels a window, thresholds (the
+  // cosines of 20, 35, 50, 65, 115 and 140 degrees), the code search in
+  // steps around the cone and codes either side, and the largest margin
+  // allowed, in LSBs of len(aa). Between about 70 and 110 degrees k is
+  // small, and some codes near an axis have no query code within the margin.
+  localparam int               BOUNDARY_WINDOWS   = 128;
+  localparam int               BOUNDARY_NEAR      = 4;
+  localparam int               BOUNDARY_PHASES    = 6;
+  localparam logic [5:0][15:0] BOUNDARY_THRESHOLD = {16'hCEF9, 16'hE4F4, 16'h1B0C, 16'h2923, 16'h346D,
+                                                     16'h3C24};
+  localparam int               BOUNDARY_TURNS     = 256;
+  localparam int               BOUNDARY_RADIUS    = 1;
+  localparam real              BOUNDARY_MARGIN    = 2.0;
+
   // APB accesses across a clk reset: rst_n falls 0 to 16 ns after the pclk
   // edge that samples the setup phase, in steps of 200 ps, and each access
   // must complete within 8 pclk cycles of its setup phase or of the end of
@@ -294,6 +308,11 @@ module pce_tb;
   // Results kept by ID while a run reads them itself
   bit           keep_results;
   logic [159:0] kept_results [bit [31:0]];
+
+  // Rotated normal m and threshold {all, k} of every query normal code, at
+  // the active pose and NORM_THR
+  logic [2:0][9:0] code_normal [65536];
+  logic [15:0]     code_threshold [65536];
 
   // Reference load
   logic [63:0]  staged [2][PIXELS];
@@ -2853,6 +2872,365 @@ module pce_tb;
     check_pose_registers();
   endtask
 
+  // Row y[13:8] and chord position y[7:0] of len(aa)
+  function automatic void length_row(longint aa, output int row, output int chord);
+    longint y;
+    y = aa;
+    while (y > 0 && y < 4096) begin
+      y = y << 2;
+    end
+    while (y >= 16384) begin
+      y = y >> 2;
+    end
+    row = int'(y >> 8);
+    chord = int'(y & 255);
+  endfunction
+
+  // Rotated normal and threshold of every query normal code
+  function automatic void code_thresholds();
+    logic [2:0][15:0] moved;
+    for (int c = 0; c < 65536; c++) begin
+      transform(active_pose, '0, 16'(c), moved, code_normal[c]);
+      code_threshold[c] = normal_threshold(code_normal[c], active_pose.norm_thr);
+    end
+  endfunction
+
+  // Query normal codes on either side of the normal gate's boundary for one
+  // pixel normal, from code_thresholds. The search walks the cone of
+  // directions at the threshold's angle around the pixel normal and keeps
+  // the codes whose S = 256 dot - k len(aa) lies closest to zero, at or above
+  // it and below it. A margin is |S| / |k|, in LSBs of len(aa).
+  function automatic void boundary_search(logic [15:0] pixel_code, logic [15:0] norm_thr,
+                                          output logic [15:0] pass_code, output real pass_margin,
+                                          output logic [15:0] fail_code, output real fail_margin);
+    longint a[3];
+    longint aa;
+    longint length;
+    longint dot;
+    longint k;
+    longint s;
+    real unit [3];
+    real first [3];
+    real second [3];
+    real toward [3];
+    real norm;
+    real cosine;
+    real sine;
+    real turn;
+    real margin;
+    logic [15:0] guess;
+    logic [15:0] code;
+    int u;
+    int v;
+    int axis;
+
+    decode_normal(pixel_code, a);
+    aa = a[0] * a[0] + a[1] * a[1] + a[2] * a[2];
+    length = table_length(aa);
+    norm = $sqrt(real'(aa));
+    for (int i = 0; i < 3; i++) begin
+      unit[i] = real'(a[i]) / norm;
+    end
+
+    // Two axes across the pixel normal, from the coordinate axis least
+    // aligned with it
+    axis = 0;
+    for (int i = 1; i < 3; i++) begin
+      if (absolute(unit[i]) < absolute(unit[axis])) begin
+        axis = i;
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      first[i] = ((i == axis) ? 1.0 : 0.0) - unit[axis] * unit[i];
+    end
+    norm = $sqrt(first[0] * first[0] + first[1] * first[1] + first[2] * first[2]);
+    for (int i = 0; i < 3; i++) begin
+      first[i] = first[i] / norm;
+    end
+    second[0] = unit[1] * first[2] - unit[2] * first[1];
+    second[1] = unit[2] * first[0] - unit[0] * first[2];
+    second[2] = unit[0] * first[1] - unit[1] * first[0];
+
+    cosine = real'($signed(norm_thr)) / 16384.0;
+    cosine = (cosine > 1.0) ? 1.0 : ((cosine < -1.0) ? -1.0 : cosine);
+    sine = $sqrt(1.0 - cosine * cosine);
+    pass_code = pixel_code;
+    fail_code = pixel_code;
+    pass_margin = 1.0e9;
+    fail_margin = 1.0e9;
+    for (int step = 0; step < BOUNDARY_TURNS; step++) begin
+      turn = 2.0 * PI * real'(step) / real'(BOUNDARY_TURNS);
+      for (int i = 0; i < 3; i++) begin
+        toward[i] = cosine * unit[i] + sine * ($cos(turn) * first[i] + $sin(turn) * second[i]);
+      end
+      guess = encode_normal(toward[0], toward[1], toward[2]);
+
+      // Codes around each point of the cone
+      for (int du = -BOUNDARY_RADIUS; du <= BOUNDARY_RADIUS; du++) begin
+        for (int dv = -BOUNDARY_RADIUS; dv <= BOUNDARY_RADIUS; dv++) begin
+          u = int'($signed(guess[15:8])) + du;
+          v = int'($signed(guess[7:0])) + dv;
+          if (u < -128 || u > 127 || v < -128 || v > 127) begin
+            continue;
+          end
+          code = {8'(u), 8'(v)};
+          k = longint'($signed(code_threshold[code][14:0]));
+          if (code_threshold[code][15] || k == 0) begin
+            continue;
+          end
+          dot = 0;
+          for (int i = 0; i < 3; i++) begin
+            dot += longint'($signed(code_normal[code][i])) * a[i];
+          end
+          s = 256 * dot - k * length;
+          margin = real'((s < 0) ? -s : s) / real'((k < 0) ? -k : k);
+          if (s >= 0 && margin < pass_margin) begin
+            pass_code = code;
+            pass_margin = margin;
+          end
+          if (s < 0 && margin < fail_margin) begin
+            fail_code = code;
+            fail_margin = margin;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Normal gate at its boundary. Each window holds four pixels within 0.04 m
+  // of the query point, spread over the lanes (slot k goes to lane k mod
+  // LANES), with one normal code a window, and every other pixel of the image
+  // lies 12 m or more away. The codes cover every row of the length table
+  // that a normal reaches, from the upper half of each row's chord. At each
+  // threshold, two queries a window carry the normal codes found by
+  // boundary_search, one that passes the four pixels and one that fails
+  // them, each within BOUNDARY_MARGIN LSBs of len(aa) of the boundary. Every
+  // result is checked against the model by the scoreboard, and must hold the
+  // four pixels or none.
+  task automatic test_normal_boundary();
+    logic [15:0]  code [BOUNDARY_WINDOWS];
+    logic [47:0]  point [BOUNDARY_WINDOWS];
+    int           near [BOUNDARY_WINDOWS][BOUNDARY_NEAR];
+    logic [95:0]  query [BOUNDARY_WINDOWS][2];
+    logic [15:0]  candidates [64][$];
+    int           row_windows [64];
+    int           row_reach [64];
+    int           lane_pixels [4];
+    longint       a[3];
+    longint       aa;
+    longint       d2;
+    longint       d;
+    int           row;
+    int           rows;
+    int           chord;
+    int           count;
+    int           pick;
+    int           added;
+    int           sector;
+    int           ring;
+    int           column;
+    int           slot;
+    int           index;
+    bit           used [24];
+    bit           hit;
+    int           hits;
+    projection_t  proj;
+    dispatch_t    route;
+    logic [15:0]  pass_code;
+    logic [15:0]  fail_code;
+    real          pass_margin;
+    real          fail_margin;
+    real          widest;
+    int           close;
+    int           misses;
+    logic         pass;
+    logic [15:0]  key;
+    logic [159:0] result;
+
+    // Pixel normal codes by row, from the upper half of the chord. Rows 16
+    // and 57 to 63 hold no code that reaches 128, so they take the upper
+    // half of the positions that their codes reach.
+    for (int r = 0; r < 64; r++) begin
+      candidates[r].delete();
+      row_windows[r] = 0;
+      row_reach[r] = 0;
+    end
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int c = 0; c < 65536; c++) begin
+        decode_normal(16'(c), a);
+        aa = a[0] * a[0] + a[1] * a[1] + a[2] * a[2];
+        length_row(aa, row, chord);
+        if (sweep == 0) begin
+          row_reach[row] = (chord > row_reach[row]) ? chord : row_reach[row];
+        end else if (chord >= 128 || (row_reach[row] < 128 && 2 * chord >= row_reach[row])) begin
+          candidates[row].push_back(16'(c));
+        end
+      end
+    end
+    count = 0;
+    added = 1;
+    while (count < BOUNDARY_WINDOWS && added > 0) begin
+      added = 0;
+      for (int r = 16; r < 64 && count < BOUNDARY_WINDOWS; r++) begin
+        if (candidates[r].size() == 0) begin
+          continue;
+        end
+        pick = test_random(candidates[r].size());
+        code[count] = candidates[r][pick];
+        candidates[r].delete(pick);
+        row_windows[r]++;
+        count++;
+        added++;
+      end
+    end
+    if (count < BOUNDARY_WINDOWS) begin
+      fail($sformatf("normal_boundary: only %0d pixel normal codes", count));
+      return;
+    end
+
+    // Pixels 20 m out, 12 m or more behind any query point
+    for (int r = 0; r < RINGS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        staged[0][global_index(r, c)] = {surface_point(r + 0.5, c + 0.5, 5120.0), 16'h0000};
+      end
+    end
+
+    // Windows 8 m out, 16 a sector, at rings 2 to 30 in steps of 4 and first
+    // columns 16 and 80
+    for (int l = 0; l < 4; l++) begin
+      lane_pixels[l] = 0;
+    end
+    for (int w = 0; w < BOUNDARY_WINDOWS; w++) begin
+      sector = w / 16;
+      ring = 2 + 4 * ((w / 2) % 8);
+      column = sector * 128 + 20 + 64 * (w % 2);
+      point[w] = surface_point(ring + 0.5, column + 0.5, 2048.0);
+      proj = project(active_pose, {32'd0, point[w], code[w]});
+      route = dispatch(proj.column);
+      if (proj.empty || int'(proj.ring) != ring || int'(proj.column) != column || route.straddle) begin
+        fail($sformatf("normal_boundary: window %0d misses ring %0d column %0d: %s", w, ring, column,
+                       describe_query({32'd0, point[w], code[w]}, active_pose)));
+        return;
+      end
+
+      // Near pixels, one a lane, in slots that move from window to window
+      for (int s = 0; s < 24; s++) begin
+        used[s] = 1'b0;
+      end
+      for (int n = 0; n < BOUNDARY_NEAR; n++) begin
+        do begin
+          slot = n % pce_pkg::LANES + pce_pkg::LANES * test_random(pce_pkg::WALK_CYCLES);
+        end while (slot >= 24 || used[slot]);
+        used[slot] = 1'b1;
+        lane_pixels[slot % pce_pkg::LANES]++;
+        near[w][n] = global_index(ring - 1 + slot % 3, column - 4 + slot / 3);
+        staged[0][near[w][n]] = {proj.point[0] + 16'(2 * n + 1), proj.point[1] - 16'(n + 2),
+                                 proj.point[2] + 16'd3, code[w]};
+      end
+    end
+
+    // Every window pixel but the near ones lies more than 10 m away
+    for (int w = 0; w < BOUNDARY_WINDOWS; w++) begin
+      proj = project(active_pose, {32'd0, point[w], code[w]});
+      hits = 0;
+      for (int s = 0; s < 24; s++) begin
+        index = global_index(int'(proj.ring) - 1 + s % 3, int'(proj.column) - 4 + s / 3);
+        d2 = 0;
+        for (int i = 0; i < 3; i++) begin
+          d = longint'($signed(proj.point[i])) - longint'($signed(staged[0][index][48 - 16 * i +: 16]));
+          d2 += d * d;
+        end
+        hit = 1'b0;
+        for (int n = 0; n < BOUNDARY_NEAR; n++) begin
+          hit |= (index == near[w][n]);
+        end
+        if (hit) begin
+          hits++;
+          if (d2 > longint'(active_pose.dist_thr) / 16) begin
+            fail($sformatf("normal_boundary: near pixel %0d of window %0d lies %0d LSB^2 away", index, w, d2));
+          end
+        end else if (d2 <= 2560 * 2560) begin
+          fail($sformatf("normal_boundary: pixel %0d in window %0d lies within 10 m", index, w));
+        end
+      end
+      if (hits != BOUNDARY_NEAR) begin
+        fail($sformatf("normal_boundary: window %0d holds %0d near pixels", w, hits));
+      end
+    end
+    rows = 0;
+    for (int r = 0; r < 64; r++) begin
+      rows += int'(row_windows[r] > 0);
+    end
+    $display("normal_boundary: %0d codes over %0d rows of the length table, near pixels by lane %0d %0d %0d %0d",
+             count, rows, lane_pixels[0], lane_pixels[1], lane_pixels[2], lane_pixels[3]);
+    load_and_wait(0, 64, "load_cycles");
+
+    // Two queries a window at each threshold
+    keep_results = 1'b1;
+    res_ready_pct = 100;
+    for (int phase = 0; phase < BOUNDARY_PHASES; phase++) begin
+      reg_write(A_NORM_THR, 32'(BOUNDARY_THRESHOLD[phase]));
+      commit_pose();
+      wait_status_clear(32'h4, 20);
+      code_thresholds();
+      kept_results.delete();
+      widest = 0.0;
+      close = 0;
+      for (int w = 0; w < BOUNDARY_WINDOWS; w++) begin
+        boundary_search(code[w], active_pose.norm_thr, pass_code, pass_margin, fail_code, fail_margin);
+        if (pass_margin > BOUNDARY_MARGIN || fail_margin > BOUNDARY_MARGIN) begin
+          fail($sformatf("normal_boundary: NORM_THR %h, code %h: margins %.2f and %.2f LSBs",
+                         BOUNDARY_THRESHOLD[phase], code[w], pass_margin, fail_margin));
+        end
+        widest = (pass_margin > widest) ? pass_margin : widest;
+        widest = (fail_margin > widest) ? fail_margin : widest;
+        close += int'(pass_margin < 1.0) + int'(fail_margin < 1.0);
+        query[w][1] = {next_id(), point[w], pass_code};
+        query[w][0] = {next_id(), point[w], fail_code};
+
+        // The model's gate must agree with the side of each query
+        for (int side = 0; side < 2; side++) begin
+          proj = project(active_pose, query[w][side]);
+          for (int n = 0; n < BOUNDARY_NEAR; n++) begin
+            gate(proj.point, proj.normal, staged[0][near[w][n]], active_pose.dist_thr,
+                 active_pose.norm_thr, pass, key);
+            if (pass !== 1'(side)) begin
+              fail($sformatf("normal_boundary: model gives pass %b for pixel %0d of %s", pass,
+                             near[w][n], describe_query(query[w][side], active_pose)));
+            end
+          end
+          directed_queue.push_back(query[w][side]);
+        end
+      end
+      accepted_mark = accepted_count + 2 * BOUNDARY_WINDOWS;
+      wait (accepted_count >= accepted_mark);
+      wait_outstanding(4000);
+
+      // Four pixels or none
+      misses = 0;
+      for (int w = 0; w < BOUNDARY_WINDOWS; w++) begin
+        for (int side = 0; side < 2; side++) begin
+          if (!kept_results.exists(query[w][side][95:64])) begin
+            fail($sformatf("normal_boundary: no result for window %0d", w));
+            misses++;
+            continue;
+          end
+          result = kept_results[query[w][side][95:64]];
+          if (result_count(result) != ((side == 1) ? BOUNDARY_NEAR : 0)) begin
+            misses++;
+            fail($sformatf("normal_boundary: NORM_THR %h: %s\n  expected %s\n  actual   %h",
+                           BOUNDARY_THRESHOLD[phase], describe_query(query[w][side], active_pose),
+                           (side == 1) ? "the four near pixels" : "an empty result", result));
+          end
+        end
+      end
+      $display("normal_boundary: NORM_THR %h: %0d queries, margins up to %.2f LSBs, %0d under 1 LSB, %0d results differ",
+               BOUNDARY_THRESHOLD[phase], 2 * BOUNDARY_WINDOWS, widest, close, misses);
+    end
+    keep_results = 1'b0;
+    check_pose_registers();
+  endtask
+
   // APB access to R00 with rst_n falling a given time after the pclk edge
   // that samples the setup phase. A write of 0x2345 over 0x0123 or a read of
   // 0x1234 is sorted by its pready rise: one that rose after rst_n fell must
@@ -4526,19 +4904,20 @@ module pce_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload":       test_workload();
-      "virus":          test_virus();
-      "directed":       test_directed();
-      "lanes":          test_lanes();
-      "normal_angle":   test_normal_angle();
-      "load_traffic":   test_load_traffic();
-      "commit":         test_commit();
-      "mbist":          test_mbist();
-      "mbist_fault":    test_mbist_fault();
-      "reset_clk":      test_reset_clk();
-      "reset_pclk_tck": test_reset_pclk_tck();
-      "reset_min":      test_reset_min();
-      "apb_reset":      test_apb_reset();
+      "workload":        test_workload();
+      "virus":           test_virus();
+      "directed":        test_directed();
+      "lanes":           test_lanes();
+      "normal_angle":    test_normal_angle();
+      "normal_boundary": test_normal_boundary();
+      "load_traffic":    test_load_traffic();
+      "commit":          test_commit();
+      "mbist":           test_mbist();
+      "mbist_fault":     test_mbist_fault();
+      "reset_clk":       test_reset_clk();
+      "reset_pclk_tck":  test_reset_pclk_tck();
+      "reset_min":       test_reset_min();
+      "apb_reset":       test_apb_reset();
       "apb": begin
         test_apb();
 
@@ -4549,8 +4928,8 @@ module pce_tb;
         power_on_reset();
         test_counters();
       end
-      "counters":       test_counters();
-      default:          fail($sformatf("unknown test %s", name));
+      "counters":        test_counters();
+      default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
