@@ -87,7 +87,7 @@
       "+test=workload",
       "+test=virus",
       "+test=directed",
-      "+test=lanes,normal_angle,normal_boundary",
+      "+test=lanes,normal_angle,normal_boundary,sort_bits",
       "+test=load_traffic",
       "+test=commit",
       "+test=mbist",

@@ -225,6 +225,23 @@ power-on reset. Every other run starts with the power-on reset.
        against the model and must hold the four pixels or none.
      - Normal gate at its boundary in every lane, every row of the length
        table
+   * - ``sort_bits``
+     - Loads an image of 192 windows, 24 in each sector, in which only the
+       pixels of the first two groups lie within 1 m of the query point. The
+       first group fills the sorter. In the second, the candidate of one
+       rank, 0 to 3, has a key 1 LSB above, 1 LSB below or equal to that of
+       the lowest stored entry, at keys 0x100, 0x200, 0x1FF and 0x2FF, and
+       every other key of the two groups lies 1 to 7 LSBs from it. The
+       equal-key windows lie at ring 1, with the candidate at ring 0, and at
+       ring 30, with both pixels at ring 31 and the candidate one column to
+       the right. Before the load the testbench takes each compare of a
+       candidate of rank j with a stored entry of rank i, with i + j at most
+       3, from the model's gate, and finds the bits of the candidate's sort
+       value that turn it when a clear bit is set or a set bit is cleared.
+       It fails unless bits 7 to 19 (the ring bits of the local index and
+       the low byte of the key) each turn one, both ways, at every rank in
+       every partition. Every result must hold four entries.
+     - Sorter compares on the low bits of the sort value, at every rank
    * - ``apb_reset``
      - With both clocks steady and ``presetn`` and ``trst_n`` high, writes
        0x2345 to R00 over 0x0123, or reads 0x1234 from it, while ``rst_n``
@@ -327,7 +344,7 @@ power-on reset. Every other run starts with the power-on reset.
      - Register map, scan ports
 
 The design files list at most twelve runs, so two entries chain tests,
-``+test=lanes,normal_angle,normal_boundary`` and
+``+test=lanes,normal_angle,normal_boundary,sort_bits`` and
 ``+test=reset_clk,apb_reset``. Each test of a chain starts from its own
 power-on reset.
 
@@ -645,6 +662,25 @@ run. Of its 1,536 queries, 1,535 lie less than 1 LSB of len(aa)
 from the boundary, and the other 1.07 LSBs. The sign-off command has not
 yet run the bench with it.
 
+The ``sort_bits`` run was added to the same chain after that. On the RTL the
+chain passes in the four-state simulator with the source order of either
+design file, and in Verilator built with ``--binary --timing`` and random
+initial values, where it takes 7.8 s against 5.1 s without the new run
+(``sort_bits`` alone takes 1.1 s). The run prints the bits that turn a
+compare at each rank, which are the same in every partition:
+
+.. code-block:: text
+
+   sort_bits: bits that decide a compare, raised by rank fffff80 fffff80
+   fffff80 fffff80, cleared by rank 03fffbe 03fffde 03fffee 03fffae
+
+Set, every bit from 7 up turns a compare at every rank. Cleared, bits 7 to
+21 do, and of the column bits each of 1 to 6 at one rank or more. The run's
+own check fails, as it must, on a copy of the testbench with the equal-key
+windows moved from ring 1 to ring 28, where bits 7, 8, 10 and 11 set turn no
+compare (``sort value bits 0000d80 decide no compare``). The sign-off
+command has not yet run the bench with it.
+
 6. Limits
 =========
 
@@ -686,6 +722,61 @@ Verilator the earlier runs pass with the change. The sign-off command's
 mutation check has not been run again, so this mutant stays listed here
 until it reports the mutant caught.
 
+The top's mutation check, with the testbench as it stood before the
+``normal_boundary`` run, left two further changes alive besides those of the
+tables below. Each was tried in the four-state simulator on a copy of the
+RTL with that change, and both stay listed here until the mutation check
+reports them caught.
+
+The first inverts bit 13 of the lower clamp's constant in
+``pce_angle_scale`` (``threshold <= -17'sd16384`` becomes -8,192), so that
+NORM_THR from -16,383 to -8,192, cosines from just above -1.0 to -0.5, is
+clamped to -1.0 and passes every normal. The chain ``lanes,normal_angle``
+passes on that copy. With ``normal_boundary`` the chain fails with 256
+errors with the source order of either design file, all at its threshold of
+140 degrees (NORM_THR 0xCEF9), where the query of each window that lies just
+outside the cone returns the four pixels instead of an empty result:
+
+.. code-block:: text
+
+   normal_boundary: NORM_THR cef9: 256 queries, margins up to 0.55 LSBs,
+   256 under 1 LSB, 128 results differ
+
+No other threshold of the chain lies in that range in this simulator at
+seed 1, where the ``lanes`` run draws 0x80B5 (below -1.0) for its set with a
+threshold from the whole code space. A clamp moved by a few LSBs, to -16,383
+say, would be seen only through a normal within about 0.6 degrees of
+opposed at such a threshold, which no run aims at.
+
+The second holds bit 16 of the pre-sorted candidate of rank 3 at 1 in the
+compares of partition 5's sorter (``sorted[j] < best[i]`` in
+``pce_sorter``), not in the stored value. The sort value is {key, local
+index} (specification, section 4.7), so bit 16 is bit 4 of the key. Rank 3
+holds the highest candidate of its group, which goes into the four best
+only ahead of every stored entry, so the change alters a result only where
+the group's four pixels all pass, the candidate has bit 4 of its key clear,
+and the lowest stored entry lies above it by at most 16 key LSBs. The
+stored entry then takes the fourth place in the result. The ``sort_bits``
+run places such a group in three windows of each partition. The results are
+given below.
+
+==========================  =============================  ============  ===================
+Change                      Simulator and source order     Earlier runs  With ``sort_bits``
+==========================  =============================  ============  ===================
+in partition 5              four-state, top                pass          fail, 3 errors
+in partition 5              four-state, partition          not run       fail, 3 errors
+in partition 5              Verilator, top                 pass          fail, 3 errors
+in every partition          four-state, top                not run       fail, 24 errors
+==========================  =============================  ============  ===================
+
+In the four-state simulator the earlier runs are all twelve entries of the
+design files, each run on its own, and in Verilator the chain
+``lanes,normal_angle,normal_boundary``. The three failing queries are the rank 3 windows with the stored
+entry 1 LSB above at keys 0x100 and 0x200 and with an equal key at ring 1,
+and with the change in every partition the same three fail in each. In the
+first of them the result holds the stored entry (global index 0x0EE8, key
+0x101) in place of the candidate (global index 0x12E9, key 0x100).
+
 The lanes' normal gate is checked bit for bit against the model, and against
 angles in the ``normal_angle`` run, whose cases lie 4 degrees or more from
 each threshold but for the parallel case a at 1.0, which passes at every
@@ -702,6 +793,16 @@ reason. A ``trst_n`` asserted and released while ``tck`` is stopped is not
 simulated: the TAP's status synchronizers have a synchronous reset, so a
 status request seen before the reset can be taken at the first ``tck`` edge
 after it.
+
+The ``sort_bits`` run turns compares with the column bits of the local index
+(bits 0 to 6) only when they are cleared. A candidate that goes ahead of a
+stored entry of equal key lies at least one ring lower in the same window,
+so their values differ by 121 or more, and no bit below 7 set covers that.
+Clearing bit 0 gives at most the value of a stored entry, which still goes
+ahead. A stored all-ones entry could be passed by setting a column bit only
+for a candidate at ring 31 with a saturated key, which no run tries. The
+run counts only changes of the candidate's side of a compare, places its
+candidates in the first two groups of each window, and is written for ``LANES`` = 4.
 
 MBIST is tested against the seven faults of section 4 only, in bits 0, 77 and
 127 and in one whole word. Each bank index from 0 to 7 is faulty in one of the

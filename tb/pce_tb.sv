@@ -116,6 +116,18 @@ module pce_tb;
   localparam int               BOUNDARY_RADIUS    = 1;
   localparam real              BOUNDARY_MARGIN    = 2.0;
 
+  // Sort value bits: windows a sector, probe keys by variant, first columns
+  // of the ring 30 windows, and the bits that must turn a compare both ways
+  // at every rank (the ring bits of the index and the low byte of the key).
+  // Column f + 1 of 63, 95, 111 or 47 sets each column bit but bit 0 in one
+  // window or more.
+  localparam int               SORT_VARIANTS = 6;
+  localparam int               SORT_WINDOWS  = 4 * SORT_VARIANTS;
+  localparam logic [5:0][15:0] SORT_KEY      = {16'h01FF, 16'h0100, 16'h02FF, 16'h01FF, 16'h0200,
+                                                16'h0100};
+  localparam logic [3:0][7:0]  SORT_FIRST    = {8'd46, 8'd110, 8'd94, 8'd62};
+  localparam logic [27:0]      SORT_REQUIRED = 28'h00F_FF80;
+
   // APB accesses across a clk reset: rst_n falls 0 to 16 ns after the pclk
   // edge that samples the setup phase, in steps of 200 ps, and each access
   // must complete within 8 pclk cycles of its setup phase or of the end of
@@ -3231,6 +3243,286 @@ module pce_tb;
     check_pose_registers();
   endtask
 
+  // Offset d of a vertex from the query point with d2 >> 4 equal to key
+  function automatic void key_offset(int key, output int offset [3]);
+    longint low;
+    longint high;
+    longint rest;
+    longint dz;
+    low = 16 * longint'(key);
+    high = low + 15;
+    for (int dx = 0; dx * dx <= high; dx++) begin
+      for (int dy = 0; dy <= dx && dx * dx + dy * dy <= high; dy++) begin
+        rest = low - dx * dx - dy * dy;
+        dz = (rest > 0) ? floor_sqrt(rest) : 0;
+        if (dz * dz < rest) begin
+          dz++;
+        end
+        if (dx * dx + dy * dy + dz * dz <= high) begin
+          offset = '{dx, dy, int'(dz)};
+          return;
+        end
+      end
+    end
+    fail($sformatf("sort_bits: no offset for key %0d", key));
+    offset = '{0, 0, 0};
+  endfunction
+
+  // Compares of one window that a single changed bit of a pre-sorted
+  // candidate would turn, with the stored entries and candidates of each
+  // group taken from the model's gate. A compare of candidate j with stored
+  // entry i counts where i + j <= 3, so that the two trade places inside the
+  // four best.
+  function automatic void sort_compares(projection_t proj, int sector, int first,
+                                        inout logic [1:0][3:0][27:0] turned);
+    logic [3:0][27:0] stored;
+    logic [3:0][27:0] fresh;
+    logic [7:0][27:0] both;
+    logic [27:0]      value;
+    logic [27:0]      moved;
+    logic [27:0]      swap;
+    logic             pass;
+    logic [15:0]      key;
+    int               ring;
+    int               column;
+    stored = '1;
+    for (int g = 0; g < pce_pkg::WALK_CYCLES; g++) begin
+      for (int l = 0; l < 4; l++) begin
+        ring = int'(proj.ring) - 1 + (4 * g + l) % 3;
+        column = first + (4 * g + l) / 3;
+        fresh[l] = '1;
+        if (ring >= 0 && ring <= 31) begin
+          gate(proj.point, proj.normal, staged[0][global_index(ring, sector * 128 + column)],
+               active_pose.dist_thr, active_pose.norm_thr, pass, key);
+          if (pass) begin
+            fresh[l] = {key, 5'(ring), 7'(column)};
+          end
+        end
+      end
+      for (int a = 0; a < 4; a++) begin
+        for (int b = 3; b > a; b--) begin
+          if (fresh[b] < fresh[b - 1]) begin
+            swap = fresh[b];
+            fresh[b] = fresh[b - 1];
+            fresh[b - 1] = swap;
+          end
+        end
+      end
+      if (g == 0) begin
+        stored = fresh;
+        continue;
+      end
+
+      // Each bit raised where clear and cleared where set
+      for (int j = 0; j < 4; j++) begin
+        value = fresh[j];
+        if (value == '1) begin
+          continue;
+        end
+        for (int b = 0; b < 28; b++) begin
+          moved = value ^ (28'd1 << b);
+          for (int i = 0; i + j <= 3; i++) begin
+            if ((value < stored[i]) != (moved < stored[i])) begin
+              turned[value[b] ? 0 : 1][j][b] = 1'b1;
+            end
+          end
+        end
+      end
+
+      // Four best of the stored entries and the group
+      both = {fresh, stored};
+      for (int a = 0; a < 8; a++) begin
+        for (int b = 7; b > a; b--) begin
+          if (both[b] < both[b - 1]) begin
+            swap = both[b];
+            both[b] = both[b - 1];
+            both[b - 1] = swap;
+          end
+        end
+      end
+      stored = both[3:0];
+    end
+  endfunction
+
+  // Groups of four candidates whose sort values lie a few LSBs apart, in
+  // windows of every partition. Group 0 of each window fills the sorter, and
+  // in group 1 the candidate of one rank sits next to the lowest stored entry
+  // (partner): one key above it, one below it, or with an equal key and the
+  // order set by the index.
+  task automatic test_sort_bits();
+    logic [95:0]            query [8][SORT_WINDOWS];
+    logic [1:0][3:0][27:0]  turned [8];
+    int                     offset [3];
+    int                     keys [8];
+    int                     slots [8];
+    int                     others [3];
+    int                     variant;
+    int                     rank;
+    int                     side;
+    int                     probe_key;
+    int                     partner_slot;
+    int                     probe_slot;
+    int                     ring;
+    int                     first;
+    int                     count;
+    int                     misses;
+    int                     short_results;
+    projection_t            proj;
+    dispatch_t              route;
+    logic [27:0]            missing;
+    logic [159:0]           result;
+
+    if (pce_pkg::LANES != 4) begin
+      fail($sformatf("sort_bits: written for 4 lanes, not %0d", pce_pkg::LANES));
+      return;
+    end
+
+    // Pixels 20 m out, 12 m or more behind any query point
+    for (int r = 0; r < RINGS; r++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        staged[0][global_index(r, c)] = {surface_point(r + 0.5, c + 0.5, 5120.0), 16'h0000};
+      end
+    end
+
+    // Windows by variant and rank: variants 0 to 3 at rings 4 to 22, the
+    // ring bit window at ring 1 (probe at ring 0) and the column bit window
+    // at ring 30 (probe at ring 31)
+    for (int s = 0; s < 8; s++) begin
+      turned[s] = '0;
+      for (int w = 0; w < SORT_WINDOWS; w++) begin
+        variant = w / 4;
+        rank = w % 4;
+        probe_key = int'(SORT_KEY[variant]);
+        if (variant < 4) begin
+          ring = 4 + 6 * variant;
+          first = 8 + 32 * rank;
+        end else if (variant == 4) begin
+          ring = 1;
+          first = 8 + 32 * rank;
+        end else begin
+          ring = 30;
+          first = int'(SORT_FIRST[rank]);
+        end
+        query[s][w] = {32'd0, surface_point(ring + 0.5, s * 128 + first + 4.5, 2048.0), 16'h0000};
+        proj = project(active_pose, query[s][w]);
+        route = dispatch(proj.column);
+        if (proj.empty || int'(proj.ring) != ring || int'(proj.column) != s * 128 + first + 4
+            || route.straddle) begin
+          fail($sformatf("sort_bits: window %0d of sector %0d misses ring %0d column %0d: %s", w, s,
+                         ring, s * 128 + first + 4, describe_query(query[s][w], active_pose)));
+          return;
+        end
+
+        // Partner in group 0 and probe in group 1. Above the partner the
+        // probe needs the higher index and below it the lower, so that key
+        // bit 0 decides too.
+        side = (variant < 2) ? 1 : ((variant < 4) ? -1 : 0);
+        case (variant)
+          0, 1:    partner_slot = ((rank + s) % 2 == 0) ? 0 : 3;
+          2, 3:    partner_slot = 2;
+          4:       partner_slot = 1;
+          default: partner_slot = 2;
+        endcase
+        case (variant)
+          0, 1:    probe_slot = 4 + (rank + s + variant) % 4;
+          2, 3:    probe_slot = 4 + ((rank + s + variant) % 3 == 0 ? 0 : 1 + (rank + s + variant) % 3);
+          4:       probe_slot = 6;
+          default: probe_slot = 5;
+        endcase
+
+        // Keys of slots 0 to 7: the partner, stored entries above it, the
+        // probe, candidates below and above it
+        keys[partner_slot] = probe_key + side;
+        count = 0;
+        for (int k = 0; k < 4; k++) begin
+          if (k != partner_slot) begin
+            keys[k] = probe_key + 2 * (count + 1) - ((side == 1) ? 0 : 1);
+            count++;
+          end
+        end
+        keys[probe_slot] = probe_key;
+        count = 0;
+        for (int k = 4; k < 8; k++) begin
+          if (k != probe_slot) begin
+            others[count] = k;
+            count++;
+          end
+        end
+        for (int n = 0; n < 3; n++) begin
+          if (n < rank) begin
+            keys[others[n]] = probe_key - 2 * (rank - n) - ((side == -1) ? 1 : 0);
+          end else begin
+            keys[others[n]] = probe_key + 2 * (n - rank + 1) + ((side == 1) ? 1 : 0);
+          end
+        end
+        for (int k = 0; k < 8; k++) begin
+          key_offset(keys[k], offset);
+          staged[0][global_index(ring - 1 + k % 3, s * 128 + first + k / 3)] =
+            {proj.point[0] - 16'(offset[0]), proj.point[1] - 16'(offset[1]), proj.point[2] - 16'(offset[2]),
+             16'h0000};
+        end
+      end
+    end
+
+    // Compares that each bit of the sort value decides
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < SORT_WINDOWS; w++) begin
+        proj = project(active_pose, query[s][w]);
+        route = dispatch(proj.column);
+        sort_compares(proj, s, int'(route.first), turned[s]);
+      end
+    end
+    missing = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int up = 0; up < 2; up++) begin
+          missing |= SORT_REQUIRED & ~turned[s][up][j];
+        end
+      end
+    end
+    $display("sort_bits: bits that decide a compare, raised by rank %h %h %h %h, cleared by rank %h %h %h %h",
+             turned[5][1][0], turned[5][1][1], turned[5][1][2], turned[5][1][3],
+             turned[5][0][0], turned[5][0][1], turned[5][0][2], turned[5][0][3]);
+    if (missing != '0) begin
+      fail($sformatf("sort_bits: sort value bits %h decide no compare at some rank or sector", missing));
+    end
+    load_and_wait(0, 64, "load_cycles");
+
+    // One query a window, each with four entries
+    keep_results = 1'b1;
+    res_ready_pct = 100;
+    kept_results.delete();
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < SORT_WINDOWS; w++) begin
+        query[s][w][95:64] = next_id();
+        directed_queue.push_back(query[s][w]);
+      end
+    end
+    accepted_mark = accepted_count + 8 * SORT_WINDOWS;
+    wait (accepted_count >= accepted_mark);
+    wait_outstanding(4000);
+    misses = 0;
+    short_results = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < SORT_WINDOWS; w++) begin
+        if (!kept_results.exists(query[s][w][95:64])) begin
+          fail($sformatf("sort_bits: no result for window %0d of sector %0d", w, s));
+          misses++;
+          continue;
+        end
+        result = kept_results[query[s][w][95:64]];
+        if (result_count(result) != 4) begin
+          fail($sformatf("sort_bits: %0d entries for %s", result_count(result),
+                         describe_query(query[s][w], active_pose)));
+          short_results++;
+        end
+      end
+    end
+    $display("sort_bits: %0d queries, %0d without a result, %0d short", 8 * SORT_WINDOWS, misses,
+             short_results);
+    keep_results = 1'b0;
+  endtask
+
   // APB access to R00 with rst_n falling a given time after the pclk edge
   // that samples the setup phase. A write of 0x2345 over 0x0123 or a read of
   // 0x1234 is sorted by its pready rise: one that rose after rst_n fell must
@@ -4910,6 +5202,7 @@ module pce_tb;
       "lanes":           test_lanes();
       "normal_angle":    test_normal_angle();
       "normal_boundary": test_normal_boundary();
+      "sort_bits":       test_sort_bits();
       "load_traffic":    test_load_traffic();
       "commit":          test_commit();
       "mbist":           test_mbist();
