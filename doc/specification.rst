@@ -102,7 +102,7 @@ Every decoded vector has an L1 norm of about 127, but its length runs from
 73.3 (code 0x2A2A, (42, 42, 43)) to 127 (code 0x7F00, (127, 0, 0)), and the
 rotated query normal of section 2.5 keeps neither. The normal gate of
 section 2.8 therefore compares the cosine of the angle, with both lengths
-taken into the threshold. aa = |a|^2 lies between 5,377 and 16,643 for every
+taken into the threshold. aa = \|a\|^2 lies between 5,377 and 16,643 for every
 code.
 
 2.3 Pixels and pixel pairs
@@ -236,15 +236,15 @@ by -2s where s < 0), and
    len(x) = L(y) >> s  if s >= 0,  L(y) << -s  if s < 0
 
 The normal gate passes a pixel where the cosine of the angle between m and
-a, dot / (|m| |a|), is at least c / 16,384. ``norm_thr`` is therefore a
+a, dot / (\|m\| \|a\|), is at least c / 16,384. ``norm_thr`` is therefore a
 cosine with an LSB of 2^-14 (0x4000 is 1.0, 0x2D41 is cos 45 degrees), and
 values outside -1.0 to 1.0 act as the nearer end. At -1.0 the gate passes
 every normal, so the reset value, 0x8000, passes every normal. len(x) lies
 less than 1.83 x 10^-3 of itself below 16 sqrt(x) (2.1 LSBs where x is
 below 16,384), and k is a floor, so the test is exact but for three
-floors. With m of unit scale (|m| of 73 to 131, as for every
+floors. With m of unit scale (\|m\| of 73 to 131, as for every
 rotation), they move the threshold's cosine by at most 3.7 x 10^-3 of itself
-plus 1 / (16 |m|). Where c is positive the move is down, so the gate rejects
+plus 1 / (16 \|m\|). Where c is positive the move is down, so the gate rejects
 no normal inside the threshold and may pass one up to about 0.3 degrees
 beyond a threshold of 45 degrees, or 1.5 degrees beyond one of 10 degrees.
 Where c is negative the bound is the same in either direction. That is of
@@ -753,7 +753,9 @@ gate raises a partition to 99.79 mW and the top's own logic to 94.5 mW, so
 the die draws about 892.8 mW, 5.7% over the plan. All these
 figures rest on the typical-only SRAM model and are estimates. The straps of
 both levels were sized from the first plan, and sign-off holds both levels
-within their shares of section 13.1 at the measured power.
+within their shares of section 13.1 at the measured power, except that the
+top's drop with its partitions at release 1.3's power is not yet measured
+(integration notes, section 10.3).
 
 13.3 Grid
 ---------

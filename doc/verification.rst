@@ -625,22 +625,25 @@ normal saturation, which a decoded normal never reaches. They leave out 7 of
 its 718 points, and each has its reason in the sign-off configuration. The
 MBIST miscompare arm is reached by the ``mbist_fault`` run.
 
-The mutation check of the sign-off command gives the results below, from the
-same whole runs with all eleven runs of the testbench. The ``mbist_fault`` run
-catches the partition's read compare mutant (``read_pending`` of ``pce_mbist``
-cleared during a run), and the ``lanes`` run catches the top's sorter key
-mutant. With cf_down, the ``mbist_fault`` run also catches the top's
-descending end address of ``pce_mbist`` stuck at true in one partition. Each
-remaining survivor is listed in section 6.
+The mutation check of the sign-off command gives the results below for the
+release 1.3 RTL, with all twelve entries of the design files. The
+partition's figures come from its whole run ``sector_clean13``, with
+``normal_boundary`` in the chain. The top's come from its whole run
+``top_clean13`` on the testbench before ``normal_boundary``, and from two
+runs of the bench and mutation checks alone, ``mutants_top_a`` with
+``normal_boundary`` and ``mutants_top_b`` with ``sort_bits`` as well (run
+list, section 3). The draws are the same in all three, since the RTL is.
+Each remaining survivor is listed in section 6.
 
-=========  ===============  ==============
+=========  ===============  ==========================================
 Level      Draw             Caught
-=========  ===============  ==============
-partition  general (30)     29
+=========  ===============  ==========================================
+partition  general (30)     28
 partition  control (20)     17
-top        general (30)     28
+top        general (30)     27, 28 with ``normal_boundary``, 29 with
+                            ``sort_bits``
 top        control (20)     19
-=========  ===============  ==============
+=========  ===============  ==========================================
 
 The ``normal_angle`` and ``apb_reset`` runs and the cosine thresholds of the
 other runs came with release 1.3. On the RTL of release 1.2, which compares
@@ -659,8 +662,8 @@ after those runs. On the RTL the chain passes in the four-state simulator
 with the source order of either design file, and in Verilator built with
 ``--binary --timing``, where it takes 5.4 s against 2.9 s without the new
 run. Of its 1,536 queries, 1,535 lie less than 1 LSB of len(aa)
-from the boundary, and the other 1.07 LSBs. The sign-off command has not
-yet run the bench with it.
+from the boundary, and the other 1.07 LSBs. The sign-off command's bench
+and mutation checks ran it in ``sector_clean13`` and ``mutants_top_a``.
 
 The ``sort_bits`` run was added to the same chain after that. On the RTL the
 chain passes in the four-state simulator with the source order of either
@@ -679,7 +682,7 @@ Set, every bit from 7 up turns a compare at every rank. Cleared, bits 7 to
 own check fails, as it must, on a copy of the testbench with the equal-key
 windows moved from ring 1 to ring 28, where bits 7, 8, 10 and 11 set turn no
 compare (``sort value bits 0000d80 decide no compare``). The sign-off
-command has not yet run the bench with it.
+command's bench and mutation checks ran it in ``mutants_top_b``.
 
 6. Limits
 =========
@@ -718,15 +721,16 @@ threshold differ from the model, and with it in every partition 124 do. The
 one error of the earlier runs in the four-state simulator is a ``lanes``
 query in partition 7. The two simulators give different query streams from
 one seed (7,844 and 7,896 queries in the earlier runs on the RTL), and in
-Verilator the earlier runs pass with the change. The sign-off command's
-mutation check has not been run again, so this mutant stays listed here
-until it reports the mutant caught.
+Verilator the earlier runs pass with the change. The partition's whole run
+``sector_clean13`` drew the same change (in lane 3) and caught it with the
+chain ``lanes,normal_angle,normal_boundary``.
 
 The top's mutation check, with the testbench as it stood before the
 ``normal_boundary`` run, left two further changes alive besides those of the
 tables below. Each was tried in the four-state simulator on a copy of the
-RTL with that change, and both stay listed here until the mutation check
-reports them caught.
+RTL with that change. The mutation check caught the first in
+``mutants_top_a`` and both in ``mutants_top_b``, each with the chain that
+holds the new run.
 
 The first inverts bit 13 of the lower clamp's constant in
 ``pce_angle_scale`` (``threshold <= -17'sd16384`` becomes -8,192), so that
@@ -917,6 +921,19 @@ be seen at the ports of either level.
        does when it starts a run only from a drained engine. The change is
        therefore unobservable under the interface's rules, and a test of the
        partition alone with a hold inside a walk would catch it.
+
+   * - Bit 0 of the read address that ``pce_bank_arbiter`` has gathered
+       from the lanes before one lane's term held at 0, in the OR with that
+       lane's word (change 25 of the release 1.3 draw)
+     - The lanes of one cycle read distinct banks, or one bank at one word,
+       as the arbiter's comment states. Where the lane reads the bank, its
+       own word puts back the bit that the change clears; where it does not,
+       its term is not taken. The change is therefore seen only if two lanes
+       read one bank at different words in one cycle.
+     - None. Neither the rule that the reason rests on nor the equivalence
+       is proved or asserted, so this survivor is open. An assertion in the
+       testbench on the walk's lane addresses, or a proof on the walk and
+       the arbiter, would settle it.
 
 The top's draw leaves the following changes uncaught.
 

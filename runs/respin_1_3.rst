@@ -1,6 +1,6 @@
-===========================================
+============================================
 Release 1.3: angle gate and APB across reset
-===========================================
+============================================
 
 1. Change from the release 1.2 layouts
 ======================================
@@ -9,8 +9,8 @@ Release 1.3 repairs two functions (specification, section 19) and lays both
 levels out again with the release 1.2 flow, floorplans, pins, grids, spare
 cells and constraints. The layouts' changes from release 1.2 are these.
 
-* The partition's lanes test the normal angle as 256 dot >= k 16 |a|, with
-  16 |a| from a 48-entry table and k = 16 c |m| computed for each query at
+* The partition's lanes test the normal angle as 256 dot >= k 16 \|a\|, with
+  16 \|a\| from a 48-entry table and k = 16 c \|m\| computed for each query at
   the top (``pce_angle_scale``) and carried in the query packet.
 * The APB bridge holds ``pready`` low from the fall of ``rst_n`` and releases
   it through a pclk synchronizer of its own.
@@ -51,7 +51,7 @@ points of that. The forms of the angle test below were synthesized at
      - 29,506
      - 4,045 um2
      - about 66.4%
-   * - 256 dot >= k 16 |a|, k from the top, 16 |a| from a table
+   * - 256 dot >= k 16 \|a\|, k from the top, 16 \|a\| from a table
      - 26,581
      - 3,725 um2
      - 64.5%, check passes
@@ -132,7 +132,7 @@ mutants, all and control   29, 17          27, 17
 =========================  ==============  ==============
 
 The partition's worst setup path is now a lane's angle compare, from
-``length_3`` through the product of k and 16 |a| to ``out_candidate``. Its
+``length_3`` through the product of k and 16 \|a\| to ``out_candidate``. Its
 worst VSS drop, 3.88 mV, lies at one point of the logic between the bank
 stacks, while the rest of its map stays under 2 mV; it is inside the
 limit of 0.6%, and its cause was not looked for.
@@ -162,10 +162,77 @@ Figure (top)               Release 1.2     Release 1.3
 =========================  ==============  ==============
 setup at SS, every mode    +11.8 ps        +15.8 ps
 hold at SS and FF          +11.7 ps        +11.2 ps (FF)
-IR drop, VDD and VSS       1.29%, 1.52%    1.25%, 1.18%
+IR drop, VDD and VSS       1.29%, 1.52%    1.25%, 1.18% (see below)
 top's own logic at virus   89.7 mW         94.5 mW
 =========================  ==============  ==============
 
 The top's own logic adds the threshold unit of the projection and the
 query packets' 16 bits of k in the dispatch window. The top's setup is
 above release 1.0's +14.0 ps again.
+
+5. Sign-off from a clean build
+==============================
+
+Both levels were built again from the committed files at commit "Say in the
+run record that the top's DRC had run 115 of its windows, not judged them",
+in an empty build folder (``make pce_sector-final views-pce_sector``, the
+partition's views, ``make pce_top-final views-pce_top``). The own checks
+gave the figures of section 4 to the last digit (flat timing +13.7 ps setup
+and +11.9 ps hold, level skew 63.4 ps, partition skew 35.1 ps, SLVT 19.2%
+and 6.3%, chains 1.00 and 1.22 times their mean), and equivalence of both
+levels' synthesized and final netlists to the RTL passed again. The runs
+below were made on that build, each sign-off run from a checkout of the
+commit that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Run
+     - Commit and checks
+     - Outcome
+   * - ``top_clean13``
+     - the layouts' commit; whole run with ``SIGNOFF_ARGS=--record``
+     - 28 passed, ``levels`` failed: the partition's own run, which it
+       reads, was not there when it was judged. ``drc`` passed on 619 of the
+       die's 3,094 windows: their markers all lie in the 16 rules that
+       stock blocks break too. The run took 2 hours 51 minutes, partly
+       beside the partition's. Setup +15.8 ps, hold +11.2 ps,
+       mutants 27 of 30 and 19 of 20. Its figures are written to
+       ``signoff.csv``.
+   * - ``sector_clean13``
+     - "Add the normal_boundary bench run"; whole run
+     - SIGNOFF PASS, 29 checks, ``record`` among them with every figure
+       equal. Mutants 28 of 30 (the length table's step, change 10, caught
+       by ``normal_boundary``) and 17 of 20.
+   * - ``mutants_top_a``
+     - the same commit; bench and mutants only
+     - PASS; 28 of 30, the lower clamp of NORM_THR (change 4) caught by
+       ``normal_boundary``, and 19 of 20
+   * - ``mutants_top_b``
+     - "Add the sort_bits bench run"; bench and mutants only
+     - PASS; 29 of 30, the sorter compare (change 20) caught by
+       ``sort_bits``, and 19 of 20
+
+Without the partition's own run beside it, the top's power check counts
+each partition at zero, with a note that says so, and its ``ir`` check then
+draws only the top's own logic from the grid: 94.5 mW, for 1.25% of VDD
+and 1.18% of VSS in ``top_clean13``. The top rows of section 4 and of the
+README's table before this section took those figures for the top's drop
+with its partitions, which they are not. Release 1.2's top, whose run had
+the partition's run beside it, dropped 1.29% and 1.52% at 857.3 mW. The
+top's drop with its partitions at release 1.3's power is open until its
+whole run is made again beside the partition's run.
+
+The partition's worst VSS drop, 3.88 mV (0.55%), lies at its clock root
+buffer ``clkbuf_0_clk`` (BUFx24, at 65.3, 190.1 um). The ten points above
+2 mV all lie in that cell's row within 5 um of it, and every other point of
+the partition stays under 2 mV. The rail's connection to the grid at that
+row was not examined.
+
+The partition's draw leaves changes 11 and 101 (``gates_open``), 92 and 113
+(the window position registers) and 25 (the bank arbiter's gathered read
+address) alive. The first four are proved in the verification plan,
+section 6; change 25 has a reason there but no proof or assertion yet. The
+top's draw leaves changes 17 (the crossbar's ``address_valid`` reset) and
+98 (the MBIST compare clear), both proved there.

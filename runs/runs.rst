@@ -458,6 +458,12 @@ sector_record    partition   none: SIGNOFF PASS, 28 checks, figures        same 
                              written (release 1.3)
 top_record       top         none of 20 ended checks; drc, routing, the    same record
                              timing audits and mutants had not ended
+top_clean13      top         levels (the partition's own run was not       Release 1.3,
+                             there when it was judged); 28 passed, power   section 5
+                             and IR with the partitions at zero; figures
+                             written into ``signoff.csv``
+sector_clean13   partition   none: SIGNOFF PASS, 29 checks, ``record``     same record
+                             equal, with ``normal_boundary``
 ===============  ==========  ============================================  ====================
 
 3. Partial runs
@@ -503,4 +509,8 @@ power_11,      top, and    from the release 1.1 commit, for the power
 power_s10      partition   by class
 record_power2  top         power beside the partition's whole run,       same record
                            recorded into ``signoff.csv``: 857.3 mW
+mutants_top_a  top         bench and mutants with ``normal_boundary``:   Release 1.3,
+                           PASS, 28 of 30 and 19 of 20                   section 5
+mutants_top_b  top         bench and mutants with ``sort_bits``: PASS,   same record
+                           29 of 30 and 19 of 20
 =============  ==========  ============================================  ====================

@@ -35,7 +35,7 @@ pce_sector,timed_endpoints,32144
 pce_sector,wire_length_um,280401
 pce_top,bench_load_cycles,16388
 pce_top,bench_load_cycles_busy,16471
-pce_top,bench_queries_per_kcycle,949
+pce_top,bench_queries_per_kcycle,951
 pce_top,bench_virus_bank_read_permille_s0,996
 pce_top,bench_virus_bank_read_permille_s1,996
 pce_top,bench_virus_bank_read_permille_s2,996
@@ -44,9 +44,9 @@ pce_top,bench_virus_bank_read_permille_s4,996
 pce_top,bench_virus_bank_read_permille_s5,997
 pce_top,bench_virus_bank_read_permille_s6,0
 pce_top,bench_virus_bank_read_permille_s7,0
-pce_top,bench_virus_from_ns,13829
+pce_top,bench_virus_from_ns,14014
 pce_top,bench_virus_load_cycles,16388
-pce_top,bench_virus_to_ns,28628
+pce_top,bench_virus_to_ns,28813
 pce_top,bench_virus_walk_permille_s0,996
 pce_top,bench_virus_walk_permille_s1,996
 pce_top,bench_virus_walk_permille_s2,996
@@ -55,19 +55,19 @@ pce_top,bench_virus_walk_permille_s4,996
 pce_top,bench_virus_walk_permille_s5,997
 pce_top,bench_virus_walk_permille_s6,0
 pce_top,bench_virus_walk_permille_s7,0
-pce_top,cell_area_um2,17867.7
+pce_top,cell_area_um2,18870.4
 pce_top,core_area_um2,299259
 pce_top,die_area_um2,302253
-pce_top,excepted_endpoints,2438
+pce_top,excepted_endpoints,2462
 pce_top,exceptions,18
-pce_top,hold_slack_ns,0.011677
+pce_top,hold_slack_ns,0.011184
 pce_top,max_delays_ns,18.7407
 pce_top,period_ns,0.7407
-pce_top,power_mw,857.293
-pce_top,setup_slack_ns,0.011829
-pce_top,synth_cells,86089
-pce_top,timed_endpoints,158738
-pce_top,wire_length_um,1.27043e+06
+pce_top,power_mw,94.459
+pce_top,setup_slack_ns,0.015769
+pce_top,synth_cells,90183
+pce_top,timed_endpoints,160287
+pce_top,wire_length_um,1.30682e+06
 pce_top-eco1,bench_load_cycles,16388
 pce_top-eco1,bench_load_cycles_busy,16471
 pce_top-eco1,bench_queries_per_kcycle,949

@@ -41,30 +41,43 @@ of release 1.1 stay as the method for the next ECO (`eco/README.rst`).
 
 ## Status
 
-The figures below come from this checkout at commit "Record the partition's
-release 1.3 sign-off and the own checks in the run record" and later, whose
-layouts the later commits leave as they are. Both levels' whole sign-off
-runs were made with `SIGNOFF_ARGS=--record`, since the new logic moved
-every main figure (record `runs/respin_1_3.rst`, section 4).
+The layouts of both levels were built again from the committed files in an
+empty build folder at commit "Say in the run record that the top's DRC had
+run 115 of its windows, not judged them", and gave the same figures as
+before (the own checks' flat timing and skew are equal to the last digit).
+The later commits add two bench runs and change documents only. The record
+is `runs/respin_1_3.rst`, section 5.
 
-- `pce_sector`: SIGNOFF PASS, 28 checks passed (`record` writes the
-  figures and is not applicable in such a run).
-- `pce_top`: not signed off. Its whole run had passed 20 checks with none
-  failed (among them `bench`, `equiv`, `rtl`, `crossings`, `slack`,
-  `power`, `ir`, `lvs`, `coverage` and `gatesim`) when the session ended;
-  `drc` (115 of 619 windows run; the check compares their markers with a stock block's classes only at its end), `routing`, `exceptions`, `clocks`,
-  `constrained`, `sdc`, `mutants` and `goals` were still running.
-- Equivalence of both levels' synthesized and final netlists to the RTL,
-  every own check (`make own-signoff`), the early and flow checks, the
-  formal proofs and their failing cases, the partition's hand-off set and
-  both levels' LEF pins (equal to release 1.2's) pass.
+- `pce_sector`: SIGNOFF PASS, 29 checks passed, among them `record`,
+  which found every main figure equal to the record (`sector_clean13`, at
+  commit "Add the normal_boundary bench run: queries at the gate's boundary
+  for every row of the length table in every lane").
+- `pce_top`: not signed off. Its whole run (`top_clean13`, at the layouts'
+  commit, with `SIGNOFF_ARGS=--record`) passed 28 checks, among them `drc`
+  (619 of the die's 3,094 windows, no judged marker), `lvs`, `routing`,
+  `slack`, `corners`, `electrical`, `exceptions`, `constrained`, `clocks`,
+  `sdc`, `crossings`, `equiv`, `rtl`, `bench`, `coverage`, `gatesim` and
+  `mutants`, and failed `levels` alone: the partition's own run, which the
+  check reads, had not ended when it was judged. Without that run the
+  power check counts every partition at zero, so the run's power (94.5 mW)
+  and IR drop (VDD 1.25%, VSS 1.18%) are those of the top's own logic
+  only. The top's power and IR drop with its partitions at release 1.3 are
+  therefore not yet measured; release 1.2's top, with them, dropped 1.29%
+  and 1.52%.
+- Equivalence of both levels' synthesized and final netlists to the RTL
+  (`make equiv-synth-pce_sector equiv-synth-pce_top equiv-pce_sector
+  equiv-pce_top equiv-cases`) and every own check (`make own-signoff`) pass
+  in this build. The partition's hand-off set
+  (`make handoff-pce_sector`) was built from `sector_clean13`; the top's
+  waits for its next whole run.
 - The release runs (`make release`) of release 1.3 were not made.
 
 Releases 1.0 and 1.1 are signed off under the release bars
 (`runs/release.rst`, `runs/release_1_1.rst`), and release 1.2 by its whole
 runs (`runs/release_1_2.rst`). Release 1.3's figures stand beside release
-1.2's below; the main figures are in `runs/signoff.csv`, whose partition
-rows are release 1.3's and whose top rows are still release 1.2's.
+1.2's below. The main figures are in `runs/signoff.csv`: its partition rows
+are release 1.3's, and its top rows come from `top_clean13`, whose
+`power_mw` is the top's own logic only.
 
 | Target | Limit | Partition 1.2 | Partition 1.3 | Top 1.2 | Top 1.3 | Run |
 |---|---|---|---|---|---|---|
@@ -72,33 +85,36 @@ rows are release 1.3's and whose top rows are still release 1.2's.
 | Hold at SS and FF, every mode | +5 ps | +24.6 ps | +13.3 ps | +11.7 ps | +11.2 ps | whole runs |
 | Flat timing across the hierarchy | 0 and +5 ps | | | +10.6 ps, +17.9 ps | +13.7 ps, +11.9 ps | own `flat_timing` |
 | Clock skew across the hierarchy; in the partition (own flat check, worst of SS and FF) | 120 ps; 60 ps | | 35.1 ps | 61.6 ps | 63.4 ps | own `clock_skew` |
-| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.24%, VSS 0.26% | VDD 0.26%, VSS 0.55% | VDD 1.29%, VSS 1.52% | VDD 1.25%, VSS 1.18% | whole runs |
+| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.24%, VSS 0.26% | VDD 0.26%, VSS 0.55% | VDD 1.29%, VSS 1.52% | not yet measured with the partitions; the top's own logic alone: VDD 1.25%, VSS 1.18% | whole runs |
 | Power at virus (plan of 845 mW, specification section 13.2) | 95 mW / 845 mW | 95.95 mW | 99.79 mW | 857.3 mW | about 893 mW (8 x 99.79 mW and 94.5 mW of the top's own logic, added from the two runs' power tables) | whole runs |
-| DRC, LVS, router violations | none | none | none | none | LVS clean, router 0, DRC still running | whole runs |
+| DRC, LVS, router violations | none | none | none | none | none (DRC in 619 of 3,094 windows) | whole runs |
 | Partition utilization (placed) | 62% +- 3 | 61.9% | 64.5% | | | own floorplan check |
 | Spare cells: groups, cells, farthest register | about 1%, 50 um | 24, 264, 23.3 um | 24, 264 | 96, 1,056, 25.0 um | 96, 1,056, 25.2 um | own floorplan checks |
 | Throughput | 900 per 1,000 cycles | 949 | 951 | 949 | 951 | bench `workload` |
 | Partitions walking at full rate in the virus | every one | 6 of 8 | 6 of 8 | | | bench `virus` (DR-20) |
 | Longest scan chain against the mean | 1.5 times | 1.00 | 1.00 | 1.24 (48 chains) | 1.22 (48 chains) | own `scan_shift` |
 | SLVT share | 32% | 13.9% | 19.2% | 16.1% | 6.3% | own `slvt_share` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 17 | 27, 17 | 28, 19 | still running | sign-off mutants |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 17 | 28, 17 | 28, 19 | 27, 19 (`top_clean13`); 28, 19 with `normal_boundary` and 29, 19 with `sort_bits` (bench and mutation checks alone) | sign-off mutants |
 | Die area | 24,081 / 302,254 um2 | 24,080 | 24,080 | 302,253 | 302,253 | sign-off |
 
 ## Open
 
-- The top's release 1.3 whole run had not ended (its DRC runs in 619
-  windows), so the top and the block are not signed off in release 1.3.
-  The run is `make signoff-pce_top SIGNOFF_ARGS=--record`, then `make
-  handoff-pce_top`, `make ir-map-pce_top` and `make release`.
-- One mutant in the new logic survives in the partition: bit 3 of the
-  length table's step in lane 3. A bench run that sets thresholds at the
-  model's boundary for a spread of codes would catch it, and is not yet
-  written (verification plan, section 6).
+- `pce_top` is not signed off in release 1.3: its whole run must be made
+  again beside the partition's own run (`make signoff` runs them in that
+  order), which also measures its power and IR drop with the partitions.
+  Then `make handoff-pce_top`, `make ir-map-pce_top` and `make release`.
+- One mutant of the partition's draw survives with neither a proof nor a
+  test: bit 0 of the bank arbiter's gathered read address held at 0 in one
+  lane's OR (change 25). It can be seen only if two lanes read one bank at
+  different words in one cycle, which the walk is meant never to do, but
+  that rule is neither asserted nor proved (verification plan, section 6).
 - The die's virus power rises with release 1.3's normal gate to about
   893 mW, above the plan of about 845 mW; every clock gate is open in the
   requirements' virus, so no gating lowers it (DR-41). The partition's
-  worst VSS drop, 0.55% against 0.6%, lies at one point whose cause was not
-  looked for.
+  worst VSS drop, 0.55% against 0.6%, lies at its clock root buffer
+  (`clkbuf_0_clk`, BUFx24), and falls off along that cell's row within
+  about 5 um; the rest of the partition stays under 2 mV (0.29%). The
+  rail's connection to the grid there was not examined.
 - The normal gate's length table moves the threshold by at most
   3.7 x 10^-3 of its cosine plus 1 / (16 |m|) (specification, section 2.8).
 - The requirements' virus puts every partition at its full rate at once,
