@@ -11,9 +11,11 @@ it: the three streams on clk, APB on pclk and the TAP on tck. The partition
 ``pce_sector`` is tested where it stands, as ``dut.u_sector0`` to
 ``dut.u_sector7``, by the same runs. The testbench does not look inside the
 design. Everything it checks is seen at the ports of ``pce_top``, except for
-two probes of the APB crossing in the ``apb_reset`` run, which are compiled
+two probes of the APB crossing in the ``apb_reset`` run and the assertion
+``bank_read_same_word`` on each partition's bank arbiter, which are compiled
 only with the define ``PCE_TB_PROBES``. The sign-off runs leave it out,
-because a netlist has neither name.
+because a netlist has none of these names; the project's four-state runs of
+the testbench (``make own-bench_fourstate``) set it.
 
 Expected results come from a reference model, ``pce_model_pkg``, written from
 the specification alone as a package of functions. It covers the decode of the
@@ -461,7 +463,8 @@ and the expected and actual result.
 
 The testbench is built with Verilator (``--binary --timing``) and also runs in
 the four-state simulator named in tools/. A run on the RTL may define
-``PCE_TB_PROBES`` to add the probes of the ``apb_reset`` run. Behavioural
+``PCE_TB_PROBES`` to add the probes of the ``apb_reset`` run and the
+assertion on the bank arbiter's inputs. Behavioural
 models of the kit cells used in the RTL and of ``fakeram_256x128`` are in
 ``tb/models``. None of them is listed in the design files. The sign-off
 configuration of each level names the SRAM model as the macro's model, so the
@@ -930,10 +933,23 @@ be seen at the ports of either level.
        own word puts back the bit that the change clears; where it does not,
        its term is not taken. The change is therefore seen only if two lanes
        read one bank at different words in one cycle.
-     - None. Neither the rule that the reason rests on nor the equivalence
-       is proved or asserted, so this survivor is open. An assertion in the
-       testbench on the walk's lane addresses, or a proof on the walk and
-       the arbiter, would settle it.
+     - No formal proof. The rule is asserted by the testbench in
+       ``bank_read_same_word``, which checks the arbiter's inputs in all
+       eight partitions at every falling clk edge outside reset and scan.
+       Any two lanes whose read valid is high on one bank must carry the same
+       word. The assertion looks inside the design, so it is compiled only
+       with ``PCE_TB_PROBES``, and the sign-off runs leave it out. The
+       project's four-state runs of all twelve entries
+       (``make own-bench_fourstate``, in ``make own-signoff`` and the test
+       command) set the define, and all twelve pass on the RTL with it; the
+       ``workload``, ``virus`` and
+       ``lanes,normal_angle,normal_boundary,sort_bits`` runs check 55,588,
+       61,984 and 29,328 lane pairs on one bank. A copy of the walk that
+       inverts bit 0 of the last lane's word fails it from clk edge 18,283
+       of the ``workload`` run (partition 2, lanes 0 and 3 on bank 1 at
+       words 86 and 87); ``make own-signoff-cases`` writes that copy by sed
+       and expects the failure. The survivor is therefore unseen because of
+       a testbench assertion over these runs, not because of a proof.
 
 The top's draw leaves the following changes uncaught.
 

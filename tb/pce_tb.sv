@@ -1629,6 +1629,58 @@ module pce_tb;
   end
 `endif
 
+`ifdef PCE_TB_PROBES
+  // ==========================================================================
+  // Bank reads of each partition
+  // ==========================================================================
+
+  // The bank arbiter ORs the words of the lanes that read one bank, which is
+  // exact only while two lanes of one cycle on one bank read the same word.
+  // The walk outputs are sampled at the falling edge of clk, once settled,
+  // and not while scan shifts or a reset holds them.
+  int bank_read_pairs;
+
+  function automatic void check_bank_reads(int sector, logic reset_n,
+                                           logic [pce_pkg::LANES-1:0] valid,
+                                           logic [pce_pkg::LANES-1:0][2:0] bank,
+                                           logic [pce_pkg::LANES-1:0][7:0] word);
+    if (rst_n !== 1'b1 || reset_n !== 1'b1 || scan_mode !== 1'b0) begin
+      return;
+    end
+    for (int a = 0; a < pce_pkg::LANES; a++) begin
+      for (int b = a + 1; b < pce_pkg::LANES; b++) begin
+        if (valid[a] === 1'b1 && valid[b] === 1'b1 && bank[a] === bank[b]) begin
+          bank_read_pairs++;
+          bank_read_same_word: assert (word[a] === word[b])
+          else begin
+            fail($sformatf("bank_read_same_word: partition %0d lanes %0d and %0d read bank %0d at words %h and %h",
+                           sector, a, b, bank[a], word[a], word[b]));
+          end
+        end
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_bank_reads(0, dut.u_sector0.u_bank_arbiter.rst_n, dut.u_sector0.u_bank_arbiter.read_valid,
+                     dut.u_sector0.u_bank_arbiter.read_bank, dut.u_sector0.u_bank_arbiter.read_word);
+    check_bank_reads(1, dut.u_sector1.u_bank_arbiter.rst_n, dut.u_sector1.u_bank_arbiter.read_valid,
+                     dut.u_sector1.u_bank_arbiter.read_bank, dut.u_sector1.u_bank_arbiter.read_word);
+    check_bank_reads(2, dut.u_sector2.u_bank_arbiter.rst_n, dut.u_sector2.u_bank_arbiter.read_valid,
+                     dut.u_sector2.u_bank_arbiter.read_bank, dut.u_sector2.u_bank_arbiter.read_word);
+    check_bank_reads(3, dut.u_sector3.u_bank_arbiter.rst_n, dut.u_sector3.u_bank_arbiter.read_valid,
+                     dut.u_sector3.u_bank_arbiter.read_bank, dut.u_sector3.u_bank_arbiter.read_word);
+    check_bank_reads(4, dut.u_sector4.u_bank_arbiter.rst_n, dut.u_sector4.u_bank_arbiter.read_valid,
+                     dut.u_sector4.u_bank_arbiter.read_bank, dut.u_sector4.u_bank_arbiter.read_word);
+    check_bank_reads(5, dut.u_sector5.u_bank_arbiter.rst_n, dut.u_sector5.u_bank_arbiter.read_valid,
+                     dut.u_sector5.u_bank_arbiter.read_bank, dut.u_sector5.u_bank_arbiter.read_word);
+    check_bank_reads(6, dut.u_sector6.u_bank_arbiter.rst_n, dut.u_sector6.u_bank_arbiter.read_valid,
+                     dut.u_sector6.u_bank_arbiter.read_bank, dut.u_sector6.u_bank_arbiter.read_word);
+    check_bank_reads(7, dut.u_sector7.u_bank_arbiter.rst_n, dut.u_sector7.u_bank_arbiter.read_valid,
+                     dut.u_sector7.u_bank_arbiter.read_bank, dut.u_sector7.u_bank_arbiter.read_word);
+  end
+`endif
+
   // ==========================================================================
   // Waits
   // ==========================================================================
@@ -5242,6 +5294,9 @@ module pce_tb;
              coverage[C_TIE_ACROSS], coverage[C_TIE_INDEX], coverage[C_COUNT0], coverage[C_COUNT1],
              coverage[C_COUNT2], coverage[C_COUNT3], coverage[C_COUNT4], coverage[C_NO_PASS],
              coverage[C_AMBIGUOUS]);
+`ifdef PCE_TB_PROBES
+    $display("bank reads: %0d lane pairs on one bank checked", bank_read_pairs);
+`endif
     if (errors > 0) begin
       $display("BENCH FAIL");
       $error("%0d errors", errors);

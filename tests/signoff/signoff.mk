@@ -167,6 +167,10 @@ own-reset_xcheck: $(OWN_XCHECK_FILES)
 OWN_BENCH        := $(OWN)/bench_fourstate
 OWN_BENCH_MODELS ?= $(sort $(wildcard $(call own_source,tb/models/*.sv)))
 OWN_BENCH_RUNS   ?= $(OWN_BENCH)/runs.txt
+# The testbench's checks inside the design (the APB crossing probes and the
+# bank arbiter's read rule) are compiled only with this define, which the
+# sign-off command's bench runs do not set.
+OWN_BENCH_DEFINES ?= PCE_TB_PROBES
 bench_json        = python3 -c 'import json; d = json.load(open("$(OWN_DESIGN_FILE)")); $(1)'
 OWN_BENCH_COUNT  ?= $(shell $(call bench_json,print(len(d["bench"]["plusargs"]))))
 
@@ -178,7 +182,8 @@ own-bench_fourstate: FORCE
 	@mkdir -p $(OWN_BENCH)
 	@rm -f $(OWN_BENCH)/*.log
 	@{ $(call bench_json,print("\n".join(d["files"] + d["bench"]["files"]))); \
-	  printf '%s\n' $(OWN_BENCH_MODELS); } > $(OWN_BENCH)/files.f
+	  printf '%s\n' $(OWN_BENCH_MODELS); \
+	  printf '+define+%s\n' $(OWN_BENCH_DEFINES); } > $(OWN_BENCH)/files.f
 	@for pair in $(OWN_BENCH_SWAP); do \
 	  grep -qx "$${pair%%=*}" $(OWN_BENCH)/files.f || { echo "no source $${pair%%=*} to replace"; exit 1; }; \
 	  sed -i "s|^$${pair%%=*}\$$|$${pair#*=}|" $(OWN_BENCH)/files.f; \
@@ -318,6 +323,16 @@ own-signoff-cases: FORCE
 	expect_assertion held_stable_in_request $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES)/held_stable_in_request \
 	  OWN_BENCH_RUNS=$(OWN_CASES)/apb_runs.txt OWN_BENCH_COUNT=2 \
 	  OWN_BENCH_SWAP="rtl/top/pce_apb_bridge.sv=tests/cases/apb_bridge_late_hold_bad.sv"; \
+	printf '%s\n' +test=workload > $(OWN_CASES)/workload_runs.txt; \
+	sed 's/^\( *assign lane_word\[lane\] *= {ring\[lane\]\[4:2\], column\[lane\]\[6:2\]}\);/\1 ^ 8'"'"'(lane == LANES - 1);/' \
+	  rtl/sector/pce_window_walk.sv > $(OWN_CASES)/window_walk_same_bank_bad.sv; \
+	if cmp -s rtl/sector/pce_window_walk.sv $(OWN_CASES)/window_walk_same_bank_bad.sv; then \
+	  echo "bank_read_same_word: the damaged window walk could not be written"; status=1; \
+	else \
+	  expect_message bank_read_same_word "bank_read_same_word: partition" $(OWN_MAKE) own-bench_fourstate \
+	    OWN=$(OWN_CASES)/bank_read_same_word OWN_BENCH_RUNS=$(OWN_CASES)/workload_runs.txt OWN_BENCH_COUNT=1 \
+	    OWN_BENCH_SWAP="rtl/sector/pce_window_walk.sv=$(OWN_CASES)/window_walk_same_bank_bad.sv"; \
+	fi; \
 	printf '%s\n' '+test=virus +virus_sectors=8' > $(OWN_CASES)/virus_runs.txt; \
 	expect_message virus_spread "not saturated" $(OWN_MAKE) own-bench_fourstate OWN=$(OWN_CASES)/virus_spread \
 	  OWN_BENCH_RUNS=$(OWN_CASES)/virus_runs.txt OWN_BENCH_COUNT=1; \

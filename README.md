@@ -103,11 +103,14 @@ are release 1.3's, and its top rows come from `top_clean13`, whose
   again beside the partition's own run (`make signoff` runs them in that
   order), which also measures its power and IR drop with the partitions.
   Then `make handoff-pce_top`, `make ir-map-pce_top` and `make release`.
-- One mutant of the partition's draw survives with neither a proof nor a
-  test: bit 0 of the bank arbiter's gathered read address held at 0 in one
-  lane's OR (change 25). It can be seen only if two lanes read one bank at
-  different words in one cycle, which the walk is meant never to do, but
-  that rule is neither asserted nor proved (verification plan, section 6).
+- One mutant of the partition's draw survives without a proof: bit 0 of
+  the bank arbiter's gathered read address held at 0 in one lane's OR
+  (change 25). It can be seen only if two lanes read one bank at different
+  words in one cycle. The testbench asserts that rule
+  (`bank_read_same_word`) in the project's four-state runs, where it holds
+  in all twelve runs and fails on a damaged walk, but not in the sign-off
+  command's runs, which leave the design's insides alone (verification
+  plan, section 6).
 - The die's virus power rises with release 1.3's normal gate to about
   893 mW, above the plan of about 845 mW; every clock gate is open in the
   requirements' virus, so no gating lowers it (DR-41). The partition's
