@@ -45,7 +45,9 @@ The layouts of both levels were built again from the committed files in an
 empty build folder at commit "Say in the run record that the top's DRC had
 run 115 of its windows, not judged them", and gave the same figures as
 before (the own checks' flat timing and skew are equal to the last digit).
-The later commits add two bench runs and change documents only. The record
+The later commits add two bench runs and a testbench assertion, run the
+project's four-state bench with that assertion, and change documents; none
+changes the RTL, constraints or flow. The record
 is `runs/respin_1_3.rst`, section 5.
 
 - `pce_sector`: SIGNOFF PASS, 29 checks passed, among them `record`,
