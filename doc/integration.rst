@@ -400,9 +400,10 @@ The supply currents of the die at power-virus power are given below, for
 each rail and each bump, at 0.7 V. Each rail carries the whole current, VDD
 to the cells and VSS back. The bump currents are means over the bumps of
 each rail. The release 1.3 figures add the partition's run to the top's own
-logic from the power table of the top's whole run, whose power check counted
-the partitions at zero, since their own run was not beside it (README);
-release 1.2's are from its run ``record_power2``.
+logic from the power table of the top's whole run, and equal the power
+check of the run ``top_power``, 892.8 mW, which counted each partition at
+its own run's power (README); release 1.2's are from its run
+``record_power2``.
 
 ==========================  ==========  ==========  ========  ========  ==========
 Item                        Power       Each rail   VDD bump  VSS bump  Release
@@ -441,36 +442,30 @@ The block's limit is 3% per rail at 1.25 times the power-virus power. Static
 drop scales with current, so the block is budgeted at 2.4% at virus power,
 shared between the levels as in the specification, section 13.1. The budget
 and the measured drops at virus power are given below, from the ``ir``
-checks of both levels' sign-off runs. Release 1.3's top figures are not yet
-the block's: the top's whole runs of release 1.3 were made without the
-partition's own run beside them, so their power check counted each
-partition at zero and their ``ir`` check drew only the top's own logic
-(94.5 mW) from the top's grid. The partitions' 798 mW, which crosses the
-top's grid to the partition pins, is left out of the top's row for release
-1.3, and the release 1.2 row below, which counted it, is the last measured
-drop of the top with its partitions.
+checks of the partition's whole run and of the top's run ``top_power``,
+which had the partition's run beside it and counted each partition at its
+power. The top's whole runs of release 1.3 were made without the
+partition's run beside them, so their power check counted each partition at
+zero and their ``ir`` check drew only the top's own logic (94.5 mW); their
+drops, 1.25% and 1.18%, are not the block's.
 
 ============================================  ======  ===========  ===========  ==============
 Level                                         Budget  VDD          VSS          Run
 ============================================  ======  ===========  ===========  ==============
 partition, from its M6 pins to the cells      0.6%    0.26%        0.55%        partition run
                                                       (1.81 mV)    (3.88 mV)
-top's own logic alone, partitions at zero     1.8%    1.25%        1.18%        top run of
-(release 1.3)                                         (8.76 mV)    (8.27 mV)    release 1.3
-top with its partitions (release 1.2,         1.8%    1.29%        1.52%        top run of
-857.3 mW)                                                                       release 1.2
-total at virus power, release 1.3 partition   2.4%    1.55%        2.07%        the two rows
-and release 1.2 top                                                             above them
-total at 1.25 times virus power, the same     3.0%    1.94%        2.59%        the same
+top, from the bumps to the partition pins     1.8%    1.41%        1.27%        ``top_power``
+and the top's cells, at 892.8 mW                      (9.87 mV)    (8.91 mV)
+total at virus power                          2.4%    1.67%        1.82%        the two above
+                                                      (11.68 mV)   (12.79 mV)
+total at 1.25 times virus power               3.0%    2.09%        2.28%        the two above
+                                                      (14.6 mV)    (16.0 mV)
 ============================================  ======  ===========  ===========  ==============
 
 The totals add the worst drop of each level, so they bound every path from a
-bump to a cell. The drop was computed with ideal supplies at the bumps. The
-totals of the table take the top's drop with its partitions from release
-1.2, at 4% less power than release 1.3's; release 1.3's own top drop with
-its partitions is open (README). With those figures, at 1.25 times virus
-power the block leaves about 1.06% of VDD and 0.41% of VSS within 3% for
-the SoC's grid and package. The budget
+bump to a cell. The drop was computed with ideal supplies at the bumps. At
+1.25 times virus power the block therefore leaves 0.91% (6.4 mV) of VDD and
+0.72% (5.0 mV) of VSS within 3% for the SoC's grid and package. The budget
 itself gives all of the 3% to the block, so an SoC that counts its 3% from
 its own supply must fit its drop into that margin. The IR maps of both rails
 and the voltage at every cell are among the hand-off views.

@@ -753,9 +753,8 @@ gate raises a partition to 99.79 mW and the top's own logic to 94.5 mW, so
 the die draws about 892.8 mW, 5.7% over the plan. All these
 figures rest on the typical-only SRAM model and are estimates. The straps of
 both levels were sized from the first plan, and sign-off holds both levels
-within their shares of section 13.1 at the measured power, except that the
-top's drop with its partitions at release 1.3's power is not yet measured
-(integration notes, section 10.3).
+within their shares of section 13.1 at the measured power (integration
+notes, section 10.3).
 
 13.3 Grid
 ---------

@@ -209,6 +209,12 @@ commit that it names.
      - the same commit; bench and mutants only
      - PASS; 28 of 30, the lower clamp of NORM_THR (change 4) caught by
        ``normal_boundary``, and 19 of 20
+   * - ``top_power``
+     - "Add the sort_bits bench run"; power, IR and levels only, beside
+       ``sector_clean13``, with ``--record``
+     - PASS; 892.8 mW with each partition at 99.79 mW, IR drop VDD 1.41%
+       and VSS 1.27%, ``levels`` passed; ``power_mw`` written to
+       ``signoff.csv``
    * - ``mutants_top_b``
      - "Add the sort_bits bench run"; bench and mutants only
      - PASS; 29 of 30, the sorter compare (change 20) caught by
@@ -219,10 +225,11 @@ each partition at zero, with a note that says so, and its ``ir`` check then
 draws only the top's own logic from the grid: 94.5 mW, for 1.25% of VDD
 and 1.18% of VSS in ``top_clean13``. The top rows of section 4 and of the
 README's table before this section took those figures for the top's drop
-with its partitions, which they are not. Release 1.2's top, whose run had
-the partition's run beside it, dropped 1.29% and 1.52% at 857.3 mW. The
-top's drop with its partitions at release 1.3's power is open until its
-whole run is made again beside the partition's run.
+with its partitions, which they are not. With the partition's run beside
+it, ``top_power`` counted each partition at 99.79 mW and gave 892.8 mW and
+drops of 1.41% (VDD) and 1.27% (VSS), against release 1.2's 1.29% and 1.52%
+at 857.3 mW. The top's IR maps in ``runs/`` are drawn from ``top_power``.
+No single whole run of the top has yet passed ``levels`` with the rest.
 
 The partition's worst VSS drop, 3.88 mV (0.55%), lies at its clock root
 buffer ``clkbuf_0_clk`` (BUFx24, at 65.3, 190.1 um). The ten points above

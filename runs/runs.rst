@@ -509,8 +509,12 @@ power_11,      top, and    from the release 1.1 commit, for the power
 power_s10      partition   by class
 record_power2  top         power beside the partition's whole run,       same record
                            recorded into ``signoff.csv``: 857.3 mW
-mutants_top_a  top         bench and mutants with ``normal_boundary``:   Release 1.3,
-                           PASS, 28 of 30 and 19 of 20                   section 5
+top_power      top         power, IR and levels beside the partition's   Release 1.3,
+                           whole run: PASS, 892.8 mW, IR 1.41% (VDD)     section 5
+                           and 1.27% (VSS); recorded into
+                           ``signoff.csv``
+mutants_top_a  top         bench and mutants with ``normal_boundary``:   same record
+                           PASS, 28 of 30 and 19 of 20
 mutants_top_b  top         bench and mutants with ``sort_bits``: PASS,   same record
                            29 of 30 and 19 of 20
 =============  ==========  ============================================  ====================

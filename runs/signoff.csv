@@ -63,7 +63,7 @@ pce_top,exceptions,18
 pce_top,hold_slack_ns,0.011184
 pce_top,max_delays_ns,18.7407
 pce_top,period_ns,0.7407
-pce_top,power_mw,94.459
+pce_top,power_mw,892.784
 pce_top,setup_slack_ns,0.015769
 pce_top,synth_cells,90183
 pce_top,timed_endpoints,160287

@@ -12,8 +12,8 @@ ASAP7 at 1.35 GHz.
 The specification, interface, verification plan, review table and integration
 notes are in `doc/`, and the run records in `runs/`. The pictures of both
 levels, the partition's IR drop maps and the top's congestion map in `runs/`
-are those of release 1.3; the top's IR maps are still those of release 1.2,
-since its release 1.3 run had not ended (see the status). The release 1.1
+are those of release 1.3; the top's IR maps come from the run `top_power`
+(see the status). The release 1.1
 ECO top is drawn in `runs/pce_top_eco1_final.png`.
 
 ## Releases
@@ -63,9 +63,11 @@ is `runs/respin_1_3.rst`, section 5.
   check reads, had not ended when it was judged. Without that run the
   power check counts every partition at zero, so the run's power (94.5 mW)
   and IR drop (VDD 1.25%, VSS 1.18%) are those of the top's own logic
-  only. The top's power and IR drop with its partitions at release 1.3 are
-  therefore not yet measured; release 1.2's top, with them, dropped 1.29%
-  and 1.52%.
+  only. A run of the power, IR and levels checks alone, beside the
+  partition's run (`top_power`), then passed all three: 892.8 mW with each
+  partition at its own run's 99.79 mW, an IR drop of 1.41% on VDD and
+  1.27% on VSS against 1.8%, and `levels`. No single whole run of the top
+  has yet passed every check together.
 - Equivalence of both levels' synthesized and final netlists to the RTL
   (`make equiv-synth-pce_sector equiv-synth-pce_top equiv-pce_sector
   equiv-pce_top equiv-cases`) and every own check (`make own-signoff`) pass
@@ -78,8 +80,8 @@ Releases 1.0 and 1.1 are signed off under the release bars
 (`runs/release.rst`, `runs/release_1_1.rst`), and release 1.2 by its whole
 runs (`runs/release_1_2.rst`). Release 1.3's figures stand beside release
 1.2's below. The main figures are in `runs/signoff.csv`: its partition rows
-are release 1.3's, and its top rows come from `top_clean13`, whose
-`power_mw` is the top's own logic only.
+are release 1.3's, and its top rows come from `top_clean13` but for
+`power_mw`, which `top_power` wrote.
 
 | Target | Limit | Partition 1.2 | Partition 1.3 | Top 1.2 | Top 1.3 | Run |
 |---|---|---|---|---|---|---|
@@ -87,8 +89,8 @@ are release 1.3's, and its top rows come from `top_clean13`, whose
 | Hold at SS and FF, every mode | +5 ps | +24.6 ps | +13.3 ps | +11.7 ps | +11.2 ps | whole runs |
 | Flat timing across the hierarchy | 0 and +5 ps | | | +10.6 ps, +17.9 ps | +13.7 ps, +11.9 ps | own `flat_timing` |
 | Clock skew across the hierarchy; in the partition (own flat check, worst of SS and FF) | 120 ps; 60 ps | | 35.1 ps | 61.6 ps | 63.4 ps | own `clock_skew` |
-| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.24%, VSS 0.26% | VDD 0.26%, VSS 0.55% | VDD 1.29%, VSS 1.52% | not yet measured with the partitions; the top's own logic alone: VDD 1.25%, VSS 1.18% | whole runs |
-| Power at virus (plan of 845 mW, specification section 13.2) | 95 mW / 845 mW | 95.95 mW | 99.79 mW | 857.3 mW | about 893 mW (8 x 99.79 mW and 94.5 mW of the top's own logic, added from the two runs' power tables) | whole runs |
+| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.24%, VSS 0.26% | VDD 0.26%, VSS 0.55% | VDD 1.29%, VSS 1.52% | VDD 1.41%, VSS 1.27% | whole runs; top 1.3 `top_power` |
+| Power at virus (plan of 845 mW, specification section 13.2) | 95 mW / 845 mW | 95.95 mW | 99.79 mW | 857.3 mW | 892.8 mW | whole runs; top 1.3 `top_power` |
 | DRC, LVS, router violations | none | none | none | none | none (DRC in 619 of 3,094 windows) | whole runs |
 | Partition utilization (placed) | 62% +- 3 | 61.9% | 64.5% | | | own floorplan check |
 | Spare cells: groups, cells, farthest register | about 1%, 50 um | 24, 264, 23.3 um | 24, 264 | 96, 1,056, 25.0 um | 96, 1,056, 25.2 um | own floorplan checks |
@@ -103,7 +105,8 @@ are release 1.3's, and its top rows come from `top_clean13`, whose
 
 - `pce_top` is not signed off in release 1.3: its whole run must be made
   again beside the partition's own run (`make signoff` runs them in that
-  order), which also measures its power and IR drop with the partitions.
+  order), so that `levels`, `power` and `ir` pass in the same run as the
+  rest, as they did apart in `top_power`.
   Then `make handoff-pce_top`, `make ir-map-pce_top` and `make release`.
 - One mutant of the partition's draw survives without a proof: bit 0 of
   the bank arbiter's gathered read address held at 0 in one lane's OR
