@@ -933,23 +933,31 @@ be seen at the ports of either level.
        own word puts back the bit that the change clears; where it does not,
        its term is not taken. The change is therefore seen only if two lanes
        read one bank at different words in one cycle.
-     - No formal proof. The rule is asserted by the testbench in
-       ``bank_read_same_word``, which checks the arbiter's inputs in all
-       eight partitions at every falling clk edge outside reset and scan.
-       Any two lanes whose read valid is high on one bank must carry the same
-       word. The assertion looks inside the design, so it is compiled only
-       with ``PCE_TB_PROBES``, and the sign-off runs leave it out. The
-       project's four-state runs of all twelve entries
-       (``make own-bench_fourstate``, in ``make own-signoff`` and the test
-       command) set the define, and all twelve pass on the RTL with it; the
+     - Proved in two steps by k-induction (4 solver steps, 2 clk cycles
+       each). The walk alone, with every input free after a start in reset
+       (specification, section 10.3), gives the same word on any two lanes
+       whose valid bits are high on one bank, in every cycle from its first
+       reset edge on (1 s). The relation of each lane's position to lane 0
+       is asserted for the induction. The partition wires these lane outputs
+       straight to the arbiter's read inputs. Under that rule the original
+       and a mutated ``pce_bank_arbiter`` that clears bit 0 in all 32 lane
+       and bank copies of the OR at once give equal outputs in every cycle,
+       from one start state and with every other input free (2 s). A single
+       copy leaves bit 0 between that mutant's and the original's, so the
+       proof covers each copy alone. The failing cases are the mutant with
+       free reads, which differs in ``bank_address`` at solver step 1, and a
+       walk that inverts bit 0 of the last lane's word, which breaks the rule
+       on lanes 0 and 3 at solver step 3 (1 s each). The testbench also
+       asserts the rule in ``bank_read_same_word``, which checks the
+       arbiter's inputs in all eight partitions at every falling clk edge
+       outside reset and scan. It looks inside the design, so it is compiled
+       only with ``PCE_TB_PROBES``, which the project's four-state runs of
+       all twelve entries set and the sign-off runs leave out. The
        ``workload``, ``virus`` and
        ``lanes,normal_angle,normal_boundary,sort_bits`` runs check 55,588,
-       61,984 and 29,328 lane pairs on one bank. A copy of the walk that
-       inverts bit 0 of the last lane's word fails it from clk edge 18,283
-       of the ``workload`` run (partition 2, lanes 0 and 3 on bank 1 at
-       words 86 and 87); ``make own-signoff-cases`` writes that copy by sed
-       and expects the failure. The survivor is therefore unseen because of
-       a testbench assertion over these runs, not because of a proof.
+       61,984 and 29,328 lane pairs on one bank, and ``make
+       own-signoff-cases`` expects the assertion to fail on the same damaged
+       walk, from clk edge 18,283 of the ``workload`` run.
 
 The top's draw leaves the following changes uncaught.
 

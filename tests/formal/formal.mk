@@ -47,6 +47,19 @@ $(FORMAL_MUTANTS)/pce_window_walk_every.sv: rtl/sector/pce_window_walk.sv
 $(FORMAL_MUTANTS)/pce_window_walk_hold.sv: rtl/sector/pce_window_walk.sv
 	$(call formal_mutant,$<,pce_window_walk,s/^  assign advance      = group_active \&\& !walk_end;$$/  assign advance      = walk_valid \&\& !walk_end;/)
 
+# Bit 0 of the gathered read address cleared ahead of the OR with each
+# lane's word, in all 32 lane and bank copies at once. One copy alone acts
+# only when its lane reads its bank, and then leaves bit 0 as the OR of that
+# lane and the later lanes on the bank. That lies between this mutant's bit,
+# the last such lane's, and the original's OR of them all, so equal outputs
+# here give equal outputs for each copy alone.
+$(FORMAL_MUTANTS)/pce_bank_arbiter_mutant.sv: rtl/sector/pce_bank_arbiter.sv
+	$(call formal_mutant,$<,pce_bank_arbiter,s/^          read_address\[bank\] = read_address\[bank\] | read_word\[lane\];$$/          read_address[bank] = (read_address[bank] \& 8'\''hFE) | read_word[lane];/)
+
+# Bit 0 of the last lane's word inverted, which breaks the one-word rule
+$(FORMAL_MUTANTS)/pce_window_walk_word.sv: rtl/sector/pce_window_walk.sv
+	$(call formal_mutant,$<,pce_window_walk,s/^    assign lane_word\[lane\]  = {ring\[lane\]\[4:2\]$(formal_comma) column\[lane\]\[6:2\]};$$/    assign lane_word[lane]  = {ring[lane][4:2]$(formal_comma) column[lane][6:2]} ^ 8'\''(lane == LANES - 1);/)
+
 # Copies with a clock gate that no longer covers its register's load, each
 # of which a forced-open gate must change
 $(FORMAL_MUTANTS)/pce_query_queue_damaged.sv: rtl/sector/pce_query_queue.sv
@@ -167,6 +180,7 @@ define formal_fanout
 endef
 
 FORMAL_SBY_INPUTS := $(FORMAL_MUTANTS)/pce_mbist_mutant.sv $(FORMAL_MUTANTS)/pce_crossbar_mutant.sv \
+                     $(FORMAL_MUTANTS)/pce_bank_arbiter_mutant.sv $(FORMAL_MUTANTS)/pce_window_walk_word.sv \
                      $(addprefix $(FORMAL_MUTANTS)/pce_window_walk_,end.sv every.sv hold.sv) \
                      $(patsubst %,$(FORMAL_MUTANTS)/%_damaged.sv,pce_query_queue pce_window_walk \
                        pce_crossbar pce_gating_lane pce_presort pce_sorter pce_result_send \
@@ -184,6 +198,8 @@ formal-survivors: formal-mutants
 	$(call formal_sby,tests/formal/mbist_start_clear.sby,proof,PASS)
 	$(call formal_sby,tests/formal/window_walk_step.sby,end_step,PASS)
 	$(call formal_sby,tests/formal/window_walk_step.sby,every_step,PASS)
+	$(call formal_sby,tests/formal/bank_read.sby,walk,PASS)
+	$(call formal_sby,tests/formal/bank_read.sby,arbiter,PASS)
 	$(call formal_fanout,rtl/sector/pce_crossbar.sv,rtl,PASS)
 	$(call formal_sby,tests/formal/gates.sby,queue,PASS)
 	$(call formal_sby,tests/formal/gates.sby,walk,PASS)
@@ -198,8 +214,10 @@ formal-survivors: formal-mutants
 # Each case must fail: the fourth output entry, a reset of two cycles, an
 # MBIST start during a run, once on the empty pipeline and once on the ports
 # of both copies, the positions stepping in every cycle with a hold during a
-# walk, the positions stepping during a hold, the force bit on the
-# crossbar's select enable, and each unit with a gate that misses a load.
+# walk, the positions stepping during a hold, a walk whose last lane reads
+# another word of a shared bank, the arbiter's mutant with free reads, the
+# force bit on the crossbar's select enable, and each unit with a gate that
+# misses a load.
 formal-survivors-cases: formal-mutants
 	$(MAKE) --no-print-directory equiv-merge-survivor-case
 	$(call formal_equiv,$(FORMAL_MUTANTS)/pce_result_merge_fourth.sv,fourth,FAIL)
@@ -208,6 +226,8 @@ formal-survivors-cases: formal-mutants
 	$(call formal_sby,tests/formal/mbist_start_clear.sby,restart_ports,FAIL)
 	$(call formal_sby,tests/formal/window_walk_step.sby,every_step_hold,FAIL)
 	$(call formal_sby,tests/formal/window_walk_step.sby,hold_step,FAIL)
+	$(call formal_sby,tests/formal/bank_read.sby,walk_word,FAIL)
+	$(call formal_sby,tests/formal/bank_read.sby,arbiter_free,FAIL)
 	$(call formal_fanout,$(FORMAL_MUTANTS)/fanout/pce_crossbar.sv,forced,FAIL)
 	$(call formal_sby,tests/formal/gates.sby,queue_damaged,FAIL)
 	$(call formal_sby,tests/formal/gates.sby,walk_damaged,FAIL)
