@@ -629,24 +629,23 @@ its 718 points, and each has its reason in the sign-off configuration. The
 MBIST miscompare arm is reached by the ``mbist_fault`` run.
 
 The mutation check of the sign-off command gives the results below for the
-release 1.3 RTL, with all twelve entries of the design files. The
-partition's figures come from its whole run ``sector_clean13``, with
-``normal_boundary`` in the chain. The top's come from its whole run
-``top_clean13`` on the testbench before ``normal_boundary``, and from two
-runs of the bench and mutation checks alone, ``mutants_top_a`` with
-``normal_boundary`` and ``mutants_top_b`` with ``sort_bits`` as well (run
-list, section 3). The draws are the same in all three, since the RTL is.
-Each remaining survivor is listed in section 6.
+release 1.3 RTL, with all twelve entries of the design files and the
+testbench that runs ``sort_bits``. The partition's figures come from its
+release run ``release_pce_sector`` and the top's from its whole run
+``top_whole13`` (run list, section 2). The earlier whole runs
+``sector_clean13`` and ``top_clean13``, on the testbench before
+``sort_bits`` and, for the top, before ``normal_boundary``, caught 28 and 17
+at the partition and 27 and 19 at the top, with the same draws, since the
+RTL is the same. Each remaining survivor is listed in section 6.
 
-=========  ===============  ==========================================
+=========  ===============  ======
 Level      Draw             Caught
-=========  ===============  ==========================================
+=========  ===============  ======
 partition  general (30)     28
 partition  control (20)     17
-top        general (30)     27, 28 with ``normal_boundary``, 29 with
-                            ``sort_bits``
+top        general (30)     29
 top        control (20)     19
-=========  ===============  ==========================================
+=========  ===============  ======
 
 The ``normal_angle`` and ``apb_reset`` runs and the cosine thresholds of the
 other runs came with release 1.3. On the RTL of release 1.2, which compares
@@ -666,7 +665,8 @@ with the source order of either design file, and in Verilator built with
 ``--binary --timing``, where it takes 5.4 s against 2.9 s without the new
 run. Of its 1,536 queries, 1,535 lie less than 1 LSB of len(aa)
 from the boundary, and the other 1.07 LSBs. The sign-off command's bench
-and mutation checks ran it in ``sector_clean13`` and ``mutants_top_a``.
+and mutation checks ran it in ``sector_clean13``, ``mutants_top_a`` and the
+later runs.
 
 The ``sort_bits`` run was added to the same chain after that. On the RTL the
 chain passes in the four-state simulator with the source order of either
@@ -685,7 +685,8 @@ Set, every bit from 7 up turns a compare at every rank. Cleared, bits 7 to
 own check fails, as it must, on a copy of the testbench with the equal-key
 windows moved from ring 1 to ring 28, where bits 7, 8, 10 and 11 set turn no
 compare (``sort value bits 0000d80 decide no compare``). The sign-off
-command's bench and mutation checks ran it in ``mutants_top_b``.
+command's bench and mutation checks ran it in ``mutants_top_b``,
+``release_pce_sector`` and ``top_whole13``.
 
 6. Limits
 =========

@@ -243,3 +243,57 @@ address) alive. The first four are proved in the verification plan,
 section 6; change 25 has a reason there but no proof or assertion yet. The
 top's draw leaves changes 17 (the crossbar's ``address_valid`` reset) and
 98 (the MBIST compare clear), both proved there.
+
+6. Both levels signed off
+=========================
+
+The layouts were built again from the committed files at commit "Measure
+the top's release 1.3 power and IR drop with its partitions". The content
+stamps found every layout stage up to date, so only the timing views and
+merged GDS files were written again, and the partition's DEF, GDS and
+synthesized netlist equal, byte for byte, those that ``sector_clean13``
+read. Two runs were then made side by side at that commit: the top's whole
+run (``make signoff-pce_top SIGNOFF_JOBS=8``, into
+``build/signoff/pce_top``, named ``top_whole13`` in the run list) and the
+partition's release run (``make release-pce_sector SIGNOFF_JOBS=5``). The
+top's ``levels`` check read the partition's whole run ``sector_clean13``,
+made on the same GDS and RTL, and its power and IR checks counted each
+partition at that run's 99.79 mW.
+
+.. code-block:: text
+
+   top_whole13         SIGNOFF PASS pce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   release_pce_sector  SIGNOFF PASS pce_sector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   top_whole13         PASS  ir      2 of 2 items passed, 7816 s
+                       drop/VDD pass 1.41 % (at most 1.8), 9.87 mV at clkbuf_0__023372_ (791.208, 240.57)
+                       drop/VSS pass 1.2731 % (at most 1.8), 8.91 mV at clkbuf_leaf_1__023490_ (567.702, 164.16)
+   top_whole13         PASS  drc     3 of 3 items passed, 13989 s
+                       note: the deck ran on 619 of the die's 3094 windows; --seed draws others
+   top_whole13         PASS  levels  1 of 1 items passed, 0 s
+   top_whole13         PASS  record  37 of 37 items passed, 0 s
+
+The top's run took 3 hours 54 minutes (15:37 to 19:31 UTC), most of it in
+the DRC deck, and the partition's release run 2 hours 51 minutes. Every
+main figure equals the record: setup +15.8 ps and hold +11.2 ps at the top,
++19.2 ps and +13.3 ps in the partition, 892.8 mW and 99.79 mW, and IR drops
+of 1.41% (VDD) and 1.27% (VSS) at the top and 0.26% and 0.55% in the
+partition. The mutation checks caught 29 of 30 and 19 of 20 at the top
+(survivors 17 and 98) and 28 of 30 and 17 of 20 in the partition. The top's
+IR maps in ``runs/`` are drawn again from ``top_whole13``, and its hand-off
+set (``make handoff-pce_top``) from the same run.
+
+The partition's change 25, which had a reason and a testbench assertion but
+no proof, now has a formal proof in two steps (verification plan, section
+6). The window walk gives one word to every pair of lanes that read one
+bank in one cycle, and under that rule the arbiter with bit 0 cleared in all
+32 copies of its read OR equals the original (1 s and 2 s by k-induction).
+Both failing cases end in a counterexample.
+
+The partition's worst VSS drop lies in the core's top row. Between x = 8
+and 117 um only one M5 strap in eight reaches the VSS rail on top of that
+row, the others ending at the VSS rail below it, so that rail takes vias to
+M5 every 17.28 um there, at x = 22.75, 40.03, 57.31, 74.59, 91.87 and
+109.15 um. The clock root buffer ``clkbuf_0_clk`` lies at x = 65.3 um,
+midway between two of them, and the drop falls from 3.88 mV at the buffer
+to 1.6 mV 6 um away. The grid was read from the partition's final database
+and not changed.

@@ -364,107 +364,117 @@ commit "Remove the top's V4 spacing row from the pending list". The ECO runs
 judged the ECO's layout of their day, and from ``eco1_release2`` on the
 final layout of commit "Drive the counters' leaves from strong copies a
 third of the way to their groups". The runs from ``clean_sector4`` on were
-made in a clean checkout of the release 1.1 commit.
+made in a clean checkout of the release 1.1 commit. ``top_whole13`` and
+``release_pce_sector`` were made side by side at commit "Measure the top's
+release 1.3 power and IR drop with its partitions", into
+``build/signoff/pce_top`` and ``build/signoff/release_pce_sector``, on the
+release 1.3 layouts rebuilt from the committed files.
 
-===============  ==========  ============================================  ====================
-Run              Level       Failed checks                                 Record
-===============  ==========  ============================================  ====================
-sector_full1     partition   none of timing, layout or power               not kept
-sector_full2     partition   gatesim (scan pass-through on chain 0)        Scan chain polarity
-sector_full3     partition   record (cell area and wire length +2%)        Scan chain polarity
-top_full1        top         structure, crossings, slack and others        Top level: first
-                                                                           whole sign-off run
-sector_pass1     partition   none: SIGNOFF PASS, 28 checks                 ``signoff.csv``
-top_pass1        top         none: SIGNOFF PASS, 29 checks                 Top level: first
-                                                                           whole sign-off run
-clean_sector     partition   none: SIGNOFF PASS, 27 checks                 Rebuild from a
-                                                                           clean checkout
-clean_top        top         none: SIGNOFF PASS, 29 checks                 Rebuild from a
-                                                                           clean checkout
-sector_pass2     partition   none: SIGNOFF PASS, 28 checks, with the       superseded
-                             faulty-memory run of the stuck-at model
-top_stopped      top         no verdict: stopped during the layout         none
-                             checks, since the SRAM model was changed
-                             while its simulations ran
-sector_pass3     partition   none: SIGNOFF PASS, 28 checks (commit         this list
-                             "Catch an early end of the descending March
-                             elements with a coupling fault")
-top_late         top         levels and record: started while              this list
-                             ``sector_pass3`` was still going, it read no
-                             partition verdict and no partition power
-                             (61.8 mW, recorded 723.0); its IR figures
-                             rest on that power too
-top_recheck      top         none of levels, power and record (722.97 mW)  this list
-                             run alone after ``sector_pass3``, into
-                             ``pce_top_recheck``: SIGNOFF PARTIAL
-top_pass2        top         none: SIGNOFF PASS, 30 checks, after          this list
-                             ``sector_pass3``; IR 1.439% (VDD) and
-                             1.556% (VSS) at 722.97 mW
-sector_full4     partition   gatesim: crossing assertions judged a         Partition: gate-level
-                             random start before reset, and the SRAM       runs with the
-                             model placed no fault in a netlist            crossing checks
-top_stopped2     top         no verdict: stopped in its layout checks      same record
-                             after ``sector_full4`` failed
-pce_sector       partition   none: SIGNOFF PASS, 28 checks                 this list
-pce_top          top         none: SIGNOFF PASS, 30 checks, after          this list
-                             ``pce_sector``, setup +3.3 ps, hold
-                             +10.7 ps, IR 1.439% (VDD) and 1.556% (VSS)
-                             at 723.0 mW
-sector_virus     partition   record only (power 95.78 mW, recorded         Power virus and IR
-                             82.55): the virus run's first whole run,      closure of both
-                             into ``build/signoff/pce_sector``             levels
-clean_sector2    partition   none: SIGNOFF PASS, 29 checks, from a         Sign-off from a
-                             clean checkout with the virus activity        clean checkout, virus
-clean_top2       top         drc: 3 V4 cut pairs 30 nm apart at the        same record
-                             partitions' north edge, in 619 of 3,094
-                             windows; 29 checks passed
-clean_sector3    partition   none: SIGNOFF PASS, 29 checks, from a         Release 1.0
-                             clean checkout of the release commit
-clean_top3       top         none: SIGNOFF PASS, 30 checks, with V4        same record
-                             blocked over the partitions
-release_sector   partition   none: SIGNOFF PASS under the release bars,    same record
-                             29 checks
-release_top      top         none: SIGNOFF PASS under the release bars,    same record
-                             30 checks
-eco1_first       top ECO     electrical (``port_buffers``: ``qry_valid``   Top level: release
-                             and ``res_ready`` meet logic unbuffered);     1.1 event counters
-                             stopped after its timing groups, which        as ECO
-                             passed with ``frozen``
-eco1_release1    top ECO     clocks (slew at TT 68.1 ps against 60 ps,     same record
-                             33 counter flops); stopped in its layout
-                             checks
-eco1_release2    top ECO     no verdict: stopped by the system when two    same record
-                             sign-off runs together ran out of memory
-release_eco1     top ECO     levels: the working build's partition run     same record
-                             was from before the virus activity and had
-                             failed; 30 checks passed, DRC and frozen
-                             among them (first attempt stopped 86
-                             minutes in)
-clean_sector4    partition   none: SIGNOFF PASS, 29 checks, from a         Release 1.1
-                             clean checkout of the release 1.1 commit
-clean_top4       top         none: SIGNOFF PASS, 30 checks                 same record
-clean_eco1       top ECO     none: SIGNOFF PASS, 31 checks, frozen and     same record
-                             levels among them
-release_1_1      top ECO     none: SIGNOFF PASS under the release bars,    same record
-                             31 checks
-record_top       top         levels (no partition run beside it);          Release 1.2: re-spin
-                             figures recorded into ``signoff.csv``         of both levels
-pce_sector       partition   none: SIGNOFF PASS, 29 checks (release 1.2)   Release 1.2
-pce_top          top         none: SIGNOFF PASS, 30 checks (release 1.2)   Release 1.2
-sector_a         partition   bench, coverage, mutants and gatesim on the   Release 1.3: angle
-                             expected revision 2, record; setup +7.9 ps    gate and APB across
-                                                                           reset
-sector_record    partition   none: SIGNOFF PASS, 28 checks, figures        same record
-                             written (release 1.3)
-top_record       top         none of 20 ended checks; drc, routing, the    same record
-                             timing audits and mutants had not ended
-top_clean13      top         levels (the partition's own run was not       Release 1.3,
-                             there when it was judged); 28 passed, power   section 5
-                             and IR with the partitions at zero; figures
-                             written into ``signoff.csv``
-sector_clean13   partition   none: SIGNOFF PASS, 29 checks, ``record``     same record
-                             equal, with ``normal_boundary``
-===============  ==========  ============================================  ====================
+==================  ==========  ============================================  ====================
+Run                 Level       Failed checks                                 Record
+==================  ==========  ============================================  ====================
+sector_full1        partition   none of timing, layout or power               not kept
+sector_full2        partition   gatesim (scan pass-through on chain 0)        Scan chain polarity
+sector_full3        partition   record (cell area and wire length +2%)        Scan chain polarity
+top_full1           top         structure, crossings, slack and others        Top level: first
+                                                                              whole sign-off run
+sector_pass1        partition   none: SIGNOFF PASS, 28 checks                 ``signoff.csv``
+top_pass1           top         none: SIGNOFF PASS, 29 checks                 Top level: first
+                                                                              whole sign-off run
+clean_sector        partition   none: SIGNOFF PASS, 27 checks                 Rebuild from a
+                                                                              clean checkout
+clean_top           top         none: SIGNOFF PASS, 29 checks                 Rebuild from a
+                                                                              clean checkout
+sector_pass2        partition   none: SIGNOFF PASS, 28 checks, with the       superseded
+                                faulty-memory run of the stuck-at model
+top_stopped         top         no verdict: stopped during the layout         none
+                                checks, since the SRAM model was changed
+                                while its simulations ran
+sector_pass3        partition   none: SIGNOFF PASS, 28 checks (commit         this list
+                                "Catch an early end of the descending March
+                                elements with a coupling fault")
+top_late            top         levels and record: started while              this list
+                                ``sector_pass3`` was still going, it read no
+                                partition verdict and no partition power
+                                (61.8 mW, recorded 723.0); its IR figures
+                                rest on that power too
+top_recheck         top         none of levels, power and record (722.97 mW)  this list
+                                run alone after ``sector_pass3``, into
+                                ``pce_top_recheck``: SIGNOFF PARTIAL
+top_pass2           top         none: SIGNOFF PASS, 30 checks, after          this list
+                                ``sector_pass3``; IR 1.439% (VDD) and
+                                1.556% (VSS) at 722.97 mW
+sector_full4        partition   gatesim: crossing assertions judged a         Partition: gate-level
+                                random start before reset, and the SRAM       runs with the
+                                model placed no fault in a netlist            crossing checks
+top_stopped2        top         no verdict: stopped in its layout checks      same record
+                                after ``sector_full4`` failed
+pce_sector          partition   none: SIGNOFF PASS, 28 checks                 this list
+pce_top             top         none: SIGNOFF PASS, 30 checks, after          this list
+                                ``pce_sector``, setup +3.3 ps, hold
+                                +10.7 ps, IR 1.439% (VDD) and 1.556% (VSS)
+                                at 723.0 mW
+sector_virus        partition   record only (power 95.78 mW, recorded         Power virus and IR
+                                82.55): the virus run's first whole run,      closure of both
+                                into ``build/signoff/pce_sector``             levels
+clean_sector2       partition   none: SIGNOFF PASS, 29 checks, from a         Sign-off from a
+                                clean checkout with the virus activity        clean checkout, virus
+clean_top2          top         drc: 3 V4 cut pairs 30 nm apart at the        same record
+                                partitions' north edge, in 619 of 3,094
+                                windows; 29 checks passed
+clean_sector3       partition   none: SIGNOFF PASS, 29 checks, from a         Release 1.0
+                                clean checkout of the release commit
+clean_top3          top         none: SIGNOFF PASS, 30 checks, with V4        same record
+                                blocked over the partitions
+release_sector      partition   none: SIGNOFF PASS under the release bars,    same record
+                                29 checks
+release_top         top         none: SIGNOFF PASS under the release bars,    same record
+                                30 checks
+eco1_first          top ECO     electrical (``port_buffers``: ``qry_valid``   Top level: release
+                                and ``res_ready`` meet logic unbuffered);     1.1 event counters
+                                stopped after its timing groups, which        as ECO
+                                passed with ``frozen``
+eco1_release1       top ECO     clocks (slew at TT 68.1 ps against 60 ps,     same record
+                                33 counter flops); stopped in its layout
+                                checks
+eco1_release2       top ECO     no verdict: stopped by the system when two    same record
+                                sign-off runs together ran out of memory
+release_eco1        top ECO     levels: the working build's partition run     same record
+                                was from before the virus activity and had
+                                failed; 30 checks passed, DRC and frozen
+                                among them (first attempt stopped 86
+                                minutes in)
+clean_sector4       partition   none: SIGNOFF PASS, 29 checks, from a         Release 1.1
+                                clean checkout of the release 1.1 commit
+clean_top4          top         none: SIGNOFF PASS, 30 checks                 same record
+clean_eco1          top ECO     none: SIGNOFF PASS, 31 checks, frozen and     same record
+                                levels among them
+release_1_1         top ECO     none: SIGNOFF PASS under the release bars,    same record
+                                31 checks
+record_top          top         levels (no partition run beside it);          Release 1.2: re-spin
+                                figures recorded into ``signoff.csv``         of both levels
+pce_sector          partition   none: SIGNOFF PASS, 29 checks (release 1.2)   Release 1.2
+pce_top             top         none: SIGNOFF PASS, 30 checks (release 1.2)   Release 1.2
+sector_a            partition   bench, coverage, mutants and gatesim on the   Release 1.3: angle
+                                expected revision 2, record; setup +7.9 ps    gate and APB across
+                                                                              reset
+sector_record       partition   none: SIGNOFF PASS, 28 checks, figures        same record
+                                written (release 1.3)
+top_record          top         none of 20 ended checks; drc, routing, the    same record
+                                timing audits and mutants had not ended
+top_clean13         top         levels (the partition's own run was not       Release 1.3,
+                                there when it was judged); 28 passed, power   section 5
+                                and IR with the partitions at zero; figures
+                                written into ``signoff.csv``
+sector_clean13      partition   none: SIGNOFF PASS, 29 checks, ``record``     same record
+                                equal, with ``normal_boundary``
+top_whole13         top         none: SIGNOFF PASS, 30 checks, ``levels``     Release 1.3,
+                                on ``sector_clean13``, ``record`` equal;      section 6
+                                892.8 mW, IR 1.41% (VDD) and 1.27% (VSS),
+                                mutants 29 and 19
+release_pce_sector  partition   none: SIGNOFF PASS under the release bars,    same record
+                                29 checks, ``record`` equal
+==================  ==========  ============================================  ====================
 
 3. Partial runs
 ===============
