@@ -5,6 +5,9 @@ module pce_apb_bridge (
   input  logic        pclk,
   input  logic        presetn,
 
+  // Reset of the clk domain, from its port
+  input  logic        clk_rst_n,
+
   input  logic [11:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -25,7 +28,7 @@ module pce_apb_bridge (
 );
 
   // The request rises with the held address and data and falls once the
-  // acknowledge is seen, at which point the clk side's held read data is
+  // access has completed, at which point the clk side's held read data is
   // stable. A new request waits for the acknowledge to fall, so a request
   // cut short by presetn is always closed before the next one.
   typedef enum logic [1:0] {
@@ -36,6 +39,9 @@ module pce_apb_bridge (
 
   apb_state_t state;
   logic       ack_sync;
+  logic       clk_running;
+  logic       answer;
+  logic       error;
   logic       start;
   logic       unused_penable;
 
@@ -50,17 +56,30 @@ module pce_apb_bridge (
     .sync_out (ack_sync)
   );
 
-  assign start = state == APB_IDLE && psel && !ack_sync;
+  // An acknowledge counts only while the clk domain is out of reset, taken
+  // from its port at once and released two pclk edges after the port rises.
+  // An acknowledge from before the reset has fallen by then, so the access
+  // completes on the acknowledge of its repeat after the reset.
+  pce_reset_sync u_clk_reset_sync (
+    .clk        (pclk),
+    .rst_n      (clk_rst_n),
+    .sync_rst_n (clk_running)
+  );
+
+  // pready is the only register that samples clk_running, which falls
+  // asynchronously. The request and state follow pready a cycle later, and
+  // prdata loads on every acknowledge, so all of them agree on whether the
+  // access completed.
+  assign answer = state == APB_WAIT && ack_sync && !pready;
+  assign start  = state == APB_IDLE && psel && !ack_sync;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       state   <= APB_IDLE;
       request <= 1'b0;
       pready  <= 1'b0;
-      pslverr <= 1'b0;
-      prdata  <= 32'd0;
     end else begin
-      pready <= 1'b0;
+      pready <= answer && clk_running;
       case (state)
         APB_IDLE: begin
           if (start) begin
@@ -70,18 +89,14 @@ module pce_apb_bridge (
         end
 
         APB_WAIT: begin
-          if (ack_sync) begin
+          if (pready) begin
             request <= 1'b0;
-            pready  <= 1'b1;
-            pslverr <= hold_error;
-            prdata  <= hold_rdata;
             state   <= APB_DONE;
           end
         end
 
         APB_DONE: begin
-          pslverr <= 1'b0;
-          state   <= APB_IDLE;
+          state <= APB_IDLE;
         end
 
         default: begin
@@ -90,6 +105,19 @@ module pce_apb_bridge (
       endcase
     end
   end
+
+  // Read data and error, valid with pready
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      prdata <= 32'd0;
+      error  <= 1'b0;
+    end else if (answer) begin
+      prdata <= hold_rdata;
+      error  <= hold_error;
+    end
+  end
+
+  assign pslverr = pready && error;
 
   // Held address and data are not reset, so that a reset never changes
   // them while the clk side may be reading them

@@ -57,7 +57,7 @@ module pce_regfile
   localparam int COUNT_QUERY_STALL  = 2;
   localparam int COUNT_RESULT_STALL = 3;
 
-  localparam logic [31:0] INFO_VALUE = {16'd2, 8'd8, 8'(LANES)};
+  localparam logic [31:0] INFO_VALUE = {16'd3, 8'd8, 8'(LANES)};
 
   // --------------------------------------------------------------------------
   // Handshake
