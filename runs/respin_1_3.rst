@@ -297,3 +297,16 @@ M5 every 17.28 um there, at x = 22.75, 40.03, 57.31, 74.59, 91.87 and
 midway between two of them, and the drop falls from 3.88 mV at the buffer
 to 1.6 mV 6 um away. The grid was read from the partition's final database
 and not changed.
+
+``make own-signoff-cases`` failed at first in this build: the damaged bridge
+of the ``held_stable_in_request`` case was still release 1.2's, which has no
+``clk_rst_n`` port, so the top did not compile and the case failed without
+its assertion. The damaged bridge and register file are now written from
+the release 1.3 sources, each with only its damage, and every failing case
+fails on its own assertion or message again. The own checks, equivalence
+and the formal proofs with their failing cases passed in the same build.
+
+The top's release run (``make release-pce_top``) was first started at
+18:29 UTC with 5 jobs beside the whole run. It had passed 7 checks with
+none failed after 87 minutes, and was stopped, since at that pace it would
+not have ended the same day. It was started again at 19:56 UTC with 14 jobs.

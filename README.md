@@ -12,8 +12,8 @@ ASAP7 at 1.35 GHz.
 The specification, interface, verification plan, review table and integration
 notes are in `doc/`, and the run records in `runs/`. The pictures of both
 levels, the partition's IR drop maps and the top's congestion map in `runs/`
-are those of release 1.3; the top's IR maps come from the run `top_power`
-(see the status). The release 1.1
+are those of release 1.3; the top's IR maps come from its whole run
+`top_whole13` (see the status). The release 1.1
 ECO top is drawn in `runs/pce_top_eco1_final.png`.
 
 ## Releases
@@ -41,47 +41,48 @@ of release 1.1 stay as the method for the next ECO (`eco/README.rst`).
 
 ## Status
 
-The layouts of both levels were built again from the committed files in an
-empty build folder at commit "Say in the run record that the top's DRC had
-run 115 of its windows, not judged them", and gave the same figures as
-before (the own checks' flat timing and skew are equal to the last digit).
-The later commits add two bench runs and a testbench assertion, run the
-project's four-state bench with that assertion, and change documents; none
-changes the RTL, constraints or flow. The record
-is `runs/respin_1_3.rst`, section 5.
+Both levels of release 1.3 are signed off. The figures below come from the
+layouts rebuilt from the committed files at commit "Measure the top's
+release 1.3 power and IR drop with its partitions", equal byte for byte to
+those first built at commit "Say in the run record that the top's DRC had
+run 115 of its windows, not judged them". The later commits add a formal
+proof, mend the two damaged copies that the own checks' failing cases
+read, and change documents and run records; none changes the RTL,
+testbench, constraints or flow. The record is `runs/respin_1_3.rst`,
+sections 5 and 6.
 
-- `pce_sector`: SIGNOFF PASS, 29 checks passed, among them `record`,
-  which found every main figure equal to the record (`sector_clean13`, at
-  commit "Add the normal_boundary bench run: queries at the gate's boundary
-  for every row of the length table in every lane").
-- `pce_top`: not signed off. Its whole run (`top_clean13`, at the layouts'
-  commit, with `SIGNOFF_ARGS=--record`) passed 28 checks, among them `drc`
-  (619 of the die's 3,094 windows, no judged marker), `lvs`, `routing`,
-  `slack`, `corners`, `electrical`, `exceptions`, `constrained`, `clocks`,
-  `sdc`, `crossings`, `equiv`, `rtl`, `bench`, `coverage`, `gatesim` and
-  `mutants`, and failed `levels` alone: the partition's own run, which the
-  check reads, had not ended when it was judged. Without that run the
-  power check counts every partition at zero, so the run's power (94.5 mW)
-  and IR drop (VDD 1.25%, VSS 1.18%) are those of the top's own logic
-  only. A run of the power, IR and levels checks alone, beside the
-  partition's run (`top_power`), then passed all three: 892.8 mW with each
-  partition at its own run's 99.79 mW, an IR drop of 1.41% on VDD and
-  1.27% on VSS against 1.8%, and `levels`. No single whole run of the top
-  has yet passed every check together.
+- `pce_sector`: SIGNOFF PASS under the release bars, 29 checks passed,
+  among them `record`, which found every main figure equal to the record
+  (`release_pce_sector`, at the commit above). Its earlier whole run
+  `sector_clean13` passed the same checks.
+- `pce_top`: SIGNOFF PASS, 30 checks passed in one whole run
+  (`top_whole13`, at the commit above), among them `levels` on the
+  partition's run `sector_clean13` (same GDS and RTL), `power` and `ir`
+  with every partition at its run's 99.79 mW, `drc` (619 of the die's
+  3,094 windows, no judged marker), `lvs`, `routing`, `slack`, `corners`,
+  `mutants` and `record`, with every main figure equal to the record.
 - Equivalence of both levels' synthesized and final netlists to the RTL
   (`make equiv-synth-pce_sector equiv-synth-pce_top equiv-pce_sector
-  equiv-pce_top equiv-cases`) and every own check (`make own-signoff`) pass
-  in this build. The partition's hand-off set
-  (`make handoff-pce_sector`) was built from `sector_clean13`; the top's
-  waits for its next whole run.
-- The release runs (`make release`) of release 1.3 were not made.
+  equiv-pce_top equiv-cases`), every own check (`make own-signoff`), their
+  failing cases (`make own-signoff-cases`) and the formal proofs of the
+  mutation survivors (`make formal-survivors formal-survivors-cases`) passed
+  on these layouts, the failing cases at commit "Write the APB crossing's
+  two damaged copies from the release 1.3 bridge and register file". The
+  hand-off sets were built from `sector_clean13`
+  (`make handoff-pce_sector`) and `top_whole13` (`make handoff-pce_top`).
+- The top's release run (`make release-pce_top`) had not ended when this
+  was written: it was started again at 19:56 UTC with 14 jobs, after a
+  first start with 5 jobs beside the whole run had passed 7 checks with
+  none failed in 87 minutes, and was stopped since at that pace it would
+  not have ended the same day.
 
 Releases 1.0 and 1.1 are signed off under the release bars
 (`runs/release.rst`, `runs/release_1_1.rst`), and release 1.2 by its whole
 runs (`runs/release_1_2.rst`). Release 1.3's figures stand beside release
-1.2's below. The main figures are in `runs/signoff.csv`: its partition rows
-are release 1.3's, and its top rows come from `top_clean13` but for
-`power_mw`, which `top_power` wrote.
+1.2's below. The main figures are in `runs/signoff.csv`: its rows are
+release 1.3's, written by `sector_clean13`, `top_clean13` and, for the top's `power_mw`,
+`top_power`, and the `record` checks of `release_pce_sector` and
+`top_whole13` found every one of them equal.
 
 | Target | Limit | Partition 1.2 | Partition 1.3 | Top 1.2 | Top 1.3 | Run |
 |---|---|---|---|---|---|---|
@@ -89,8 +90,8 @@ are release 1.3's, and its top rows come from `top_clean13` but for
 | Hold at SS and FF, every mode | +5 ps | +24.6 ps | +13.3 ps | +11.7 ps | +11.2 ps | whole runs |
 | Flat timing across the hierarchy | 0 and +5 ps | | | +10.6 ps, +17.9 ps | +13.7 ps, +11.9 ps | own `flat_timing` |
 | Clock skew across the hierarchy; in the partition (own flat check, worst of SS and FF) | 120 ps; 60 ps | | 35.1 ps | 61.6 ps | 63.4 ps | own `clock_skew` |
-| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.24%, VSS 0.26% | VDD 0.26%, VSS 0.55% | VDD 1.29%, VSS 1.52% | VDD 1.41%, VSS 1.27% | whole runs; top 1.3 `top_power` |
-| Power at virus (plan of 845 mW, specification section 13.2) | 95 mW / 845 mW | 95.95 mW | 99.79 mW | 857.3 mW | 892.8 mW | whole runs; top 1.3 `top_power` |
+| Static IR drop at virus power | 0.6% / 1.8% | VDD 0.24%, VSS 0.26% | VDD 0.26%, VSS 0.55% | VDD 1.29%, VSS 1.52% | VDD 1.41%, VSS 1.27% | whole runs |
+| Power at virus (plan of 845 mW, specification section 13.2) | 95 mW / 845 mW | 95.95 mW | 99.79 mW | 857.3 mW | 892.8 mW | whole runs |
 | DRC, LVS, router violations | none | none | none | none | none (DRC in 619 of 3,094 windows) | whole runs |
 | Partition utilization (placed) | 62% +- 3 | 61.9% | 64.5% | | | own floorplan check |
 | Spare cells: groups, cells, farthest register | about 1%, 50 um | 24, 264, 23.3 um | 24, 264 | 96, 1,056, 25.0 um | 96, 1,056, 25.2 um | own floorplan checks |
@@ -98,31 +99,25 @@ are release 1.3's, and its top rows come from `top_clean13` but for
 | Partitions walking at full rate in the virus | every one | 6 of 8 | 6 of 8 | | | bench `virus` (DR-20) |
 | Longest scan chain against the mean | 1.5 times | 1.00 | 1.00 | 1.24 (48 chains) | 1.22 (48 chains) | own `scan_shift` |
 | SLVT share | 32% | 13.9% | 19.2% | 16.1% | 6.3% | own `slvt_share` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 17 | 28, 17 | 28, 19 | 27, 19 (`top_clean13`); 28, 19 with `normal_boundary` and 29, 19 with `sort_bits` (bench and mutation checks alone) | sign-off mutants |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 29, 17 | 28, 17 | 28, 19 | 29, 19 | sign-off mutants |
 | Die area | 24,081 / 302,254 um2 | 24,080 | 24,080 | 302,253 | 302,253 | sign-off |
 
 ## Open
 
-- `pce_top` is not signed off in release 1.3: its whole run must be made
-  again beside the partition's own run (`make signoff` runs them in that
-  order), so that `levels`, `power` and `ir` pass in the same run as the
-  rest, as they did apart in `top_power`.
-  Then `make handoff-pce_top`, `make ir-map-pce_top` and `make release`.
-- One mutant of the partition's draw survives without a proof: bit 0 of
-  the bank arbiter's gathered read address held at 0 in one lane's OR
-  (change 25). It can be seen only if two lanes read one bank at different
-  words in one cycle. The testbench asserts that rule
-  (`bank_read_same_word`) in the project's four-state runs, where it holds
-  in all twelve runs and fails on a damaged walk, but not in the sign-off
-  command's runs, which leave the design's insides alone (verification
-  plan, section 6).
+- Release 1.3 of the top is signed off by its whole run, not yet under the
+  release bars: its release run had not ended (see the status).
 - The die's virus power rises with release 1.3's normal gate to about
   893 mW, above the plan of about 845 mW; every clock gate is open in the
   requirements' virus, so no gating lowers it (DR-41). The partition's
   worst VSS drop, 0.55% against 0.6%, lies at its clock root buffer
-  (`clkbuf_0_clk`, BUFx24), and falls off along that cell's row within
-  about 5 um; the rest of the partition stays under 2 mV (0.29%). The
-  rail's connection to the grid there was not examined.
+  (`clkbuf_0_clk`, BUFx24, at 65.3, 190.1 um) in the core's top row. Between
+  x = 8 and 117 um only one of the core grid's M5 straps in eight reaches
+  the VSS rail on top of that row, the rest ending at the VSS rail below
+  it, so that rail takes vias to M5 only every 17.28 um there, and the
+  buffer lies midway between two of them (at 57.3 and 74.6 um).
+  The drop falls off along the row towards them, and the rest of the
+  partition stays under 2 mV (0.29%). Straps that reach the top rail, or a
+  clock root placed below the top row, would lower it in a next layout.
 - The normal gate's length table moves the threshold by at most
   3.7 x 10^-3 of its cosine plus 1 / (16 |m|) (specification, section 2.8).
 - The requirements' virus puts every partition at its full rate at once,
