@@ -310,3 +310,8 @@ The top's release run (``make release-pce_top``) was first started at
 18:29 UTC with 5 jobs beside the whole run. It had passed 7 checks with
 none failed after 87 minutes, and was stopped, since at that pace it would
 not have ended the same day. It was started again at 19:56 UTC with 14 jobs.
+It ended at 22:26 UTC, after 2 hours 30 minutes:
+
+.. code-block:: text
+
+   release_pce_top     SIGNOFF PASS pce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -474,6 +474,8 @@ top_whole13         top         none: SIGNOFF PASS, 30 checks, ``levels``     Re
                                 mutants 29 and 19
 release_pce_sector  partition   none: SIGNOFF PASS under the release bars,    same record
                                 29 checks, ``record`` equal
+release_pce_top     top         none: SIGNOFF PASS under the release bars,    same record
+                                30 checks passed
 ==================  ==========  ============================================  ====================
 
 3. Partial runs

@@ -41,7 +41,8 @@ of release 1.1 stay as the method for the next ECO (`eco/README.rst`).
 
 ## Status
 
-Both levels of release 1.3 are signed off. The figures below come from the
+Both levels of release 1.3 are signed off, each by a whole run and under
+the release bars. The figures below come from the
 layouts rebuilt from the committed files at commit "Measure the top's
 release 1.3 power and IR drop with its partitions", equal byte for byte to
 those first built at commit "Say in the run record that the top's DRC had
@@ -70,11 +71,13 @@ sections 5 and 6.
   two damaged copies from the release 1.3 bridge and register file". The
   hand-off sets were built from `sector_clean13`
   (`make handoff-pce_sector`) and `top_whole13` (`make handoff-pce_top`).
-- The top's release run (`make release-pce_top`) had not ended when this
-  was written: it was started again at 19:56 UTC with 14 jobs, after a
-  first start with 5 jobs beside the whole run had passed 7 checks with
-  none failed in 87 minutes, and was stopped since at that pace it would
-  not have ended the same day.
+- `pce_top` also passed its release run (`release_pce_top`,
+  `make release-pce_top` with 14 jobs, 2 hours 30 minutes, at commit
+  "Write the APB crossing's two damaged copies", whose design, testbench
+  and layout inputs are those of the commit above): SIGNOFF PASS under the release bars, 30 checks passed, `record`
+  among them.
+  A first start with 5 jobs beside the whole run had been stopped after
+  87 minutes, with 7 checks passed and none failed, as too slow.
 
 Releases 1.0 and 1.1 are signed off under the release bars
 (`runs/release.rst`, `runs/release_1_1.rst`), and release 1.2 by its whole
@@ -104,8 +107,6 @@ release 1.3's, written by `sector_clean13`, `top_clean13` and, for the top's `po
 
 ## Open
 
-- Release 1.3 of the top is signed off by its whole run, not yet under the
-  release bars: its release run had not ended (see the status).
 - The die's virus power rises with release 1.3's normal gate to about
   893 mW, above the plan of about 845 mW; every clock gate is open in the
   requirements' virus, so no gating lowers it (DR-41). The partition's
